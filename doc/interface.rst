@@ -1,0 +1,215 @@
+Bayreuth-TMCC interface
+=======================
+
+``tmcc_top`` has a symbol input from the front end on the west edge, the TMCC stream and the
+emergency flag towards the host on the east edge, and the AHB-Lite slave, scan, clocks and resets on
+the south edge. This document gives what is seen at these ports and registers. The decoding itself
+is given in doc/specification.rst.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ===================  =====  ======  ========  ====================================================
+   port                 dir    width   clock     function
+   ===================  =====  ======  ========  ====================================================
+   ``clk``              in     1                 core clock, 90 MHz
+   ``rst_n``            in     1                 core reset, active low, synchronised inside
+   ``hclk``             in     1                 fabric clock, 50 MHz
+   ``hresetn``          in     1       hclk      fabric reset, active low, released on ``hclk``
+   ``sym_valid``        in     1       clk       symbol strobe, high in at most one of two cycles
+   ``sym_i``            in     10      clk       in-phase sample, two's complement
+   ``sym_q``            in     10      clk       quadrature sample, two's complement
+   ``tmcc_valid``       out    1       clk       stream word valid
+   ``tmcc_ready``       in     1       clk       host takes the word
+   ``tmcc_data``        out    32      clk       stream word, TMCC bits most significant first
+   ``tmcc_last``        out    1       clk       last word of a packet
+   ``tmcc_error``       out    1       clk       with ``tmcc_last``: discard this packet
+   ``ews_flag``         out    1       clk       emergency start flag
+   ``hsel``             in     1       hclk      AHB-Lite slave select
+   ``haddr``            in     12      hclk      byte address
+   ``htrans``           in     2       hclk      transfer type
+   ``hwrite``           in     1       hclk      write
+   ``hsize``            in     3       hclk      transfer size
+   ``hburst``           in     3       hclk      burst type, not used
+   ``hprot``            in     4       hclk      protection, not used
+   ``hwdata``           in     32      hclk      write data
+   ``hready``           in     1       hclk      bus ready
+   ``hreadyout``        out    1       hclk      always high
+   ``hresp``            out    1       hclk      always low (OKAY)
+   ``hrdata``           out    32      hclk      read data
+   ``irq``              out    1       hclk      interrupt, high while an enabled status bit is set
+   ``scan_en``          in     1                 scan shift enable, 0 in functional mode
+   ``test_mode``        in     1                 test mode, 0 in functional mode
+   ``scan_in``          in     9                 scan chain inputs (8 on ``clk``, bit 8 on ``hclk``)
+   ``scan_out``         out    9                 scan chain outputs
+   ===================  =====  ======  ========  ====================================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional mode.
+
+Symbol input
+------------
+
+A symbol is taken in each cycle of ``clk`` in which ``sym_valid`` is high and the core is out of
+reset. ``sym_valid`` must not be high in two consecutive cycles. There is no back-pressure. Symbols
+that arrive while the core is in reset are lost.
+
+TMCC stream
+-----------
+
+Each correctly or incorrectly decoded codeword gives one packet of 380 words. A word is transferred in
+a cycle in which ``tmcc_valid`` and ``tmcc_ready`` are both high. While ``tmcc_valid`` is high and
+``tmcc_ready`` low, the word and its flags do not change. While ``tmcc_valid`` is low,
+``tmcc_data``, ``tmcc_last`` and ``tmcc_error`` are 0. Bit 31 of word ``k`` is TMCC bit ``32 k``.
+Word 379 holds TMCC bits 12,128 to 12,149 in bits 31 to 10 and zeros in bits 9 to 0, with
+``tmcc_last`` high.
+
+``tmcc_error`` is high only together with ``tmcc_last``. It is high on word 379 of a codeword whose
+BCH decoding failed, and on the closing word of a cut packet. A packet is cut when the symbol buffer
+reaches its high-water mark while the packet is being read out. The word on offer stays until it is
+taken, and one closing word follows with data 0 and ``tmcc_last`` and ``tmcc_error`` high. The host
+discards every packet whose last word has ``tmcc_error`` high. The next packet always starts with word
+0 of a new codeword.
+
+A core reset drops ``tmcc_valid`` at a clock edge, two cycles after ``rst_n`` falls. A word accepted
+before then is whole. The packet that was open is lost without a closing word, and STREAM_ABORTED
+tells the host to discard what it has of that packet.
+
+Emergency flag
+--------------
+
+``ews_flag`` is the emergency bit (TMCC bit ``EWS_POSITION``, corrected) of the last codeword whose
+BCH decoding succeeded. It is updated when the BCH decoding ends, before the readout, and does not
+wait for the host. A failed codeword leaves it unchanged. It is 0 after a core reset.
+
+AHB-Lite slave
+--------------
+
+The slave has no wait states and never signals an error. Only word transfers are defined. A write
+of another size updates only the byte lanes that ``hsize`` and ``haddr[1:0]`` select. Reads of
+unmapped addresses return 0, and writes to them are ignored. Fields not listed read 0. ``hrdata`` is
+0 outside the data phase of a read.
+
+.. table:: Registers
+
+   =======  ====================  ======  ============  ===========================================
+   offset   name                  access  reset         fields
+   =======  ====================  ======  ============  ===========================================
+   0x000    ``ID``                RO      0x544D4301    identification
+   0x004    ``COMMIT``            WO      0             bit 0: write 1 to commit the configuration
+   0x008    ``STATUS``            RO      0x00000001    see below
+   0x00C    ``IRQ_STATUS``        W1C     0             see below
+   0x010    ``IRQ_ENABLE``        RW      0             bits 7 to 0, one for each IRQ_STATUS bit
+   0x020    ``SYNC_WORD``         RW      0x072D957B    sync sequence, bit 31 first
+   0x024    ``SLOT_LENGTH``       RW      9276          bits 15 to 0, symbols a slot, even, >= 128
+   0x028    ``SLOT_COUNT``        RW      120           bits 7 to 0, slots a frame, >= 1
+   0x02C    ``PILOT_FIELD``       RW      0x00200020    bits 15 to 0 offset, bits 31 to 16 length
+   0x030    ``TMCC_FIELD``        RW      0x01220040    bits 15 to 0 offset, bits 31 to 16 length
+   0x034    ``THRESHOLD``         RW      6144          bits 15 to 0, detection threshold
+   0x038    ``LLR_SCALE``         RW      12            bits 7 to 0
+   0x03C    ``MAX_ITERATIONS``    RW      20            bits 4 to 0
+   0x040    ``EWS_POSITION``      RW      26            bits 13 to 0, TMCC bit index, below 12,150
+   0x050    ``DECODE_RESULT``     RO      0             see below
+   0x054    ``DECODE_CYCLES``     RO      0             bits 19 to 0, cycles of the last decode
+   0x058    ``STALL_CYCLES``      RO      0             bits 19 to 0, stall cycles of the last decode
+   0x05C    ``BCH_CYCLES``        RO      0             bits 15 to 0, cycles of the last BCH decode
+   0x060    ``CODEWORD_COUNT``    RO      0             bits 15 to 0, codewords decoded since core reset
+   =======  ====================  ======  ============  ===========================================
+
+.. table:: STATUS
+
+   ======  ====================  ===============================================================
+   bits    name                  meaning
+   ======  ====================  ===============================================================
+   0       ``CORE_IN_RESET``     the core is in reset, or no snapshot has arrived since its reset
+   1       ``COMMIT_BUSY``       a commit waits for the core's acknowledgement
+   2       ``LOCKED``            the receiver is locked
+   3       ``EWS_FLAG``          copy of ``ews_flag``
+   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock
+   17:8    ``BUFFER_LEVEL``      words in the symbol buffer
+   18      ``DECODING``          the LDPC decoder is running
+   ======  ====================  ===============================================================
+
+.. table:: IRQ_STATUS
+
+   ===  ====================  ==================================================================
+   bit  name                  set when
+   ===  ====================  ==================================================================
+   0    ``CODEWORD_DONE``     the BCH decoding of a codeword ended
+   1    ``EWS_RISE``          ``ews_flag`` rose
+   2    ``BCH_FAIL``          the BCH decoding of a codeword failed
+   3    ``LOCK_ACQUIRED``     the receiver locked
+   4    ``LOCK_LOST``         the receiver lost lock
+   5    ``BUFFER_OVERFLOW``   the symbol buffer was full and a codeword was dropped
+   6    ``STREAM_OVERRUN``    a packet was cut at the buffer's high-water mark
+   7    ``STREAM_ABORTED``    a core reset struck while a packet was open
+   ===  ====================  ==================================================================
+
+.. table:: DECODE_RESULT
+
+   ======  ====================  ===============================================================
+   bits    name                  meaning
+   ======  ====================  ===============================================================
+   4:0     ``ITERATIONS``        LDPC iterations run
+   5       ``CONVERGED``         the last iteration was clean
+   6       ``BCH_SUCCESS``       the BCH decoding succeeded
+   11:8    ``BCH_ERRORS``        bits corrected by the BCH decoder (0 on failure)
+   12      ``EWS_BIT``           corrected emergency bit of the codeword (uncorrected on failure)
+   ======  ====================  ===============================================================
+
+``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. A write of 1 to an ``IRQ_STATUS`` bit
+clears it, unless an event sets it in the same cycle, in which case it stays set.
+
+``DECODE_RESULT``, ``DECODE_CYCLES``, ``STALL_CYCLES``, ``BCH_CYCLES`` and ``CODEWORD_COUNT`` change
+together, with the ``CODEWORD_DONE`` event, and ``STATUS`` bits 2 to 18 follow the core within about
+ten ``hclk`` cycles.
+
+Configuration
+-------------
+
+Writes to the configuration registers (0x020 to 0x040) take no effect until a commit. A write of 1 to
+``COMMIT`` bit 0 copies all of them into the holding set and sets ``COMMIT_BUSY``. The core loads the
+holding set at its next frame boundary, or at once while it is not locked, and ``COMMIT_BUSY`` then
+clears. A commit while ``COMMIT_BUSY`` is set is ignored. A load while not locked restarts the frame
+search. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
+never reaches a codeword that has already started to arrive.
+
+Resets
+------
+
+.. table:: Resets alone
+
+   ====================  ===================================================================
+   event                 result
+   ====================  ===================================================================
+   core reset alone      receiver, decoder and shadows cleared, ``sym_valid`` ignored,
+                         ``tmcc_valid`` and ``ews_flag`` low, registers keep their values,
+                         ``CORE_IN_RESET`` reads 1. STREAM_ABORTED is set if a packet was open,
+                         and no other status bit is set. After the reset ends, one status snapshot
+                         arrives and the holding set is loaded at once (the core is not locked).
+   fabric reset alone    registers and status take their reset values, the holding set takes the
+                         reset values and is loaded at the core's next frame boundary. The codeword
+                         in progress finishes with its own settings, and the stream goes on.
+   ====================  ===================================================================
+
+The symbol port accepts a symbol in the first ``clk`` cycle after the core reset ends, which is the
+third rising edge of ``clk`` after ``rst_n`` rises. An AHB transfer in the first ``hclk`` cycle after
+``hresetn`` rises completes with no wait state.
+
+Where requests meet
+-------------------
+
+.. table:: Simultaneous requests
+
+   ==================================================  =============================================
+   case                                                outcome
+   ==================================================  =============================================
+   W1C of an IRQ_STATUS bit and its event, one cycle   the bit stays set
+   configuration write while a commit is busy          written to the register, not to the holding set
+   commit while a commit is busy                       ignored
+   commit and core reset                               the load happens after the core reset ends
+   ``tmcc_ready`` held low across a frame              packet cut at the high-water mark, overrun
+   buffer full during a decode                         incoming codeword dropped, overflow
+   emergency bit while the readout is held             ``ews_flag`` is set at once
+   ==================================================  =============================================
