@@ -123,7 +123,7 @@ unmapped addresses return 0, and writes to them are ignored. Fields not listed r
    bits    name                  meaning
    ======  ====================  ===============================================================
    0       ``CORE_IN_RESET``     the core is in reset, or no snapshot has arrived since its reset
-   1       ``COMMIT_BUSY``       a commit waits for the core's acknowledgement
+   1       ``COMMIT_BUSY``       a commit, or the load after a reset, waits for the core
    2       ``LOCKED``            the receiver is locked
    3       ``EWS_FLAG``          copy of ``ews_flag``
    7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock
@@ -171,7 +171,10 @@ Configuration
 Writes to the configuration registers (0x020 to 0x040) take no effect until a commit. A write of 1 to
 ``COMMIT`` bit 0 copies all of them into the holding set and sets ``COMMIT_BUSY``. The core loads the
 holding set at its next frame boundary, or at once while it is not locked, and ``COMMIT_BUSY`` then
-clears. A commit while ``COMMIT_BUSY`` is set is ignored. A load while not locked restarts the frame
+clears. A commit while ``COMMIT_BUSY`` is set is ignored. The load that follows the end of either
+reset also sets ``COMMIT_BUSY`` until the core has taken it, so after a fabric reset with the core
+locked, ``STATUS`` reads 0x3 (0x6 once the first status snapshot has arrived) until the next frame
+boundary. A load while not locked restarts the frame
 search. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
 never reaches a codeword that has already started to arrive.
 
