@@ -1,0 +1,55 @@
+# design
+export DESIGN_NAME = tmcc_top
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/func.sdc
+export CORNERS = slow fast
+
+# macros
+export ADDITIONAL_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+# cells
+# scan flops come only from the swap after the floorplan
+export DONT_USE_CELLS = sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 \
+	sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
+
+# floorplan
+export DIE_AREA = 0 0 2870.40 2822.40
+export CORE_AREA = 10.08 11.34 2860.32 2812.32
+export MAKE_TRACKS = $(dir $(DESIGN_CONFIG))tracks.tcl
+export FASTROUTE_TCL = $(dir $(DESIGN_CONFIG))fastroute.tcl
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macro_place.tcl
+# the macro script draws its own keep-outs, so the macro placer adds none
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))pdn_post.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))detail_place_post.tcl
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
+# hold into the SRAMs needs a margin of its own
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

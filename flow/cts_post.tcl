@@ -1,0 +1,6 @@
+# port budgets count from the built tree, so the constraints are read again with propagated clocks
+set ::clock_tree_built 1
+read_sdc [file join [file dirname $::env(POST_CTS_TCL)] .. constraints func.sdc]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

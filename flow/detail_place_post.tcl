@@ -1,0 +1,17 @@
+# legal placement
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+    utl::error FLW 971 "$violations placement violations"
+}
+
+# timing at the slow corner, wires estimated from placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -corner slow -from [get_cells *u_macro] -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} >> $report
+report_worst_slack -min >> $report
+
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,0 +1,2 @@
+source [file join [file dirname $::env(POST_FLOORPLAN_TCL)] pins.tcl]
+source [file join [file dirname $::env(POST_FLOORPLAN_TCL)] scan_swap.tcl]
