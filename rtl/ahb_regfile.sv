@@ -63,6 +63,7 @@ module ahb_regfile (
 
   logic        transfer;
   logic [3:0]  lanes;
+  logic        read;
   logic        write;
   logic [9:0]  address;
   logic [3:0]  write_lanes;
@@ -92,11 +93,13 @@ module ahb_regfile (
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      read <= 1'b0;
       write <= 1'b0;
       address <= '0;
       write_lanes <= '0;
     end else begin
       if (hready) begin
+        read <= transfer && !hwrite;
         write <= transfer && hwrite;
       end
       if (transfer) begin
@@ -107,7 +110,8 @@ module ahb_regfile (
   end
 
   // data phase
-  assign hrdata = (address == ID ? ID_VALUE : 32'd0) | config_read | status_read;
+  // hrdata is held at 0 outside the data phase of a read
+  assign hrdata = read ? ((address == ID ? ID_VALUE : 32'd0) | config_read | status_read) : 32'd0;
 
   ahb_reset_crossing u_reset_crossing (
     .hclk           (hclk),

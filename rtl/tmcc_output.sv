@@ -46,6 +46,9 @@ module tmcc_output (
     end else if (output_free) begin
       if (cut) begin
         tmcc_valid <= 1'b0;
+        tmcc_data <= '0;
+        tmcc_last <= 1'b0;
+        tmcc_error <= 1'b0;
       end else if (closing) begin
         tmcc_valid <= 1'b1;
         tmcc_data <= '0;
@@ -63,6 +66,9 @@ module tmcc_output (
         tmcc_error <= word_error;
       end else begin
         tmcc_valid <= 1'b0;
+        tmcc_data <= '0;
+        tmcc_last <= 1'b0;
+        tmcc_error <= 1'b0;
       end
     end
   end
