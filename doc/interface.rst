@@ -98,7 +98,7 @@ unmapped addresses return 0, and writes to them are ignored. Fields not listed r
    =======  ====================  ======  ============  ===========================================
    0x000    ``ID``                RO      0x544D4301    identification
    0x004    ``COMMIT``            WO      0             bit 0: write 1 to commit the configuration
-   0x008    ``STATUS``            RO      0x00000001    see below
+   0x008    ``STATUS``            RO      0x00000003    see below
    0x00C    ``IRQ_STATUS``        W1C     0             see below
    0x010    ``IRQ_ENABLE``        RW      0             bits 7 to 0, one for each IRQ_STATUS bit
    0x020    ``SYNC_WORD``         RW      0x072D957B    sync sequence, bit 31 first
@@ -171,9 +171,9 @@ Configuration
 Writes to the configuration registers (0x020 to 0x040) take no effect until a commit. A write of 1 to
 ``COMMIT`` bit 0 copies all of them into the holding set and sets ``COMMIT_BUSY``. The core loads the
 holding set at its next frame boundary, or at once while it is not locked, and ``COMMIT_BUSY`` then
-clears. A commit while ``COMMIT_BUSY`` is set is ignored. The load that follows the end of either
-reset also sets ``COMMIT_BUSY`` until the core has taken it, so after a fabric reset with the core
-locked, ``STATUS`` reads 0x3 (0x6 once the first status snapshot has arrived) until the next frame
+clears. A commit while ``COMMIT_BUSY`` is set is ignored. The load that follows either reset
+keeps ``COMMIT_BUSY`` set from the reset until the core has taken it, so after a fabric reset with the
+core locked, ``STATUS`` reads 0x3 (0x6 once the first status snapshot has arrived) until the next frame
 boundary. A load while not locked restarts the frame
 search. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
 never reaches a codeword that has already started to arrive.
@@ -211,7 +211,7 @@ Where requests meet
    W1C of an IRQ_STATUS bit and its event, one cycle   the bit stays set
    configuration write while a commit is busy          written to the register, not to the holding set
    commit while a commit is busy                       ignored
-   commit and core reset                               the load happens after the core reset ends
+   commit during a core reset                          ignored, and the holding set is loaded later
    ``tmcc_ready`` held low across a frame              packet cut at the high-water mark, overrun
    buffer full during a decode                         incoming codeword dropped, overflow
    emergency bit while the readout is held             ``ews_flag`` is set at once

@@ -195,9 +195,9 @@ module config_crossing (
 
   // commit and load request
   // the holding set changes only while no request is outstanding, and the automatic load
-  // after a reset reads as busy too
+  // after a reset reads as busy from the reset on
   assign outstanding = fabric_up && (load_request != load_acknowledge);
-  assign commit_busy = commit_waiting || outstanding;
+  assign commit_busy = commit_waiting || load_wanted || outstanding;
   assign commit = write && address == COMMIT && lanes[0] && write_data[0] && !commit_busy;
   assign issue = core_up && fabric_up && !outstanding && (load_wanted || commit_waiting);
 
