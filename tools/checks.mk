@@ -1,0 +1,47 @@
+CHECKS_DIR := build/checks
+CHECK_THREADS ?= 3
+POPPY ?= poppy
+
+# kit models: cells with their primitives, SRAMs with the behavioural core that FUNCTIONAL selects
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+KIT_SRAM_MODELS := $(addprefix $(KIT_LIBS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+	RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+CHECK_SIM = timeout 600 $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -DFUNCTIONAL
+
+.PHONY: scan-check xcheck
+
+# scan shift through every chain of the routed netlist, or of the placed one before routing
+SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb) $(RESULTS)/3_place.odb)
+SCAN_NETLIST ?= $(SCAN_DIR)/$(DESIGN_NAME).v
+SCAN_CHAINS := 9
+
+$(SCAN_DIR)/$(DESIGN_NAME).v: FORCE
+	$(if $(wildcard $(SCAN_DB)),,$(error $(SCAN_DB) is missing, run make place first))
+	mkdir -p $(@D)
+	NETLIST_DB=$(abspath $(SCAN_DB)) NETLIST_OUT=$(abspath $@) \
+		$(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) tests/scan/write_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+		|| { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+	@echo "netlist of $(SCAN_DB)"
+
+scan-check: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	tclsh tests/scan/chain_lengths.tcl $< $(SCAN_CHAINS) $(SCAN_DIR)/lengths.args
+	$(CHECK_SIM) -nospecify --top scan_shift_tb tests/scan/scan_shift_tb.sv $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $< \
+		$$(cat $(SCAN_DIR)/lengths.args) > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+		grep -E '^(chain [0-9]+ |SCAN )|ERROR|FATAL|Fatal' $(SCAN_DIR)/sim.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log; then \
+			echo "scan-check failed (exit $$status), see $(SCAN_DIR)/sim.log"; exit 1; fi
+
+# four-state reset check of the RTL
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(CHECK_SIM) --seed 1 --top reset_x_tb tests/xcheck/reset_x_tb.sv $(XCHECK_RTL) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+		> $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+		grep -E '^(XCHECK|unknown at)|ERROR|FATAL|Fatal' $(XCHECK_DIR)/sim.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log; then \
+			echo "xcheck failed (exit $$status), see $(XCHECK_DIR)/sim.log"; exit 1; fi
