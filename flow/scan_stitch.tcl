@@ -49,7 +49,8 @@ proc source_kind {net} {
         set master [[$inst getMaster] getName]
         if {[string match {sg13g2_tie*} $master]} { return [list tie ""] }
         if {[is_scan_flop $inst]} { return [list flop $inst] }
-        if {![string match {sg13g2_buf_*} $master]} { return [list logic ""] }
+        # a flop that resets to 1 is stored inverted, so look through inverters as through buffers
+        if {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} { return [list logic ""] }
         set net [[$inst findITerm A] getNet]
     }
     return [list none ""]

@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+
+all: place
+
+include flow/stages.mk
+include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/tmcc_top.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all cases model-check test ci ci-flow
+
+# reference model and test cases
+cases:
+	$(MAKE) -C model cases
+
+model-check:
+	$(MAKE) -C model check
+
+# the landing check: model, sources and bench, then the flow through placement
+test: model-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+
+ci-flow: floorplan place eqcheck early floorplan-check
+
+ci: test ci-flow
