@@ -151,7 +151,7 @@ module bch_stream (
   end
 
   // every refill step finds its word on the read port
-  assert property (@(posedge clk) disable iff (!rst_n) stage_valid[3] && (stage_fill_even[3] || stage_fill_odd[3]) |-> hd_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) stage_valid[3] && (stage_fill_even[3] || stage_fill_odd[3]) |-> hd_valid);
 
   assign pair_valid = stage_valid[3] && stage_emit[3];
   assign pair_first = even_stage[0][0];

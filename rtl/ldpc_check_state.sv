@@ -140,6 +140,6 @@ module ldpc_check_state (
     stored_state[305:256] = last_slice;
   end
 
-  a_port_use: assert property (@(posedge clk) disable iff (!rst_n) !((read_slices || read_last_slice) && (write_slices || write_last_slice)));
+  a_port_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((read_slices || read_last_slice) && (write_slices || write_last_slice)));
 
 endmodule

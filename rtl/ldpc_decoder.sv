@@ -627,19 +627,19 @@ module ldpc_decoder (
                       && !check_write_slices && !check_write_wait && !check_write_last;
 
   // pipeline rules
-  a_q_queue: assert property (@(posedge clk) disable iff (!rst_n) queue_level <= 3'(QUEUE_DEPTH));
-  a_q_order: assert property (@(posedge clk) disable iff (!rst_n) !(q_valid && write_select));
-  a_q_pop: assert property (@(posedge clk) disable iff (!rst_n) write_select |-> queue_level != 3'd0);
-  a_one_access: assert property (@(posedge clk) disable iff (!rst_n) !(read_issue && post_write));
-  a_read_spacing: assert property (@(posedge clk) disable iff (!rst_n) read_issue |-> !$past(read_issue));
-  a_write_spacing: assert property (@(posedge clk) disable iff (!rst_n) write_back |-> !$past(write_back));
-  a_write_latency: assert property (@(posedge clk) disable iff (!rst_n) write_back && write_first |-> $past(read_issue && candidate_last, 9));
-  a_write_follows: assert property (@(posedge clk) disable iff (!rst_n) busy && $past(read_issue && candidate_last, 9) |-> write_back && write_first);
-  a_write_sequence: assert property (@(posedge clk) disable iff (!rst_n) final_load |-> !sequence_active);
-  a_stall_clears: assert property (@(posedge clk) disable iff (!rst_n)
+  a_q_queue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) queue_level <= 3'(QUEUE_DEPTH));
+  a_q_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(q_valid && write_select));
+  a_q_pop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_select |-> queue_level != 3'd0);
+  a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_issue && post_write));
+  a_read_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_issue |-> !$past(read_issue));
+  a_write_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_back |-> !$past(write_back));
+  a_write_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_back && write_first |-> $past(read_issue && candidate_last, 9));
+  a_write_follows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) busy && $past(read_issue && candidate_last, 9) |-> write_back && write_first);
+  a_write_sequence: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) final_load |-> !sequence_active);
+  a_stall_clears: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(stall && $past(stall, 2) && $past(stall, 4) && $past(stall, 6) && $past(stall, 8)
       && $past(stall, 10) && $past(stall, 12) && $past(stall, 14) && $past(stall, 16)));
-  a_idle_load: assert property (@(posedge clk) disable iff (!rst_n) load_valid |-> !busy);
-  a_idle_read: assert property (@(posedge clk) disable iff (!rst_n) hd_read |-> !busy);
+  a_idle_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_valid |-> !busy);
+  a_idle_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_read |-> !busy);
 
 endmodule

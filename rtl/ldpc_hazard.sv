@@ -81,7 +81,7 @@ module ldpc_hazard (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push |-> level < 4'(DEPTH) && !pop);
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n) pop |-> level != 4'd0);
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> level < 4'(DEPTH) && !pop);
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> level != 4'd0);
 
 endmodule
