@@ -475,6 +475,7 @@ struct frame_spec {
 struct case_spec {
     const char *name;
     uint64_t seed;
+    int ews_position;
     int max_iterations;
     int frames;
     struct frame_spec frame[2];
@@ -485,11 +486,11 @@ struct case_spec {
  * meant to exercise, and the seed is advanced until the generated stream shows them.
  */
 static const struct case_spec dense_cases[] = {
-    {"two_frames", 0x74660000, 20, 2, {{60, 0, 0, 0, 1, 2, 1, 1}, {60, 1, 0, 0, 1, 2, 1, 1}}},
-    {"noisy", 0x6e6f0000, 20, 1, {{190, 1, 5, 0, 4, 8, 1, 1}}},
-    {"bch", 0x62630000, 20, 2, {{40, 1, 12, 1, 1, 2, 1, 1}, {40, 0, 13, 0, 1, 2, 1, 0}}},
-    {"no_converge", 0x6e630000, 20, 1, {{250, 0, 0, 0, 20, 20, 0, -1}}},
-    {"workload", 0x776b0000, 3, 2, {{180, 0, 0, 0, 3, 3, 0, -1}, {60, 1, 0, 0, 1, 3, 1, 1}}},
+    {"two_frames", 0x74660000, 26, 20, 2, {{60, 0, 0, 0, 1, 2, 1, 1}, {60, 1, 0, 0, 1, 2, 1, 1}}},
+    {"noisy", 0x6e6f0000, 26, 20, 1, {{190, 1, 5, 0, 4, 8, 1, 1}}},
+    {"bch", 0x62630000, 4097, 20, 2, {{40, 1, 12, 1, 1, 2, 1, 1}, {40, 0, 13, 0, 1, 2, 1, 0}}},
+    {"no_converge", 0x6e630000, 26, 20, 1, {{250, 0, 0, 0, 20, 20, 0, -1}}},
+    {"workload", 0x776b0000, 26, 3, 2, {{180, 0, 0, 0, 3, 3, 0, -1}, {60, 1, 0, 0, 1, 3, 1, 1}}},
 };
 
 #define ATTEMPTS 64
@@ -552,6 +553,8 @@ static int dense_case(const char *directory, const struct case_spec *spec)
 
     dense_config(&config);
     config.max_iterations = spec->max_iterations;
+    /* the bch case puts its emergency bit at an odd position, the second of a Chien pair */
+    config.ews_position = spec->ews_position;
 
     for (int attempt = 0; attempt < ATTEMPTS; attempt++) {
         struct channel channel;

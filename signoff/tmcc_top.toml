@@ -1,0 +1,92 @@
+include = "signoff/tmcc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/tmcc_top.v"
+def = "build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.gds"
+
+# the kit's extra rules are left out as at a release, since on a 2.87 x 2.82 mm die they run on
+# one core for over an hour
+[decks]
+extra_rules = false
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# scan ports carry functional data only through the chains' last flops; they take the stream's budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+# activity from the sustained run's decoder window
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
+# the AHB-Lite slave never stretches a transfer and never answers with an error
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "hreadyout is always high and hresp always OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "burst type and protection are not used by the register file, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a zero-wait slave treats NONSEQ and SEQ alike and IDLE and BUSY alike, so only htrans[1] is read"
+
+# crossings between clk and hclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_config.acknowledge", "u_regfile.u_config.load_request", "u_regfile.u_reset_crossing.core_down", "u_regfile.u_reset_crossing.core_started", "u_regfile.u_reset_crossing.fabric_down", "u_regfile.u_reset_crossing.fabric_started", "u_regfile.u_status.abort_toggle", "u_regfile.u_status.snapshot_acknowledge", "u_regfile.u_status.snapshot_request"]
+reason = "toggles and levels of the load and status handshakes and of the reset handshake, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_config.hold_*"]
+reason = "the holding set stays unchanged while a load request is outstanding, and the shadows load behind a clock gate enabled from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_status.snapshot_*", "u_regfile.u_status.result*"]
+reason = "the snapshot and the last codeword's results are held while the status request is outstanding, and the fabric copies them behind clock gates enabled from the synchronised request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_regfile.u_reset_crossing.u_fabric_reset_sync.stage1"]
+reason = "the fabric reset reaches the core side through its own two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "rst_n is sampled by the two-flop core reset synchroniser"
