@@ -19,8 +19,8 @@ model-check:
 
 # the landing check: model, sources and bench, then the flow through placement
 test: model-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
-ci-flow: floorplan place eqcheck early floorplan-check
+ci-flow: floorplan place eqcheck early floorplan-check scan-check xcheck
 
 ci: test ci-flow
