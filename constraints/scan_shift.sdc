@@ -26,6 +26,11 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is high in test, so the core reset follows rst_n past its synchroniser
 set_case_analysis 1 [get_ports test_mode]
+# the tester holds both resets inactive while the chains shift, so no reset pin switches in this
+# mode and the bypassed synchronisers carry no recovery path
+set_case_analysis 1 [get_ports rst_n]
+# as above, for the fabric reset
+set_case_analysis 1 [get_ports hresetn]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

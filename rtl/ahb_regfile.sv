@@ -18,7 +18,6 @@ module ahb_regfile (
   // core side
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_reset_pending,
   output logic [31:0] cfg_sync_word,
   output logic [15:0] cfg_slot_length,
   output logic [7:0]  cfg_slot_count,
@@ -175,7 +174,6 @@ module ahb_regfile (
     .fabric_reset_n     (fabric_reset_n),
     .core_live          (core_live),
     .fabric_live        (fabric_live),
-    .core_reset_pending (core_reset_pending),
     .packet_open        (packet_open),
     .locked             (locked),
     .hypothesis         (hypothesis),

@@ -23,8 +23,7 @@ module ahb_reset_crossing (
     .clk       (clk),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
-    .rst_n_out (fabric_reset_n),
-    .pending   ()
+    .rst_n_out (fabric_reset_n)
   );
 
   // each side holds its started flag low after its own reset until the other side reports

@@ -2,8 +2,7 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out,
-  output logic pending
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -17,6 +16,5 @@ module reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : stage2;
-  assign pending = !test_mode && stage2 && !stage1;
 
 endmodule

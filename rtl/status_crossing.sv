@@ -17,7 +17,6 @@ module status_crossing (
   input  logic        fabric_reset_n,
   input  logic        core_live,
   input  logic        fabric_live,
-  input  logic        core_reset_pending,
   input  logic        packet_open,
   input  logic        locked,
   input  logic [3:0]  hypothesis,
@@ -65,6 +64,7 @@ module status_crossing (
   logic [19:0] result_decode_cycles;
   logic [19:0] result_stall_cycles;
   logic [15:0] result_bch_cycles;
+  logic        open_at_reset;
   logic        abort_toggle;
   logic        snapshot_clk;
   logic        snapshot_count_clk;
@@ -192,11 +192,16 @@ module status_crossing (
   end
 
   // stream abort
-  // pending is high in the last cycle before the core reset asserts
+  // these flops outlive the core reset: the packet state is taken at the edge where the core
+  // reset asserts, and a packet open then flips the toggle in the next cycle
   always_ff @(posedge clk or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
+      open_at_reset <= 1'b0;
       abort_toggle <= 1'b0;
-    end else if (core_reset_pending && packet_open) begin
+    end else if (rst_n) begin
+      open_at_reset <= packet_open;
+    end else if (open_at_reset) begin
+      open_at_reset <= 1'b0;
       abort_toggle <= !abort_toggle;
     end
   end

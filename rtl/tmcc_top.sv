@@ -40,14 +40,12 @@ module tmcc_top (
 
     // core reset
     logic core_rst_n;
-    logic core_reset_pending;
 
     reset_sync u_reset_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst_n_out (core_rst_n),
-        .pending   (core_reset_pending)
+        .rst_n_out (core_rst_n)
     );
 
     // shadow configuration
@@ -281,7 +279,6 @@ module tmcc_top (
         .irq                (irq),
         .clk                (clk),
         .rst_n              (core_rst_n),
-        .core_reset_pending (core_reset_pending),
         .cfg_sync_word      (cfg_sync_word),
         .cfg_slot_length    (cfg_slot_length),
         .cfg_slot_count     (cfg_slot_count),
