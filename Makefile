@@ -8,7 +8,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/tmcc_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-check test ci ci-flow
+.PHONY: all cases model-check test ci ci-flow signoff
 
 # reference model and test cases
 cases:
@@ -24,3 +24,8 @@ test: model-check
 ci-flow: floorplan place eqcheck early floorplan-check scan-check xcheck
 
 ci: test ci-flow
+
+# whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
+# checks, then the sign-off command
+signoff: model-check final handoff floorplan-check scan-check xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
