@@ -7,14 +7,15 @@ EQCHECK ?= eqcheck
 OPENROAD_OPEN ?= openroad
 
 # place and route through OpenROAD-flow-scripts, one stage at a time
-# the tree builder takes a skew bound of its own, or it spends skew on timing
-CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -max_skew 0.5
+# the tree builder takes a skew bound of its own, or it spends skew on timing. the bound leaves room
+# for the 50 to 70 ps that routing adds; at 0.5 ns the tree spread its sinks over 0.52 ns.
+CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) CTS_ARGS="$(CTS_ARGS)"
 
 # settings of the flow's configuration, read once a run; spaces inside a value travel as ~
-ORFS_NAMES = SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS MAX_ROUTING_LAYER
+ORFS_NAMES = SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS MAX_ROUTING_LAYER PLATFORM_DIR RCX_RULES
 orfs_values := $(shell $(ORFS) $(addprefix print-,$(ORFS_NAMES)) 2>/dev/null | sed 's/: /:~/; s/ /~/g')
 orfs_value = $(strip $(subst ~, ,$(patsubst $(1):~%,%,$(filter $(1):~%,$(orfs_values)))))
 
