@@ -30,6 +30,7 @@ export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macro_place.tcl
 # the macro script draws its own keep-outs, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(dir $(DESIGN_CONFIG))rows.tcl
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))pdn_post.tcl
 export REMOVE_ABC_BUFFERS = 0
@@ -42,14 +43,35 @@ export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))detail_place_post.tcl
 
 # clock tree
+# fanout of 8 at the leaves, from the library's limit; the skew bound is given to the tree builder
+# with the other tree options. a forced buffer distance is left out: at 100 um it made a trunk of
+# 23 to 29 levels from the south pin and an insertion delay of 2.7 to 3.16 ns.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
-# hold into the SRAMs needs a margin of its own
-export HOLD_SLACK_MARGIN = 0.1
+# hold into the SRAMs needs a margin of its own. 0.1 ns, repaired on estimated wires, left 0.02 ns
+# at the SRAM data pins once extracted at the fast corner.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.0
 
-# routing
+# global route
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_post.tcl
+
+# detailed route
+# fillers go in before detailed routing, and never decap cells, whose Metal1 breaks M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))detail_route_pre.tcl
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 -drc_report_iter_step 5
+export POST_FILLCELL_TCL = $(dir $(DESIGN_CONFIG))route_post.tcl
+
+# final
+# a repair on extracted wires runs where the routed design misses setup, or holds by under 0.03 ns,
+# then routes the touched nets again; the route's own settings are passed on under names of their
+# own because the final stage clears them
+export POST_DENSITY_FILL_TCL = $(dir $(DESIGN_CONFIG))eco.tcl
+export ECO_HOLD_SLACK = 0.03
+export ECO_HOLD_MARGIN = 0.06
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_ROUTE_ARGS = $(DETAILED_ROUTE_ARGS)

@@ -4,3 +4,8 @@ read_sdc [file join [file dirname $::env(POST_CTS_TCL)] .. constraints func.sdc]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+source [file join [file dirname $::env(POST_CTS_TCL)] stage_report.tcl]
+estimate_parasitics -placement
+report_stage 4_cts
+write_def $::env(RESULTS_DIR)/4_cts.def

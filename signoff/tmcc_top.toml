@@ -41,7 +41,7 @@ output_ns = [0.0, 5.5]
 
 # activity from the sustained run's decoder window
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=6"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 

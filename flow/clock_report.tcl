@@ -1,0 +1,72 @@
+foreach lef $::env(CLOCK_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(CLOCK_LIBS) {
+    read_liberty $lib
+}
+read_def $::env(CLOCK_DEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+source $::env(CLOCK_RC)
+# extracted wires reach the timer only through a SPEF file
+if {[info exists ::env(CLOCK_RCX)] && $::env(CLOCK_RCX) ne ""} {
+    extract_parasitics -ext_model_file $::env(CLOCK_RCX)
+    write_spef $::env(CLOCK_REPORT).spef
+    read_spef $::env(CLOCK_REPORT).spef
+    set wires "extracted"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+}
+
+# arrival at each clock pin, midway between the early and late reading so that the derates cancel
+set report [open $::env(CLOCK_REPORT) w]
+set failures 0
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+foreach clock {clk hclk} {
+    set arrivals [dict create flop {} sram {}]
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} {
+            utl::error FLW 721 "[get_full_name $pin] of $clock has no arrival"
+        }
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        set kind [expr {[$master isBlock] ? "sram" : "flop"}]
+        dict lappend arrivals $kind [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
+    }
+    set all [concat [dict get $arrivals flop] [dict get $arrivals sram]]
+    if {[llength [dict get $arrivals flop]] == 0} {
+        utl::error FLW 722 "no flop is clocked by $clock"
+    }
+    if {$clock eq "clk" && [llength [dict get $arrivals sram]] != 8} {
+        utl::error FLW 723 "[llength [dict get $arrivals sram]] SRAM clock pins on clk, expected 8"
+    }
+
+    foreach kind {flop sram} {
+        set sorted [lsort -real -index 0 [dict get $arrivals $kind]]
+        if {[llength $sorted] == 0} continue
+        set line [format "%-5s %-5s %5d pins  insertion %.3f to %.3f ns  (earliest %s, latest %s)" $clock $kind \
+            [llength $sorted] [lindex $sorted 0 0] [lindex $sorted end 0] [lindex $sorted 0 1] [lindex $sorted end 1]]
+        puts $line
+        puts $report $line
+    }
+
+    set sorted [lsort -real -index 0 $all]
+    set insertion [lindex $sorted end 0]
+    set skew [expr {$insertion - [lindex $sorted 0 0]}]
+    set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+    set line [format "%-4s %-5s insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), slow corner, wires %s" \
+        [expr {$passed ? "PASS" : "FAIL"}] $clock $insertion $insertion_limit $skew $skew_limit $wires]
+    puts $line
+    puts $report $line
+    if {!$passed} { incr failures }
+}
+close $report
+
+if {$failures > 0} {
+    utl::error FLW 724 "$failures clock trees over their insertion or skew limit, see $::env(CLOCK_REPORT)"
+}
