@@ -8,7 +8,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/tmcc_top.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all cases model-check test ci ci-flow signoff
+.PHONY: all cases model-check test ci ci-flow signoff picture
 
 # reference model and test cases
 cases:
@@ -29,3 +29,10 @@ ci: test ci-flow
 # checks, then the sign-off command
 signoff: model-check final handoff floorplan-check scan-check xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
+
+# picture of the routed layout, committed as doc/layout.png
+picture: $(FLOW_DIR)/layout_final.png
+
+$(FLOW_DIR)/layout_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
+		$(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -5 $(LOGS)/picture_final.log; exit 1; }

@@ -1,0 +1,48 @@
+Runs
+====
+
+Every run of the layout flow that decided something is listed here, failed ones too. Figures are at
+the slow corner (slow_1p08V_125C, 5% OCV, 0.33 ns setup uncertainty) unless a column says otherwise.
+Hold is the worst hold slack of the run. Area is the standard-cell area without the macros
+(3,591,538 um2 for the eight SRAMs). The records beside this file give cause and fix for each run
+that changed the design or the flow.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1 synthesis
+     - synthesis, 42,861 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 726,000
+     - synthesis.rst
+   * - 2 placement
+     - detailed placement
+     - +0.72
+     - 0
+     - -0.47 (before the tree)
+     - \-
+     - \-
+     - 888,426
+     - placement.rst
+   * - 3 clock tree trial
+     - global route
+     - +0.55
+     - 0
+     - repaired, 316 buffers
+     - 7
+     - \-
+     - \-
+     - clock_tree.rst
