@@ -26,7 +26,7 @@ that changed the design or the flow.
      - \-
      - \-
      - \-
-     - 726,000
+     - 726,646
      - synthesis.rst
    * - 2 placement
      - detailed placement
@@ -45,4 +45,22 @@ that changed the design or the flow.
      - 7
      - \-
      - \-
+     - clock_tree.rst
+   * - 4 first route and sign-off
+     - GDS, whole sign-off
+     - +0.67 (flow's final report)
+     - 0
+     - \-
+     - \-
+     - 416 (NW.b1)
+     - \-
+     - signoff_1.rst
+   * - 5 final
+     - GDS, whole sign-off
+     - +0.683
+     - 0
+     - +0.029 (fast)
+     - 2
+     - 0 (router), deck not judged
+     - 921,568
      - clock_tree.rst
