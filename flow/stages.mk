@@ -16,7 +16,8 @@ SYNTH_LIBS = $(call orfs_value,SLOW_LIB_FILES)
 SYNTH_LEFS = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
 SYNTH_DONT_USE = $(call orfs_value,DONT_USE_CELLS)
 
-# a stage is redone when the content of its inputs changes, whatever their dates
+# a stage is redone when the content of its inputs changes, whatever their dates. the thread count
+# is no input, since the routed layout came out the same with 4 and 8 threads.
 define write_checksum
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
@@ -53,7 +54,7 @@ $(FLOW_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call write_checksum,$(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
 		flow/floorplan_post.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_post.tcl \
 		flow/check_constraints.tcl constraints/scan_shift.sdc \
-		tools/flow.mk,$(NUM_CORES))
+		tools/flow.mk)
 
 $(RESULTS)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
 	rm -f $(RESULTS)/[2-6]_*
@@ -69,7 +70,7 @@ place: $(RESULTS)/3_place.def $(FLOW_DIR)/layout_placed.png
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/floorplan.sha256 flow/config.mk flow/global_place_post.tcl flow/read_registers.tcl \
 		flow/scan_stitch.tcl flow/test_ports.tcl flow/detail_place_post.tcl flow/check_constraints.tcl constraints/scan_shift.sdc \
-		tools/flow.mk,$(NUM_CORES))
+		tools/flow.mk)
 
 $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256 $(RESULTS)/2_floorplan.def
 	rm -f $(RESULTS)/[3-6]_*
@@ -116,7 +117,7 @@ cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clock.rpt
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/place.sha256 flow/config.mk flow/cts_post.tcl flow/stage_report.tcl \
-		constraints/func.sdc tools/flow.mk,$(NUM_CORES))
+		constraints/func.sdc tools/flow.mk)
 
 $(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256 $(RESULTS)/3_place.def
 	rm -f $(RESULTS)/[4-6]_*
@@ -130,7 +131,7 @@ route: $(RESULTS)/5_route.def $(REPORTS)/5_route_clock.rpt
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/global_route_post.tcl \
-		flow/detail_route_pre.tcl flow/route_post.tcl flow/stage_report.tcl tools/flow.mk,$(NUM_CORES))
+		flow/detail_route_pre.tcl flow/route_post.tcl flow/stage_report.tcl tools/flow.mk)
 
 $(RESULTS)/5_route.def: $(FLOW_DIR)/route.sha256 $(RESULTS)/4_cts.def
 	rm -f $(RESULTS)/[5-6]_*
@@ -147,7 +148,7 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/4_cts_clock.rpt 
 	$(REPORTS)/6_final_clock.rpt
 
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.sha256 FORCE
-	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/stage_report.tcl tools/flow.mk,$(NUM_CORES))
+	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/stage_report.tcl tools/flow.mk)
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/final.sha256 $(RESULTS)/5_route.def
 	rm -f $(RESULTS)/6_*
