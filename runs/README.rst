@@ -63,4 +63,4 @@ that changed the design or the flow.
      - 2
      - 0 (router), deck not judged
      - 921,568
-     - clock_tree.rst
+     - clock_tree.rst, signoff_2.rst
