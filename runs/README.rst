@@ -64,3 +64,12 @@ that changed the design or the flow.
      - 0 (router), deck not judged
      - 921,568
      - clock_tree.rst, signoff_2.rst
+   * - 6 decks
+     - DRC and LVS of the rebuilt database
+     - +0.712 (flow's final report, as run 5)
+     - 0
+     - +0.050 (fast, flow)
+     - 2
+     - 0 (590 rules), LVS clean
+     - 921,568
+     - signoff_2.rst

@@ -77,3 +77,18 @@ row for tmcc_top". Main figures of the run:
      - 98.8% and 98.7%
    * - mutants caught, all and control
      - 86.7% and 80%
+
+Run 6 rebuilt the final database with the stages of commit 07ea930, which gave run 5's flow figures
+exactly (clk insertion 1.710 ns, skew 0.316 ns, WNS +0.712 ns and fast-corner hold +0.050 ns in the
+flow's report), and ran `signoff run --only drc,lvs` on it in 46 minutes:
+
+.. code-block:: text
+
+   drc   gds/wires: 0 shapes of the database are missing from the GDS
+         gds/cells: 0 cells differ between the GDS and the database
+         deck: ran 590 KLayout rules (no marker)
+   lvs   opens 0, shorts 0, port faults 0, macros 0 faults at their edges
+         top/tmcc_top: compared 295263 instances, 52625 nets and 178 ports
+
+The kit's extra rules were left out, as decks.extra_rules = false allows above 10,000 cells, and
+density was not checked. The SRAMs are the kit's black boxes.

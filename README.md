@@ -13,15 +13,16 @@ Posterior macros lie along the north edge, the check-state macros in the turned 
 columns, the symbol buffer in the south-west corner, and the logic in the centre and the south band.
 
 **Status: not signed off.** The whole sign-off run on the routed database of commit 9ac239f (run 5) passed every
-check it judged, timing at all three corners in both modes included. DRC and LVS were not judged in
-that run, because a rebuild of the final stage removed the GDS while it ran, and the run's figures are
-not yet recorded in runs/signoff.csv. Those three items stand in signoff/pending. RTL freeze starts
-at commit 0ec17ce.
+check it judged, timing at all three corners in both modes included. Its DRC and LVS found no GDS,
+because a rebuild of the final stage removed it while the run went on. The database was rebuilt with
+the same figures, and run 6 passed DRC (590 rules, no marker) and LVS on its GDS. The figures are not
+yet recorded in runs/signoff.csv, which stands in signoff/pending. RTL freeze starts at commit
+0ec17ce.
 
 ## Targets and results
 
 Figures are from the whole sign-off run 5 (`make signoff` stages at commit 9ac239f, eight threads)
-unless the run column says otherwise. Slack is signoff's, on extracted parasitics with 5% OCV.
+and from run 6 (DRC and LVS of the same database, rebuilt at commit 07ea930) as the run column says. Slack is signoff's, on extracted parasitics with 5% OCV.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -38,7 +39,7 @@ unless the run column says otherwise. Slack is signoff's, on extracted parasitic
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | 5 |
 | outline and utilisation | 1:1 to 1.3:1, 54% start | 2,850.24 x 2,800.98 um (1.018), 56.5% | 5 |
 | router DRC, antennas | none | 0 and 0 | 5 |
-| DRC, LVS | none | not judged in run 5 (no GDS), see below | 5 |
+| DRC, LVS | none | no marker of 590 rules, LVS clean over 295,263 instances | 6 |
 | cells | about 31,000 planned | 43,065 synthesized, 41,005 logic cells | 5 |
 | power | none set | 61.5 mW in the workload's decoder window (typical corner) | 5 |
 | coverage | 90% lines and branches | 98.8% lines, 98.7% branches | 5 |
@@ -47,19 +48,18 @@ unless the run column says otherwise. Slack is signoff's, on extracted parasitic
 
 ## Closed and open
 
-Closed in run 5: bench, coverage, mutants, gate-level simulation of the synthesized and final
+Closed in runs 5 and 6: bench, coverage, mutants, gate-level simulation of the synthesized and final
 netlists, size, equivalence (final to synthesized, and to the RTL), structure, crossings, placement,
 macros, grid, routing, antennas, power, IR drop, corners, parasitics, slack, clocks, electrical, SDC,
-constraints and exceptions, and the goals (stall share and decode slack). The project's own checks
+constraints and exceptions, the goals (stall share and decode slack), DRC and LVS. The project's own checks
 pass: floorplan, clock insertion and skew, scan shift through all nine chains, and the four-state
 reset check.
 
 Open:
 
-- DRC and LVS of the final GDS. Run 4 found 416 NW.b1 markers where rows met the turned macros'
-  pin sides, fixed since by ending rows 3 um short of every macro (runs/signoff_1.rst), and passed
-  LVS. Run 5 had no GDS to judge.
-- runs/signoff.csv holds no recorded figures yet.
+- runs/signoff.csv holds no recorded figures yet, so signoff's record check fails until a whole
+  run with `--record` is committed. Runs 5 and 6 together cover every other check, but no single
+  whole run has passed, so the design is not signed off.
 - The standard's LDPC parity-check table and frame tables are not available to the project. The
   schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
   model stands in for the standard's frame. Loading the standard's table changes only the ROM
