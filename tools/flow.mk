@@ -77,6 +77,6 @@ endef
 comma := ,
 space := $(subst ,, )
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS)/3_place.def
+.PHONY: equivalence
+equivalence: $(RESULTS)/3_place.def
 	$(call run_eqcheck,$(RESULTS)/3_place.odb)
