@@ -21,7 +21,7 @@ model-check:
 test: model-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
-ci-flow: floorplan place eqcheck early floorplan-check scan-check xcheck
+ci-flow: floorplan place equivalence early floorplan-check scan-check xcheck
 
 ci: test ci-flow
 
