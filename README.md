@@ -77,6 +77,9 @@ Open:
   derotator saturation, read sizes other than word and unaligned addresses. Internal rules (stall
   clears within 17 cycles, write-back bounds) are checked by assertions in the RTL, which the
   four-state simulator sees only after the core reset is known.
+- The IR drop of 0.04% is fed at every TopMetal1 pin shape of the block, which flatters it. The
+  chip's real feed points are not known here, and the requirement's 3% is shared with the chip's
+  own drop. Metal fill, the density rules and the kit's extra DRC rules were not run.
 - After a core reset the first frame can be missed, because a window over data can pass the
   detection threshold and cost a slot in verify. The bench restarts eight slots ahead of a frame for
   that reason.
