@@ -7,6 +7,8 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/tmcc_top.toml
 SIGNOFF_CORES ?= 8
+# --record for a run whose figures are committed to runs/signoff.csv, --release at a release
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases model-check test ci ci-flow signoff picture
 
@@ -28,7 +30,7 @@ ci: test ci-flow
 # whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
 # checks, then the sign-off command
 signoff: model-check final handoff floorplan-check scan-check xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
 
 # picture of the routed layout, committed as doc/layout.png
 picture: $(FLOW_DIR)/layout_final.png

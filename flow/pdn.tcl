@@ -8,11 +8,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Metal1 rails joined by stacked vias to TopMetal1 straps, which are also the block's supply pins.
-# the 37.8 um pitch puts a VDD strap over every 38.8 um wide group of VDD! bars of a turned macro.
-define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+# Metal1 rails joined by stacked vias to vertical TopMetal1 straps. the 37.8 um pitch puts a VDD
+# strap over every 38.8 um wide group of VDD! bars of a turned macro. the straps run out to the
+# north and south die edges, where their ends are the block's supply pins (flow/pdn_post.tcl).
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # north row and symbol buffer

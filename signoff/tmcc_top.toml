@@ -45,6 +45,12 @@ workload = "test=workload,seed=6"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# the block's share of the requirement's 3% static drop, fed at its pins; the chip keeps 2% for its
+# pads, ring and grid up to the block's edge
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
+
 # the AHB-Lite slave never stretches a transfer and never answers with an error
 [[allow]]
 what = "constant_output"
