@@ -86,10 +86,16 @@ wait for the host. A failed codeword leaves it unchanged. It is 0 after a core r
 AHB-Lite slave
 --------------
 
-The slave has no wait states and never signals an error. Only word transfers are defined. A write
-of another size updates only the byte lanes that ``hsize`` and ``haddr[1:0]`` select. Reads of
-unmapped addresses return 0, and writes to them are ignored. Fields not listed read 0. ``hrdata`` is
-0 outside the data phase of a read.
+The slave has no wait states and never signals an error. ``hreadyout`` is always high and ``hresp``
+always OKAY, whatever the transfer's size, address or direction. A transfer is taken in a cycle in
+which ``hsel``, ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ), and IDLE and BUSY transfers
+are ignored. ``hburst`` and ``hprot`` are not used, so a burst acts as a sequence of single transfers.
+The register is selected by ``haddr[11:2]``, decoded on all ten bits, so no register appears at a
+second address. Reads of unmapped addresses return 0, and writes to them are ignored. Fields not
+listed read 0. Reads have no side effects. ``hrdata`` is 0 outside the data phase of a read.
+
+A write takes effect at the rising edge of ``hclk`` that ends its data phase. Word transfers at addresses that are a multiple of four are the
+normal case, and other sizes and addresses are given below.
 
 .. table:: Registers
 
@@ -113,7 +119,7 @@ unmapped addresses return 0, and writes to them are ignored. Fields not listed r
    0x050    ``DECODE_RESULT``     RO      0             see below
    0x054    ``DECODE_CYCLES``     RO      0             bits 19 to 0, cycles of the last decode
    0x058    ``STALL_CYCLES``      RO      0             bits 19 to 0, stall cycles of the last decode
-   0x05C    ``BCH_CYCLES``        RO      0             bits 15 to 0, cycles of the last BCH decode
+   0x05C    ``BCH_CYCLES``        RO      0             bits 15 to 0, BCH decoding time of the last codeword
    0x060    ``CODEWORD_COUNT``    RO      0             bits 15 to 0, codewords decoded since core reset
    =======  ====================  ======  ============  ===========================================
 
@@ -165,6 +171,53 @@ clears it, unless an event sets it in the same cycle, in which case it stays set
 together, with the ``CODEWORD_DONE`` event, and ``STATUS`` bits 2 to 18 follow the core within about
 ten ``hclk`` cycles.
 
+``BCH_CYCLES`` counts from the edge that starts the BCH decoder to the edge that ends its decoding,
+as the specification gives under BCH decoder, Decoding time.
+
+Transfer sizes and addresses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hsize`` and ``haddr[1:0]`` select the byte lanes of a write. Byte lane ``n`` is ``hwdata`` bits
+``8n+7`` to ``8n`` and holds register bits ``8n+7`` to ``8n``.
+
+.. table:: Byte lanes of a write
+
+   ======================  ==============  =================================================
+   ``hsize``               ``haddr[1:0]``  lanes written
+   ======================  ==============  =================================================
+   0 (byte)                0 to 3          lane ``haddr[1:0]``
+   1 (halfword)            0 or 1          lanes 0 and 1
+   1 (halfword)            2 or 3          lanes 2 and 3
+   2 (word), 3 to 7        any             lanes 0 to 3
+   ======================  ==============  =================================================
+
+A halfword at an odd address and a word at an address that is not a multiple of four, which
+AHB-Lite does not allow, therefore act as the aligned transfer that contains the address, and a
+transfer wider than the bus acts as a word. A write updates the register bits in the selected lanes
+from the same bits of ``hwdata`` and keeps the others. Bits above a field's width are dropped, so a
+byte write of 0xFF to ``MAX_ITERATIONS`` stores 0x1F.
+
+.. table:: Writes by register
+
+   ================================  ==========================================================
+   register                          a write with lanes selected as above
+   ================================  ==========================================================
+   configuration (0x020 to 0x040)    each selected lane that holds field bits is written, and
+                                     the other lanes are kept
+   ``COMMIT``                        commits when lane 0 is selected and ``hwdata`` bit 0 is 1
+                                     (a byte at 0x004, a halfword at 0x004 or 0x005, a word at 0x004 to 0x007)
+   ``IRQ_STATUS``                    with lane 0 selected, clears the bits where ``hwdata[7:0]``
+                                     is 1, and without lane 0 does nothing
+   ``IRQ_ENABLE``                    with lane 0 selected, takes ``hwdata[7:0]``, and without
+                                     lane 0 does nothing
+   every RO register                 ignored
+   unmapped                          ignored
+   ================================  ==========================================================
+
+A read returns the whole word of the register at ``haddr[11:2]`` on ``hrdata`` for every size and
+every ``haddr[1:0]``, and the master takes the lanes that it asked for. A byte read of 0x001 therefore
+returns 0x544D4301, of which the master takes 0x43 from bits 15 to 8. ``COMMIT`` reads 0.
+
 Configuration
 -------------
 
@@ -209,6 +262,7 @@ Where requests meet
    case                                                outcome
    ==================================================  =============================================
    W1C of an IRQ_STATUS bit and its event, one cycle   the bit stays set
+   write, then a read of the same register next        the read returns the written value
    configuration write while a commit is busy          written to the register, not to the holding set
    commit while a commit is busy                       ignored
    commit during a core reset                          ignored, and the holding set is loaded later

@@ -533,10 +533,10 @@ static void print_codewords(const char *name, const struct tmcc_receiver *receiv
         int errors = hard_errors(codeword, &sent[c]);
 
         printf("%-12s codeword %zu  hard errors %5d (%.2e)  iterations %2d  converged %d  "
-               "bch %s %2d  ews %d  flag %d  result %08X\n",
+               "bch %s %2d  cycles %5d  ews %d  flag %d  result %08X\n",
                name, c + 1, errors, errors / (double)TMCC_CODEWORD_BITS, codeword->iterations,
                codeword->converged, codeword->bch.success ? "ok  " : "fail", codeword->bch.errors,
-               codeword->ews_bit, codeword->ews_flag, codeword->decode_result);
+               codeword->bch.cycles, codeword->ews_bit, codeword->ews_flag, codeword->decode_result);
     }
 }
 
@@ -798,6 +798,9 @@ static int sweep(int argc, char **argv)
 
 /* self-test */
 
+/* squaring cycles of the bch decoder by final locator length, from the rtl's iteration schedule */
+static const int bch_squaring_cycles[TMCC_BCH_T + 1] = {0, 19, 19, 36, 36, 49, 49, 60, 60, 64, 64, 66, 66};
+
 static int passed;
 
 static void check(int condition, const char *what)
@@ -857,6 +860,11 @@ static int self_test(void)
                 check(result.success && result.errors == count && corrected, label);
             else
                 check(!result.success, label);
+
+            snprintf(label, sizeof(label), "bch trial %d with %d errors takes %d cycles", trial, count,
+                     result.cycles);
+            if (count <= TMCC_BCH_T)
+                check(result.cycles == TMCC_BCH_BASE_CYCLES + bch_squaring_cycles[count], label);
         }
     }
 

@@ -385,6 +385,17 @@ void tmcc_bch_generator(uint8_t generator[TMCC_BCH_PARITY_BITS + 1])
     }
 }
 
+static int trailing_zeros(int value)
+{
+    int count = 0;
+
+    while (!(value & 1)) {
+        value >>= 1;
+        count++;
+    }
+    return count;
+}
+
 void tmcc_bch_decode(const uint8_t hard[TMCC_BCH_BITS], struct tmcc_bch_result *result)
 {
     enum { SIZE = 2 * 2 * TMCC_BCH_T + 2 };
@@ -400,6 +411,7 @@ void tmcc_bch_decode(const uint8_t hard[TMCC_BCH_BITS], struct tmcc_bch_result *
 
     gf_init();
     memset(result, 0, sizeof(*result));
+    result->cycles = TMCC_BCH_BASE_CYCLES;
 
     /* syndromes, bit n is the coefficient of x^(12341 - n) */
     for (int j = 1; j <= 2 * TMCC_BCH_T; j++) {
@@ -426,6 +438,14 @@ void tmcc_bch_decode(const uint8_t hard[TMCC_BCH_BITS], struct tmcc_bch_result *
 
         for (int i = 0; i <= r; i++)
             delta ^= gf_multiply(locator[i], syndrome[r + 1 - i]);
+
+        /*
+         * The decoder runs the even steps alone and forms term k of a discrepancy from S(r + 1 - k)
+         * by squaring an odd syndrome, one cycle a square, for each k up to the register length.
+         */
+        if (r % 2 == 0)
+            for (int k = 1; k <= length && k <= TMCC_BCH_T && k <= r; k++)
+                result->cycles += trailing_zeros(r + 1 - k);
 
         for (int i = 0; i < SIZE; i++)
             next[i] = gf_multiply(gamma, locator[i]) ^ (i > 0 ? gf_multiply(delta, correction[i - 1]) : 0);

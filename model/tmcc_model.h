@@ -11,6 +11,7 @@
 #define TMCC_BCH_BITS 12342
 #define TMCC_BCH_PARITY_BITS 192
 #define TMCC_BCH_T 12
+#define TMCC_BCH_BASE_CYCLES 12983
 #define TMCC_TMCC_BITS 12150
 #define TMCC_PACKET_WORDS 380
 #define TMCC_LANES 17
@@ -45,6 +46,7 @@ struct tmcc_bch_result {
     int success;
     int errors;
     int positions[TMCC_BCH_T];
+    int cycles;
 };
 
 struct tmcc_codeword {
