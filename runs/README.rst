@@ -73,3 +73,12 @@ that changed the design or the flow.
      - 0 (590 rules), LVS clean
      - 921,568
      - signoff_2.rst
+   * - 7 supply pins
+     - GDS, sign-off grid, power and IR
+     - +0.713 (flow's final report)
+     - 0
+     - +0.118 (fast, flow)
+     - 3
+     - 0 (router)
+     - 921,775
+     - supply.rst
