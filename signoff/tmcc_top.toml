@@ -96,3 +96,66 @@ modes = ["func"]
 from = ["rst_n"]
 to = ["u_reset_sync.stage1"]
 reason = "rst_n is sampled by the two-flop core reset synchroniser"
+
+# bad inputs to the project's own checks
+[[fault]]
+name = "floorplan_macro_moved"
+build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def u_ldpc.u_post1.u_macro -20 0"
+command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+says = "FAIL north_row"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "floorplan_macro_turned"
+build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def u_ldpc.u_check2.u_macro 0 0 turn"
+command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+says = "FAIL macro_C2"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "floorplan_pin_edge"
+build = "tclsh tests/faults/move_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def ews_flag west"
+command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+says = "FAIL pin_sides"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "constraints_unmatched"
+patch = "tests/faults/sdc_unmatched_port.patch"
+command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+says = "names what is not in the design: get_ports rst_ni"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "constraints_untimed_output"
+patch = "tests/faults/sdc_flag_unbudgeted.patch"
+command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+says = "untimed, such as ews_flag"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "clock_pin_off_tree"
+build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def 'u_output.tmcc_valid*' clk"
+command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/base/4_cts_clock.rpt NUM_CORES=1"
+says = "FAIL clk"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "make -f tests/faults/faults.mk scan-input-tied NUM_CORES=1"
+command = "make scan-check CHECK_THREADS=1"
+says = "stops at net"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+
+[[fault]]
+name = "scan_enable_tied"
+build = "make -f tests/faults/faults.mk scan-enable-tied NUM_CORES=1"
+command = "make scan-check CHECK_THREADS=1"
+says = "SCAN FAIL"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+
+[[fault]]
+name = "xcheck_flag_unreset"
+patch = "tests/faults/ews_flag_unreset.patch"
+command = "make xcheck CHECK_THREADS=1"
+says = "XCHECK FAIL"
