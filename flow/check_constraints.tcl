@@ -16,13 +16,34 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         return $found
     }]
 }
+
+# false paths that cut setup
+# every false path of both modes is a hold exception, and one without -hold takes its paths out of
+# setup timing while their budgets stay in place, so check_setup does not list them
+set ::setup_cut {}
+rename set_false_path sdc_set_false_path
+proc set_false_path {args} {
+    if {"-hold" ni $args || "-setup" in $args} {
+        set caller [info frame -1]
+        set where [expr {[dict exists $caller line] ? "line [dict get $caller line]" : [dict get $caller type]}]
+        lappend ::setup_cut "$where: [dict get $caller cmd]"
+    }
+    # the timer looks up its caller's line in the frames above, and tailcall leaves it the sdc's own
+    tailcall sdc_set_false_path {*}$args
+}
+
 source $::env(CHECK_SDC)
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command {}
     rename matched_$command $command
 }
+rename set_false_path {}
+rename sdc_set_false_path set_false_path
 if {[llength $::unmatched] > 0} {
     utl::error FLW 981 "[file tail $::env(CHECK_SDC)] names what is not in the design: [join $::unmatched {; }]"
+}
+if {[llength $::setup_cut] > 0} {
+    utl::error FLW 986 "[file tail $::env(CHECK_SDC)] has false paths without -hold: [join $::setup_cut {; }]"
 }
 
 # registers and clocks that the constraints leave untimed
@@ -69,6 +90,8 @@ if {$listed != 0} {
     utl::error FLW 985 "check_setup listed names that this check did not read"
 }
 close $channel
+set untimed [lsort -unique $untimed]
 if {[llength $untimed] > 0} {
-    utl::error FLW 983 "[file tail $::env(CHECK_SDC)] leaves [llength $untimed] ports or endpoints untimed, such as [lrange $untimed 0 4]"
+    set count [expr {[llength $untimed] == 1 ? "1 port or endpoint" : "[llength $untimed] ports or endpoints"}]
+    utl::error FLW 983 "[file tail $::env(CHECK_SDC)] leaves $count untimed, such as [lrange $untimed 0 4]"
 }

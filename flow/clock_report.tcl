@@ -26,9 +26,11 @@ set report [open $::env(CLOCK_REPORT) w]
 set failures 0
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set reached {}
 foreach clock {clk hclk} {
     set arrivals [dict create flop {} sram {}]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        dict set reached [get_full_name $pin] $clock
         set late [get_property $pin arrival_max_rise]
         set early [get_property $pin arrival_min_rise]
         if {$late eq "" || $early eq ""} {
@@ -65,8 +67,25 @@ foreach clock {clk hclk} {
     puts $report $line
     if {!$passed} { incr failures }
 }
+
+# register clock pins that neither clock reaches, such as a pin left open
+set registers [lmap pin [all_registers -edge_triggered -clock_pins] { get_full_name $pin }]
+set missing {}
+foreach name $registers {
+    if {![dict exists $reached $name]} { lappend missing $name }
+}
+set line [format "%-4s clock pins %d of %d register clock pins on clk or hclk" \
+    [expr {[llength $missing] ? "FAIL" : "PASS"}] [dict size $reached] [llength $registers]]
+if {[llength $missing] > 0} {
+    append line ", missing [lrange $missing 0 9]"
+}
+puts $line
+puts $report $line
 close $report
 
+if {[llength $missing] > 0} {
+    utl::error FLW 725 "[llength $missing] of [llength $registers] register clock pins are on no clock, such as [lindex $missing 0], see $::env(CLOCK_REPORT)"
+}
 if {$failures > 0} {
     utl::error FLW 724 "$failures clock trees over their insertion or skew limit, see $::env(CLOCK_REPORT)"
 }

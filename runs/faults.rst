@@ -3,15 +3,18 @@ Bad inputs to the project's own checks
 
 Each of the five checks that the project writes itself was run on bad inputs. A bad input is planted
 in a copy of the project and its layout database, either as a patch from tests/faults/ or by a script
-there that damages a copy of a built file. The nine that were caught stand as ``[[fault]]`` entries at
-the end of signoff/tmcc_top.toml, so every whole sign-off plants them again. The sign-off command runs each
-command once on a clean copy, where it must pass, and once on the faulted copy, where it must fail and
-print the text that the entry gives.
+there that damages a copy of a built file. All twelve are caught and stand as ``[[fault]]`` entries at
+the end of signoff/tmcc_top.toml, so every whole sign-off plants them again. The sign-off command runs
+each command once on a clean copy, where it must pass, and once on the faulted copy, where it must fail
+and print the text that the entry gives.
 
-The database was that of run 7 (commit 388ebc7, supply pins at the strap ends). The run below is
-``signoff run signoff/tmcc_top.toml --only faults -j 3`` with every command pinned to one thread. It
-passed 9 of 9 items in 93 s, and again in 114 s on a busier machine. The times in the table are those
-of the faulted command alone, from the first run.
+The first nine were caught on the database of run 7 (commit 388ebc7, supply pins at the strap ends).
+Three more were missed at first and caught once their checks were mended (see below). The run below
+is ``signoff run signoff/tmcc_top.toml --only faults -j 3`` with every command pinned to one thread,
+on the database in build/flow as it stood after commit 2d5dea9 and with the mended checks. It passed
+12 of 12 items in 131 s, and again in 122 s after a reordering of the constraint check that kept
+its rules. The times in the table are those of the faulted command alone in the first run, in whole
+seconds from the times of its log, with three commands running side by side.
 
 .. list-table:: Faults caught
    :header-rows: 1
@@ -35,7 +38,7 @@ of the faulted command alone, from the first run.
      - ``ews_flag`` moved from the east to the west edge (``move_pin.tcl``)
      - ``make floorplan-check``
      - ``FAIL pin_sides 1 pins off their edge, such as {ews_flag on the west edge at y 103.7}``
-     - 12
+     - 13
    * - constraints
      - the hold exception of the core reset names ``rst_ni`` (``sdc_unmatched_port.patch``)
      - ``check_constraints`` on the placed DEF
@@ -44,28 +47,43 @@ of the faulted command alone, from the first run.
    * - constraints
      - ``ews_flag`` left out of the stream's output delays (``sdc_flag_unbudgeted.patch``)
      - ``check_constraints`` on the placed DEF
-     - ``[ERROR FLW-0983] func.sdc leaves 2 ports or endpoints untimed, such as ews_flag ews_flag``
-     - 12
+     - ``[ERROR FLW-0983] func.sdc leaves 1 port or endpoint untimed, such as ews_flag``
+     - 10
+   * - constraints
+     - ``set_false_path -to [get_ports ews_flag]`` (``sdc_flag_false_path.patch``)
+     - ``check_constraints`` on the placed DEF
+     - ``[ERROR FLW-0986] func.sdc has false paths without -hold: line 45: set_false_path -to [get_ports ews_flag]``
+     - 5
    * - clock report
      - clock pin of ``u_output.tmcc_valid`` moved off its leaf net onto the ``clk`` port net (``move_clock_pin.tcl``)
      - ``clock_report`` on the clock tree DEF
      - ``clk flop 7326 pins insertion 0.515 to 2.551 ns`` and ``FAIL clk insertion 2.551 ns (limit 2.70), skew 2.035 ns (limit 0.60)``
-     - 31
+     - 30
+   * - clock report
+     - clock pin of ``u_output.tmcc_valid`` left open (``move_clock_pin.tcl`` without a port)
+     - ``clock_report`` on the clock tree DEF
+     - ``FAIL clock pins 7811 of 7812 register clock pins on clk or hclk, missing {u_output.tmcc_valid$_DFFE_PP0P_/CLK}``
+     - 28
    * - scan shift
      - scan input (SCD) of ``u_output.tmcc_valid`` tied low (``tie_scan_pin.tcl``)
      - ``make scan-check``
      - ``chain_lengths: chain 7 stops at net \u_output.skid_data[23] after 832 flops``
-     - 14
+     - 17
    * - scan shift
      - scan enable (SCE) of the same flop tied low (``tie_scan_pin.tcl``)
      - ``make scan-check``
      - ``chain 7 (clk): 916 flops, marker never seen, 1913 of 1913 bits differ from cycle 916, FAIL`` and ``SCAN FAIL: 1 of 9 chains``
-     - 16
+     - 13
    * - four-state reset
      - ``ews_flag`` register without its reset (``ews_flag_unreset.patch``)
      - ``make xcheck``
      - ``unknown at 77.8 ns: ews_flag is x`` and ``XCHECK FAIL: 461 unknown values in 457 clk and 254 hclk samples``
-     - 1.4
+     - 2
+   * - four-state reset
+     - ``irq_enable`` register without its reset (``irq_enable_unreset.patch``)
+     - ``make xcheck``
+     - ``unknown at 363.1 ns: hrdata of a read at 0x010 is 000000xx`` and ``XCHECK FAIL: 2 unknown values in 457 clk and 254 hclk samples``
+     - 2
 
 The constraint check has no make target of its own, because the floorplan and placement stages call it
 inside their recipes. tests/faults/faults.mk calls the same ``check_constraints`` macro on the placed
@@ -77,55 +95,68 @@ flow/clock_report.tcl``. The tied scan pins are written into a copy of the route
 A tied scan input is found by the chain trace before the simulation starts. A tied scan enable leaves
 the chain whole in the netlist, so only the shift simulation finds it.
 
-Inputs not caught
------------------
+Misses and their fixes
+----------------------
 
-Three bad inputs pass the check that should reject them. Their patches and scripts stay in
-tests/faults/ and have no ``[[fault]]`` entry, because an entry would fail until the check is mended.
-Each was planted by hand in a copy of the project and its database and run with the same command as
-the caught faults of its check.
+The false path, the open clock pin and the unreset interrupt enable first passed the check that should
+reject them. Each was planted by hand in a copy of the constraints, the clock tree DEF or the RTL and
+run with the same check as the caught faults of its kind, once with the check as it was and once with
+the mended one. The clean design passed the mended checks on the same database: both modes'
+constraints on the placed DEF, the clock report on the clock tree DEF, and the four-state check on the
+RTL.
 
-.. list-table:: Faults not caught
+.. list-table:: Misses, before and after the fix
    :header-rows: 1
 
    * - check
      - bad input
-     - result
-     - fix
+     - before
+     - after
+     - clean design after
    * - constraints
-     - ``set_false_path -to [get_ports ews_flag]`` (``sdc_flag_false_path.patch``)
-     - exit 0 in 21 s
-     - fail on a false path without ``-hold``, caught as the queries are
+     - ``set_false_path -to [get_ports ews_flag]``
+     - exit 0 in 10 s
+     - ``[ERROR FLW-0986] func.sdc has false paths without -hold: line 45: ...``, exit 1 in 3 s
+     - exit 0 in 9 s for ``func`` and 10 s for ``scan_shift``
    * - clock report
-     - clock pin of ``u_output.tmcc_valid`` left open in the clock tree DEF (``move_clock_pin.tcl`` without a port)
-     - ``clk flop 7325 pins`` and ``PASS clk``, exit 0 in 33 s
-     - fail where the clocked pins are fewer than all register clock pins
+     - clock pin of ``u_output.tmcc_valid`` left open
+     - ``clk flop 7325 pins``, ``PASS clk`` and ``PASS hclk``, exit 0 in 32 s
+     - ``FAIL clock pins 7811 of 7812 ...`` and ``[ERROR FLW-0725] 1 of 7812 register clock pins are on no clock``, exit 1 in 32 s
+     - ``PASS clock pins 7812 of 7812 register clock pins on clk or hclk``
    * - four-state reset
-     - ``irq_enable`` register without its reset (``irq_enable_unreset.patch``)
+     - ``irq_enable`` without its reset
      - ``XCHECK PASS: 457 clk and 254 hclk samples, 10 reads, no X or Z``
-     - read every register once after the reset, before the first write
+     - ``unknown at 363.1 ns: hrdata of a read at 0x010 is 000000xx`` and ``XCHECK FAIL``
+     - ``XCHECK PASS: 457 clk and 254 hclk samples, 27 reads, no X or Z``
 
 A false path to a port leaves the port's output delay in place, so check_setup does not list the port
-as unconstrained. A sweep over every port with ``find_timing_paths -unconstrained`` found ``ews_flag``
-untimed, besides the 12 ports that are untimed by design (``hburst``, ``hprot``, ``htrans[0]``,
-``scan_en``, ``test_mode``, ``hreadyout`` and ``hresp``). Every false path of both modes is a hold
-exception, so the plainer fix is to reject one that covers setup.
+as unconstrained. Every false path of both modes is a hold exception (the hold of ``rst_n`` and of the
+two crossings between ``clk`` and ``hclk``), so the check now wraps ``set_false_path`` as it wraps the
+queries and rejects one that lacks ``-hold`` or names ``-setup``. The message gives the line of the
+constraint file. The untimed-output message now lists each name once, where it had counted
+``ews_flag`` twice because check_setup lists the port both as an unconstrained endpoint and as an
+output without a delay.
 
 The clock report collects the pins of each clock from ``all_registers -rise_clock``, and a register
-whose clock pin is open belongs to no clock. On the clean clock tree DEF ``all_registers
--edge_triggered -clock_pins`` gives 7812 pins and the two clocks 7812 together. With the open pin the
-clocks give 7811. Only the SRAM pins are counted against a fixed number now.
+whose clock pin is open belongs to no clock, so it left the figures as they were. The report now
+compares the pins that ``clk`` and ``hclk`` reach with all edge-triggered register clock pins
+(``all_registers -edge_triggered -clock_pins``, 7,812 on the clean clock tree DEF) and names the ones
+that neither reaches. The same DEF has no level-sensitive register, so the count holds every register.
 
 The interrupt output is the AND of the status and enable registers, and the status register is reset,
-so an unknown enable never reaches ``irq`` in the check's window. The testbench writes IRQ_ENABLE
-(0x010) before it reads it. With one read of 0x010 ahead of that write the check printed ``unknown at
-283.1 ns: hrdata of a read at 0x010 is 000000xx`` and failed, and it still passed on the clean design
-with 11 reads.
+so an unknown enable never reaches ``irq`` in the check's window. The testbench wrote IRQ_ENABLE
+(0x010) before it first read it. It now reads every register of the register map once after the
+reset, ahead of the first write, and every unknown bit of ``hrdata`` counts as a failure. The 400 symbols
+still set the length of the window, so the sample counts did not change.
 
-The missing reset of ``u_bch.u_stream.tmcc_mode``, which the bench does not catch either, also passes
-the four-state check. That register acts only on a decoded codeword, and the 400 symbols of the check
-never make one.
+Not covered
+-----------
 
-The message of the second constraint fault counts ``ews_flag`` twice, because check_setup lists the
-port both as an unconstrained endpoint and as an output without a delay. A ``lsort -unique`` on the
-list would count each name once.
+- The missing reset of ``u_bch.u_stream.tmcc_mode``, which the bench does not catch either, passes the
+  four-state check. That register acts only on a decoded codeword, and the 400 symbols of the check
+  never make one.
+- The register reads after the reset are judged for unknown bits only, not against the reset values
+  of the register map.
+- Only ``set_false_path`` is held to the hold-only rule. A ``set_multicycle_path``,
+  ``set_disable_timing`` or ``set_case_analysis`` that takes a budgeted port out of setup timing was not
+  planted and is not looked for.

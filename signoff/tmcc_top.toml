@@ -159,3 +159,23 @@ name = "xcheck_flag_unreset"
 patch = "tests/faults/ews_flag_unreset.patch"
 command = "make xcheck CHECK_THREADS=1"
 says = "XCHECK FAIL"
+
+[[fault]]
+name = "constraints_setup_false_path"
+patch = "tests/faults/sdc_flag_false_path.patch"
+command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+says = "false paths without -hold"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+
+[[fault]]
+name = "clock_pin_open"
+build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def 'u_output.tmcc_valid*'"
+command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/base/4_cts_clock.rpt NUM_CORES=1"
+says = "FAIL clock pins"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def"]
+
+[[fault]]
+name = "xcheck_enable_unreset"
+patch = "tests/faults/irq_enable_unreset.patch"
+command = "make xcheck CHECK_THREADS=1"
+says = "hrdata of a read at 0x010"

@@ -6,6 +6,13 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 8;
   localparam int SYMBOL_CYCLES = 400;
 
+  // register map after ID
+  localparam logic [11:0] REGISTERS[18] = '{
+    12'h004, 12'h008, 12'h00C, 12'h010,
+    12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040,
+    12'h050, 12'h054, 12'h058, 12'h05C, 12'h060
+  };
+
   // functional clocks, hclk on a phase of its own
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -177,11 +184,14 @@ module reset_x_tb;
     rst_n = 1'b1;
 
     // register traffic and symbols side by side
+    // every register is read once before the first write, because a write would hide a missing reset
     fork
       begin
         ahb_read(12'h000);
         identity = read_data;
-        ahb_read(12'h008);
+        foreach (REGISTERS[n]) begin
+          ahb_read(REGISTERS[n]);
+        end
         ahb_write(12'h010, 32'h0000_00FF);
         ahb_read(12'h00C);
         ahb_read(12'h020);
