@@ -26,9 +26,14 @@ set die [$block getDieArea]
 set pin_length [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    # the grid generator already marks each strap end that meets the die edge with a small pin,
+    # which is replaced here by one of the pin length
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
     }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT

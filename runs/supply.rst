@@ -20,8 +20,10 @@ The database was rebuilt from the floorplan at commit 388ebc7 (``make final``, e
     PASS  ir           2 of 2 items passed, 671 s
             note: static, with ideal supplies: VDD over its 300 pin shapes on TopMetal1; VSS over its 304 pin shapes on TopMetal1
 
-Sign-off reports 300 and 304 pin shapes for the 150 and 152 pins that the database holds; the
-cause of the factor two was not looked into. The solver's own log gives the drop on each net::
+Sign-off reports 300 and 304 pin shapes for the 150 and 152 pins. The grid generator had already
+marked each strap end at the die edge with a pin of its own (2.2 x 1.64 um), and flow/pdn_post.tcl
+added its 5 um pins beside them. The script now removes the generator's pins first, and the
+floorplan then holds 302 pin shapes in all. The solver's own log gives the drop on each net::
 
     Net              : VDD
     Worstcase IR drop: 3.14e-03 V
