@@ -74,11 +74,11 @@ that changed the design or the flow.
      - 921,568
      - signoff_2.rst
    * - 7 supply pins
-     - GDS, sign-off grid, power and IR
-     - +0.713 (flow's final report)
+     - GDS, sign-off grid, power, IR, layout checks and LVS
+     - +0.684
      - 0
-     - +0.118 (fast, flow)
+     - +0.088 (fast)
      - 3
-     - 0 (router)
+     - 0 (router), LVS clean
      - 921,775
      - supply.rst

@@ -47,3 +47,18 @@ floorplan then holds 302 pin shapes in all. The solver's own log gives the drop 
 The drop is well inside the block's 1% share of the 3% limit (doc/specification.rst, section
 Floorplan and power grid), and near the estimate of one evenly loaded strap (0.19%). Current
 density was not judged; the solver's largest current in one VDD segment is 0.66 mA.
+
+The same database then passed sign-off's layout checks (``--only
+routing,antenna,macros,placement,slack,clocks,electrical,lvs``), so the new pins leave LVS clean::
+
+    PASS  placement    3 of 3 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 201 s
+    PASS  electrical   19 of 19 items passed, 389 s
+    PASS  slack        36 of 36 items passed, 406 s
+    PASS  macros       11 of 11 items passed, 427 s
+    PASS  clocks       16 of 16 items passed, 717 s
+    PASS  routing      6 of 6 items passed, 1354 s
+    PASS  lvs          11 of 11 items passed, 2291 s
+    figures: ... setup_slack_ns=0.68397 hold_slack_ns=0.088325
+
+DRC was left to the kit's deck on the release GDS.
