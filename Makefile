@@ -29,7 +29,7 @@ ci: test ci-flow
 
 # whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
 # checks, then the sign-off command
-signoff: model-check final handoff floorplan-check scan-check xcheck
+signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
 
 # picture of the routed layout, committed as doc/layout.png

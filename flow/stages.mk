@@ -168,30 +168,100 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 # hand-off views of the final database
 HANDOFF := build/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _scan_shift.sdc)
+HANDOFF_RESULTS := $(RESULTS)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
+	_func.sdc _scan_shift.sdc)
+HANDOFF_FAST_LIBS = $(call orfs_value,FAST_LIB_FILES)
 
-.PHONY: handoff
+# the extraction rules are nominal only. the slow views take the maximum RC and the fast views the
+# minimum, both as the nominal capacitance times the factors that sign-off applies.
+HANDOFF_MAX_CAP := 1.12
+HANDOFF_MIN_CAP := 0.88
+
+.PHONY: handoff handoff-check
 handoff: $(HANDOFF_VIEWS)
 
 # the timing views are written from the constraints without their driving cells, which name the
 # slow library and would add the clock driver's delay to every arc of both views
 define handoff_view
-	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_ODB=$(abspath $(RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath $(3)) \
-	HANDOFF_SPEF=$(abspath $(RESULTS)/6_final.spef) HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_OUT=$(abspath $(4)) \
-		$(PNR_SCRIPT) flow/handoff.tcl > $(4).log 2>&1 || { tail -8 $(4).log; exit 1; }
+	HANDOFF_VIEW=$(1) HANDOFF_LIBS="$(2)" HANDOFF_ODB=$(abspath $(HANDOFF_RESULTS)/6_final.odb) HANDOFF_SDC=$(abspath $(3)) \
+	HANDOFF_SPEF=$(abspath $(4)) HANDOFF_CAP_SCALE=$(5) HANDOFF_CELL=$(DESIGN_NAME) HANDOFF_OUT=$(abspath $(6)) \
+		$(PNR_SCRIPT) flow/handoff.tcl > $(6).log 2>&1 || { tail -8 $(6).log; exit 1; }
 endef
 
-$(HANDOFF_VIEWS) &: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc constraints/scan_shift.sdc
+$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc \
+	constraints/scan_shift.sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN_NAME).spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	$(call handoff_view,spef,,,$(HANDOFF_RESULTS)/6_final.spef,$(HANDOFF_MAX_CAP),$(HANDOFF)/$(DESIGN_NAME)_slow.spef)
+	$(call handoff_view,spef,,,$(HANDOFF_RESULTS)/6_final.spef,$(HANDOFF_MIN_CAP),$(HANDOFF)/$(DESIGN_NAME)_fast.spef)
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/views.sdc
-	$(call handoff_view,lef,$(SYNTH_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME).lef)
-	$(call handoff_view,sdc,$(SYNTH_LIBS),constraints/func.sdc,$(HANDOFF)/$(DESIGN_NAME)_func.sdc)
-	$(call handoff_view,sdc,$(SYNTH_LIBS),constraints/scan_shift.sdc,$(HANDOFF)/$(DESIGN_NAME)_scan_shift.sdc)
-	$(call handoff_view,timing,$(SYNTH_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_slow.lib)
-	$(call handoff_view,timing,$(call orfs_value,FAST_LIB_FILES),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_fast.lib)
+	$(call handoff_view,lef,$(SYNTH_LIBS),,,,$(HANDOFF)/$(DESIGN_NAME).lef)
+	$(call handoff_view,sdc,$(SYNTH_LIBS),constraints/func.sdc,,,$(HANDOFF)/$(DESIGN_NAME)_func.sdc)
+	$(call handoff_view,sdc,$(SYNTH_LIBS),constraints/scan_shift.sdc,,,$(HANDOFF)/$(DESIGN_NAME)_scan_shift.sdc)
+	$(call handoff_view,timing,$(SYNTH_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_slow.spef,,$(HANDOFF)/$(DESIGN_NAME)_slow.lib)
+	$(call handoff_view,timing,$(HANDOFF_FAST_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_fast.spef,,$(HANDOFF)/$(DESIGN_NAME)_fast.lib)
 	rm $(HANDOFF)/views.sdc
 	ls -l $(HANDOFF_VIEWS)
+
+# read-back of the views, each in a session of its own, against the timing of the database with
+# the committed constraints and one corner a session. an arc of a view may differ from the
+# database's by HANDOFF_TOLERANCE (ns); the Liberty views came within 0.04 ns on the database of
+# runs/handoff.rst.
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_TOLERANCE := 0.05
+# the abstract blocks every layer of the block, and the chip keeps TopMetal2 (GDS layer 134)
+HANDOFF_OBS_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+HANDOFF_FREE_LAYER := TopMetal2
+HANDOFF_FREE_LAYER_GDS := 134
+# cells without function that the netlist view leaves out and the parasitics still name
+HANDOFF_PHYSICAL_CELLS := sg13g2_antennanp
+
+handoff-check: export CHECK_DIR = $(abspath $(HANDOFF_CHECK))
+handoff-check: export CHECK_CELL = $(DESIGN_NAME)
+handoff-check: export CHECK_LEFS = $(SYNTH_LEFS)
+handoff-check: export CHECK_TECH_LEF = $(call orfs_value,TECH_LEF)
+handoff-check: export CHECK_DEF = $(abspath $(HANDOFF_RESULTS)/6_final.def)
+handoff-check: export CHECK_NOMINAL_SPEF = $(abspath $(HANDOFF_RESULTS)/6_final.spef)
+handoff-check: export CHECK_NETLIST = $(abspath $(HANDOFF)/$(DESIGN_NAME).v)
+handoff-check: export CHECK_VIEW_LEF = $(abspath $(HANDOFF)/$(DESIGN_NAME).lef)
+handoff-check: export CHECK_SPEF_SLOW = $(abspath $(HANDOFF)/$(DESIGN_NAME)_slow.spef)
+handoff-check: export CHECK_SPEF_FAST = $(abspath $(HANDOFF)/$(DESIGN_NAME)_fast.spef)
+handoff-check: export CHECK_FUNC_SDC = $(abspath constraints/func.sdc)
+handoff-check: export CHECK_SCAN_SDC = $(abspath constraints/scan_shift.sdc)
+handoff-check: export CHECK_MAX_CAP = $(HANDOFF_MAX_CAP)
+handoff-check: export CHECK_MIN_CAP = $(HANDOFF_MIN_CAP)
+handoff-check: export CHECK_TOLERANCE = $(HANDOFF_TOLERANCE)
+handoff-check: export CHECK_OBS_LAYERS = $(HANDOFF_OBS_LAYERS)
+handoff-check: export CHECK_FREE_LAYER = $(HANDOFF_FREE_LAYER)
+handoff-check: export CHECK_FREE_LAYER_GDS = $(HANDOFF_FREE_LAYER_GDS)
+handoff-check: export CHECK_PHYSICAL_CELLS = $(HANDOFF_PHYSICAL_CELLS)
+
+define handoff_check
+	CHECK_STEP=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(3)" CHECK_SPEF=$(abspath $(4)) CHECK_VIEW=$(abspath $(5)) \
+	CHECK_SDC=$(abspath $(6)) $(OPEN_SCRIPT) flow/handoff_check.tcl > $(HANDOFF_CHECK)/$(1)_$(2).log 2>&1 \
+		|| { grep -E '^(MISMATCH|\[ERROR)' $(HANDOFF_CHECK)/$(1)_$(2).log || tail -5 $(HANDOFF_CHECK)/$(1)_$(2).log; exit 1; }
+endef
+
+# no view is rebuilt here, so a missing one fails
+handoff-check:
+	@for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "hand-off view $$view is missing"; exit 1; }; done
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_check,database,slow,$(SYNTH_LIBS),$(CHECK_SPEF_SLOW),,constraints/func.sdc)
+	$(call handoff_check,database,fast,$(HANDOFF_FAST_LIBS),$(CHECK_SPEF_FAST),,constraints/func.sdc)
+	$(call handoff_check,netlist,slow,$(SYNTH_LIBS),$(CHECK_SPEF_SLOW),,$(HANDOFF)/$(DESIGN_NAME)_func.sdc)
+	$(call handoff_check,netlist,fast,$(HANDOFF_FAST_LIBS),$(CHECK_SPEF_FAST),,$(HANDOFF)/$(DESIGN_NAME)_func.sdc)
+	$(call handoff_check,liberty,slow,$(SYNTH_LIBS),,$(HANDOFF)/$(DESIGN_NAME)_slow.lib,constraints/func.sdc)
+	$(call handoff_check,liberty,fast,$(HANDOFF_FAST_LIBS),,$(HANDOFF)/$(DESIGN_NAME)_fast.lib,constraints/func.sdc)
+	$(call handoff_check,lef,all,,,,)
+	$(call handoff_check,scan_sdc,slow,$(SYNTH_LIBS),,,$(HANDOFF)/$(DESIGN_NAME)_scan_shift.sdc)
+	klayout -zz -r flow/handoff_gds.py -rd gds=$(abspath $(HANDOFF)/$(DESIGN_NAME).gds) -rd cell=$(DESIGN_NAME) \
+		-rd free_layer=$(HANDOFF_FREE_LAYER_GDS) -rd out=$(CHECK_DIR)/gds.tsv > $(HANDOFF_CHECK)/gds.log 2>&1 \
+		|| { tail -5 $(HANDOFF_CHECK)/gds.log; exit 1; }
+	$(call handoff_check,compare,all,,,,)
+	grep -E '^(setup|clock_to_output_max) +(slow|fast) +(sym_valid|tmcc_valid)|^largest|^(netlist|liberty) ' \
+		$(HANDOFF_CHECK)/handoff_check.rpt
+	tail -1 $(HANDOFF_CHECK)/handoff_check.rpt
