@@ -265,3 +265,33 @@ handoff-check:
 	grep -E '^(setup|clock_to_output_max) +(slow|fast) +(sym_valid|tmcc_valid)|^largest|^(netlist|liberty) ' \
 		$(HANDOFF_CHECK)/handoff_check.rpt
 	tail -1 $(HANDOFF_CHECK)/handoff_check.rpt
+
+# tables of doc/integration.rst: outline and pins, scan chains, and the clock arrival behind the
+# ports at each corner. they are read from the final DEF and SPEF as they stand, and no stage is
+# rebuilt for them, so a missing DEF or SPEF fails.
+TABLES := build/tables
+TABLES_RESULTS := $(RESULTS)
+TABLES_CHAINS := 9
+
+define port_clock_table
+	PORTS_DEF=$(abspath $(TABLES_RESULTS)/6_final.def) PORTS_SPEF=$(abspath $(TABLES_RESULTS)/6_final.spef) \
+	PORTS_LEFS="$(SYNTH_LEFS)" PORTS_LIBS="$(2)" PORTS_SDC=$(abspath constraints/func.sdc) PORTS_CORNER=$(1) \
+	PORTS_REPORT=$(abspath $(TABLES))/port_clocks_$(1).rpt \
+		$(OPEN_SCRIPT) flow/port_clock_report.tcl > $(TABLES)/port_clocks_$(1).log 2>&1 \
+		|| { tail -3 $(TABLES)/port_clocks_$(1).log; exit 1; }
+endef
+
+.PHONY: tables
+tables: flow/pin_table.tcl flow/scan_chain_table.tcl flow/port_clock_report.tcl
+	@for file in $(TABLES_RESULTS)/6_final.def $(TABLES_RESULTS)/6_final.spef; do \
+		test -s $$file || { echo "$$file is missing"; exit 1; }; done
+	rm -rf $(TABLES)
+	mkdir -p $(TABLES)
+	PINS_DEF=$(abspath $(TABLES_RESULTS)/6_final.def) PINS_LEFS="$(SYNTH_LEFS)" PINS_OUT=$(abspath $(TABLES))/pins.rst \
+		$(OPEN_SCRIPT) flow/pin_table.tcl > $(TABLES)/pins.log 2>&1 || { tail -3 $(TABLES)/pins.log; exit 1; }
+	CHAINS_DEF=$(abspath $(TABLES_RESULTS)/6_final.def) CHAINS_LEFS="$(SYNTH_LEFS)" CHAINS_COUNT=$(TABLES_CHAINS) \
+	CHAINS_OUT=$(abspath $(TABLES))/scan_chains.rst \
+		$(OPEN_SCRIPT) flow/scan_chain_table.tcl > $(TABLES)/scan_chains.log 2>&1 || { tail -3 $(TABLES)/scan_chains.log; exit 1; }
+	$(call port_clock_table,slow_1p08V_125C,$(SYNTH_LIBS))
+	$(call port_clock_table,fast_1p32V_m40C,$(HANDOFF_FAST_LIBS))
+	cat $(TABLES)/port_clocks_slow_1p08V_125C.rpt $(TABLES)/port_clocks_fast_1p32V_m40C.rpt
