@@ -70,11 +70,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=two_frames +seed=1",
       "+test=noisy +seed=2",
       "+test=bch_core_reset +seed=3",
-      "+test=no_converge_fabric_reset +seed=4",
-      "+test=hypotheses +seed=5",
+      "+test=no_converge_hypotheses +seed=4",
       "+test=workload +seed=6",
       "+test=config +seed=7"
     ]

@@ -35,7 +35,7 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - medium
      - 34,782 TMCC symbols do not divide into 120 slots, and surplus symbols misalign every later codeword.
      - 290 TMCC symbols in each of the first 119 slots and 272 in the last. The loader takes exactly 34,782 from each frame start.
-     - Bench run two_frames (the second codeword bit-exact).
+     - Bench run workload (the second of two consecutive frames decodes bit-exact).
    * - R5
      - low
      - 11 lanes were rejected for the wrong reason (posterior depth).
@@ -50,17 +50,17 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - high
      - A write in the first hclk cycle after hresetn rose was lost in a reset synchroniser.
      - hresetn is released synchronously as AHB-Lite defines, with no synchroniser on the fabric side.
-     - Bench run no_converge_fabric_reset.
+     - Bench runs no_converge_hypotheses (a write and read-back in the first hclk cycle after hresetn rises at start-up) and bch_core_reset (reads, a write and a read-back in the first hclk cycle after the fabric reset alone in mid-frame).
    * - R8
      - medium-high
      - A fabric reset or a register write changed the configuration under a live qualifier in mid-frame.
      - Shadows in the clk domain, loaded only at a frame boundary or while not locked.
-     - Bench runs no_converge_fabric_reset, bch_core_reset and noisy.
+     - Bench run bch_core_reset (hresetn alone in mid-frame 1, in the data phase of a write: codeword 1 keeps its own emergency bit position and slot map, and the reset values load at the frame boundary; a slot-map commit in mid-frame 2) and bench run noisy (a settings commit in mid-frame).
    * - R9
      - medium
      - A reset of one domain cleared only one end of a toggle crossing, giving false interrupts or stale status.
      - Each reset is synchronised into the other domain and clears both ends.
-     - Bench runs config (core reset alone) and no_converge_fabric_reset (fabric reset alone).
+     - Bench runs config (core reset alone after a serviced interrupt: no new interrupt, idle status) and bch_core_reset (fabric reset alone: IRQ_STATUS 0 and STATUS 3 in the first hclk cycle after it, then the locked core's status).
    * - R10
      - medium
      - A core reset in mid-packet dropped tmcc_valid inside the host's window.
@@ -85,12 +85,12 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - high
      - After a core reset alone the receiver ran on reset settings and never got the programmed ones.
      - The fabric side requests a load each time the core leaves reset. The core loads at once while not locked and searches again.
-     - Bench run bch_core_reset (settings apply again after the reset).
+     - Bench run bch_core_reset (rst_n alone in mid-packet, symbols from the first clk cycle after the core reset ends, and the programmed settings apply again).
    * - S3
      - high
      - A cut packet had no boundary in the stream.
      - The offered word stays until taken, then a closing word with tmcc_last and the new output tmcc_error.
-     - Bench run workload (cut and closing word).
+     - Bench runs workload (a cut with a word on offer and its closing word, and a cut before the first word that gives the closing word alone) and noisy (the high-water mark in the cycle that takes word 379: no closing word).
    * - S4
      - high
      - Settings changed at a frame boundary reached the codeword still being decoded.

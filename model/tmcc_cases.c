@@ -457,6 +457,125 @@ static void write_case(const char *directory, const char *name, const struct tmc
         fprintf(file, "%08X\n", receiver->codewords[c].ews_flag);
     fprintf(file, "FFFFFFFF\n");
     close_case(file);
+
+    /* bch decoding time of each codeword, as BCH_CYCLES reports it */
+    file = open_case(directory, name, "cyc");
+    for (size_t c = 0; c < receiver->codeword_total; c++)
+        fprintf(file, "%08X\n", (unsigned)receiver->codewords[c].bch.cycles);
+    fprintf(file, "FFFFFFFF\n");
+    close_case(file);
+}
+
+/*
+ * Steered slots drive the derotator's loop into its limits. Each TMCC symbol is sent at the angle
+ * that the receiver's own phase turns into a decided symbol with a phase error beyond the clamp:
+ * +127 for rise_slots slots, which saturates the integrator high, then -128 for fall_slots slots,
+ * which carries it to the low limit. Its real part takes the sign of the codeword bit and, at the
+ * case's LLR scale, saturates the LLR. From first_slot to the end of the stream every pilot is
+ * aimed along the slot's sync sum, because a spinning NCO would otherwise give random polarity
+ * tests and false frame starts.
+ */
+struct steering {
+    int first_slot;
+    int rise_slots;
+    int fall_slots;
+};
+
+#define STEER_MAGNITUDE 400.0
+#define STEER_ANGLE (40.0 * acos(-1.0) / 180.0)
+
+struct guide {
+    struct tmcc_receiver receiver;
+    size_t fed;
+    int integ_high;
+    int integ_low;
+    int out_of_step;
+};
+
+static void guide_feed(struct guide *guide, const struct stream *stream)
+{
+    while (guide->fed < stream->length) {
+        tmcc_receiver_symbol(&guide->receiver, stream->sym_i[guide->fed], stream->sym_q[guide->fed]);
+        guide->fed++;
+        if (guide->receiver.integ == 524287)
+            guide->integ_high = 1;
+        if (guide->receiver.integ == -524288)
+            guide->integ_low = 1;
+    }
+}
+
+/* r = y e^(j theta) j^k, so that the receiver derotates it to magnitude e^(j angle) */
+static void aimed_symbol(struct stream *stream, const struct tmcc_receiver *receiver, int k, double magnitude,
+                         double angle)
+{
+    double theta = 2.0 * acos(-1.0) * (double)((receiver->phase >> 8) & 4095) / 4096.0;
+    double turn = angle + theta + k * acos(-1.0) / 2.0;
+    int sym_i = clip((int)lround(magnitude * cos(turn)));
+    int sym_q = clip((int)lround(magnitude * sin(turn)));
+
+    if (sym_i == -1 && sym_q == -1)
+        sym_q = 0;
+    stream_push(stream, sym_i, sym_q);
+}
+
+static void add_steered_slot(struct stream *stream, struct channel *channel, const struct tmcc_config *config,
+                             int inverted, const uint8_t *codeword, int first_bit, struct guide *guide,
+                             int tmcc_sign)
+{
+    for (int k = 0; k < config->slot_length; k++) {
+        int pilot = k >= TMCC_SYNC_LENGTH && k >= config->pilot_offset
+                    && k < config->pilot_offset + config->pilot_length;
+        int tmcc = k >= TMCC_SYNC_LENGTH && !pilot && k >= config->tmcc_offset
+                   && k < config->tmcc_offset + config->tmcc_length;
+        int n = first_bit + k - config->tmcc_offset;
+
+        guide_feed(guide, stream);
+        if (guide->receiver.state != TMCC_LOCKED || (guide->receiver.index + 1) % config->slot_length != k)
+            guide->out_of_step = 1;
+
+        if (pilot) {
+            double angle = atan2((double)guide->receiver.sync_im, (double)guide->receiver.sync_re);
+
+            aimed_symbol(stream, &guide->receiver, k, STEER_MAGNITUDE, angle);
+        } else if (tmcc && tmcc_sign != 0) {
+            int bit = codeword && n < TMCC_CODEWORD_BITS ? codeword[n] : random_bit(&channel->random);
+            double angle = (bit ? acos(-1.0) : 0.0) + tmcc_sign * STEER_ANGLE;
+
+            aimed_symbol(stream, &guide->receiver, k, STEER_MAGNITUDE, angle);
+        } else if (k < TMCC_SYNC_LENGTH) {
+            channel_symbol(stream, channel, (int)((config->sync_word >> (31 - k)) & 1) ^ inverted, k);
+        } else if (tmcc && codeword && n < TMCC_CODEWORD_BITS) {
+            channel_symbol(stream, channel, codeword[n], k);
+        } else {
+            channel_symbol(stream, channel, random_bit(&channel->random), k);
+        }
+    }
+    guide_feed(guide, stream);
+}
+
+/* a frame whose slots from steer->first_slot on are steered, then filler slots likewise */
+static void add_steered_frame(struct stream *stream, struct channel *channel, const struct tmcc_config *config,
+                              const uint8_t *codeword, const struct steering *steer, int fillers,
+                              struct guide *guide)
+{
+    int per_slot = tmcc_slot_bits(config);
+
+    for (int slot = 0; slot < config->slot_count + fillers; slot++) {
+        int in_frame = slot < config->slot_count;
+        int sign = 0;
+
+        if (slot >= steer->first_slot && slot < steer->first_slot + steer->rise_slots)
+            sign = 1;
+        else if (slot >= steer->first_slot + steer->rise_slots
+                 && slot < steer->first_slot + steer->rise_slots + steer->fall_slots)
+            sign = -1;
+
+        if (slot < steer->first_slot)
+            add_slot(stream, channel, config, slot == 0, codeword, slot * per_slot);
+        else
+            add_steered_slot(stream, channel, config, in_frame && slot == 0, in_frame ? codeword : NULL,
+                             slot * per_slot, guide, sign);
+    }
 }
 
 /* dense-frame cases */
@@ -479,18 +598,26 @@ struct case_spec {
     int max_iterations;
     int frames;
     struct frame_spec frame[2];
+    int llr_scale;
+    struct steering steer;
+    int restart_slots;
 };
 
 /*
+ * restart_slots is the margin of a run that restarts the symbols after a core reset. Its search
+ * starts somewhere in the RESTART_LEAD symbols ahead of the sync field that many slots before the
+ * last frame, and from each such start the receiver must lock on the next slot and decode the last
+ * codeword as the whole stream does.
+ *
  * A success of -1 accepts either outcome. The iteration ranges and outcomes are what each case is
  * meant to exercise, and the seed is advanced until the generated stream shows them.
  */
 static const struct case_spec dense_cases[] = {
-    {"two_frames", 0x74660000, 26, 20, 2, {{60, 0, 0, 0, 1, 2, 1, 1}, {60, 1, 0, 0, 1, 2, 1, 1}}},
-    {"noisy", 0x6e6f0000, 26, 20, 1, {{190, 1, 5, 0, 4, 8, 1, 1}}},
-    {"bch", 0x62630000, 4097, 20, 2, {{40, 1, 12, 1, 1, 2, 1, 1}, {40, 0, 13, 0, 1, 2, 1, 0}}},
-    {"no_converge", 0x6e630000, 26, 20, 1, {{250, 0, 0, 0, 20, 20, 0, -1}}},
-    {"workload", 0x776b0000, 26, 3, 2, {{180, 0, 0, 0, 3, 3, 0, -1}, {60, 1, 0, 0, 1, 3, 1, 1}}},
+    {"two_frames", 0x74660000, 26, 20, 2, {{60, 0, 0, 0, 1, 2, 1, 1}, {60, 1, 0, 0, 1, 2, 1, 1}}, 0, {0, 0, 0}, 0},
+    {"noisy", 0x6e6f0000, 26, 20, 1, {{150, 1, 5, 0, 2, 4, 1, 1}}, 0, {0, 0, 0}, 0},
+    {"bch", 0x62630000, 4097, 20, 2, {{40, 1, 12, 1, 1, 2, 1, 1}, {40, 0, 13, 0, 1, 2, 1, 0}}, 0, {0, 0, 0}, 2},
+    {"no_converge", 0x6e630000, 26, 31, 1, {{250, 0, 0, 0, 20, 20, 0, -1}}, 40, {10, 15, 30}, 0},
+    {"workload", 0x776b0000, 26, 3, 2, {{180, 0, 0, 0, 3, 3, 0, -1}, {60, 1, 0, 0, 1, 3, 1, 1}}, 0, {0, 0, 0}, 0},
 };
 
 #define ATTEMPTS 64
@@ -525,6 +652,32 @@ static const char *dense_scenario(const struct case_spec *spec, const struct tmc
     return NULL;
 }
 
+#define RESTART_LEAD 20
+
+/* receivers whose search starts in the lead before the sync field at symbol sync, as after a core reset */
+static const char *restart_scenario(const struct tmcc_config *config, const struct stream *stream, size_t sync,
+                                    const struct tmcc_receiver *whole)
+{
+    const struct tmcc_codeword *last = &whole->codewords[whole->codeword_total - 1];
+    const char *problem = NULL;
+
+    for (size_t start = sync - RESTART_LEAD; start <= sync && !problem; start++) {
+        struct tmcc_receiver receiver;
+
+        tmcc_receiver_init(&receiver, config);
+        for (size_t n = start; n < stream->length; n++)
+            tmcc_receiver_symbol(&receiver, stream->sym_i[n], stream->sym_q[n]);
+        if (receiver.lock_total < 1
+            || receiver.locks[0].symbol != (long)(sync - start) + config->slot_length + TMCC_SYNC_LENGTH - 1)
+            problem = "restart does not lock on the slot after the first";
+        else if (receiver.codeword_total != 1 || receiver.codewords[0].decode_result != last->decode_result
+                 || memcmp(receiver.codewords[0].packet, last->packet, sizeof(last->packet)) != 0)
+            problem = "restart does not decode the last codeword as the whole stream does";
+        tmcc_receiver_free(&receiver);
+    }
+    return problem;
+}
+
 static void print_codewords(const char *name, const struct tmcc_receiver *receiver,
                             const struct sent_codeword *sent)
 {
@@ -555,11 +708,14 @@ static int dense_case(const char *directory, const struct case_spec *spec)
     config.max_iterations = spec->max_iterations;
     /* the bch case puts its emergency bit at an odd position, the second of a Chien pair */
     config.ews_position = spec->ews_position;
+    if (spec->llr_scale)
+        config.llr_scale = spec->llr_scale;
 
     for (int attempt = 0; attempt < ATTEMPTS; attempt++) {
         struct channel channel;
         struct stream stream;
         struct tmcc_receiver receiver;
+        const char *steering_problem = NULL;
 
         memset(&channel, 0, sizeof(channel));
         memset(&stream, 0, sizeof(stream));
@@ -575,12 +731,32 @@ static int dense_case(const char *directory, const struct case_spec *spec)
             make_codeword(&channel.random, config.ews_position, frame->ews_bit, frame->bch_errors,
                           frame->error_on_ews, &sent[f]);
             channel.sigma = frame->sigma;
-            add_frame(&stream, &channel, &config, sent[f].bits);
+            if (spec->steer.rise_slots && f == spec->frames - 1) {
+                struct guide guide;
+
+                memset(&guide, 0, sizeof(guide));
+                tmcc_receiver_init(&guide.receiver, &config);
+                add_steered_frame(&stream, &channel, &config, sent[f].bits, &spec->steer, 2, &guide);
+                if (guide.out_of_step)
+                    steering_problem = "steered slots out of step with the receiver";
+                else if (!guide.integ_high || !guide.integ_low)
+                    steering_problem = "steering left the integrator inside its limits";
+                tmcc_receiver_free(&guide.receiver);
+            } else {
+                add_frame(&stream, &channel, &config, sent[f].bits);
+            }
         }
-        add_filler_slots(&stream, &channel, &config, 2);
+        if (!spec->steer.rise_slots)
+            add_filler_slots(&stream, &channel, &config, 2);
 
         run_receiver(&config, &stream, &receiver);
-        problem = dense_scenario(spec, &receiver, sent);
+        problem = steering_problem ? steering_problem : dense_scenario(spec, &receiver, sent);
+        if (!problem && spec->restart_slots) {
+            size_t restart = (size_t)(2 + (spec->frames - 1) * config.slot_count - spec->restart_slots)
+                             * (size_t)config.slot_length;
+
+            problem = restart_scenario(&config, &stream, restart, &receiver);
+        }
         if (!problem) {
             write_case(directory, spec->name, &config, &stream, &receiver);
             printf("%-12s seed %llx  symbols %zu  offset %+.3f/128  hypothesis %d (nearest %d)\n",
@@ -605,13 +781,15 @@ static int dense_case(const char *directory, const struct case_spec *spec)
 }
 
 /*
- * A segment is accepted when a receiver that starts searching where the previous lock was lost
- * locks on one of the segment's first sync fields, at the segment's own hypothesis, and loses the
- * lock at the fourth noise slot. Otherwise the segment is drawn again. At the reset threshold a
- * window that overlaps the sync field by a few symbols, or one over random data, can pass both
- * search and verify and lock with the wrong slot timing, and the metric's |Re| + |Im| can favour a
- * neighbouring hypothesis at some carrier phases.
+ * A segment of SEGMENT_FILLERS filler slots and four noise slots is accepted when a receiver that
+ * starts searching where the previous lock was lost locks on one of the segment's sync fields, at
+ * the segment's own hypothesis, and loses the lock at the fourth noise slot. Otherwise the segment
+ * is drawn again. At the reset threshold a window that overlaps the sync field by a few symbols,
+ * or one over random data, can pass both search and verify and lock with the wrong slot timing,
+ * and the metric's |Re| + |Im| can favour a neighbouring hypothesis at some carrier phases.
  */
+#define SEGMENT_FILLERS 2
+
 static int segment_locks(const struct tmcc_config *config, const struct stream *stream, size_t restart,
                          size_t start, int hypothesis, struct tmcc_receiver *receiver)
 {
@@ -627,8 +805,8 @@ static int segment_locks(const struct tmcc_config *config, const struct stream *
         return 0;
     locked = receiver->locks[0].symbol - offset;
     return receiver->locks[0].hypothesis == hypothesis && locked % slot == TMCC_SYNC_LENGTH - 1
-           && locked / slot >= 1 && locked / slot <= 3
-           && receiver->locks[0].lost - offset == 7 * slot + TMCC_SYNC_LENGTH - 1;
+           && locked / slot >= 1 && locked / slot < SEGMENT_FILLERS
+           && receiver->locks[0].lost - offset == (SEGMENT_FILLERS + 3) * slot + TMCC_SYNC_LENGTH - 1;
 }
 
 static int hypotheses_case(const char *directory)
@@ -657,8 +835,8 @@ static int hypotheses_case(const char *directory)
             stream.length = start;
             channel.frequency = (h - 8) * bin + random_range(&channel.random, -bin / 4, bin / 4);
             channel.phase = (uint32_t)random_next(&channel.random);
-            add_filler_slots(&stream, &channel, &config, 4);
-            for (int slot = 0; slot < 5; slot++)
+            add_filler_slots(&stream, &channel, &config, SEGMENT_FILLERS);
+            for (int slot = 0; slot < TMCC_MISS_LIMIT; slot++)
                 add_noise_slot(&stream, &channel, &config);
 
             accepted = segment_locks(&config, &stream, restart, start, h, &receiver);
