@@ -68,8 +68,10 @@ Word 379 holds TMCC bits 12,128 to 12,149 in bits 31 to 10 and zeros in bits 9 t
 ``tmcc_error`` is high only together with ``tmcc_last``. It is high on word 379 of a codeword whose
 BCH decoding failed, and on the closing word of a cut packet. A packet is cut when the symbol buffer
 reaches its high-water mark while the packet is being read out. The word on offer stays until it is
-taken, and one closing word follows with data 0 and ``tmcc_last`` and ``tmcc_error`` high. The host
-discards every packet whose last word has ``tmcc_error`` high. The next packet always starts with word
+taken, and one closing word follows with data 0 and ``tmcc_last`` and ``tmcc_error`` high. A cut
+while the closing word of an earlier cut is still on offer gives no closing word of its own, since
+no word of that packet has been offered. The host discards every packet whose last word has
+``tmcc_error`` high. The next packet always starts with word
 0 of a new codeword.
 
 A core reset drops ``tmcc_valid`` at a clock edge, two cycles after ``rst_n`` falls. A word accepted
