@@ -82,3 +82,12 @@ that changed the design or the flow.
      - 0 (router), LVS clean
      - 921,775
      - supply.rst
+   * - 8 closure, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --record: SIGNOFF PASS
+     - +0.684
+     - 0
+     - +0.088 (fast)
+     - 3
+     - 0 (router), 0 (deck), LVS clean
+     - 921,775
+     - signoff_3.rst, extra_rules.rst

@@ -11,100 +11,119 @@ decoded TMCC carries the emergency start bit. It is one flat level, `tmcc_top`, 
 
 Posterior macros lie along the north edge, the check-state macros in the turned west and east
 columns, the symbol buffer in the south-west corner, and the logic in the centre and the south band.
+The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
+left to the chip.
 
-**Status: not signed off.** The whole sign-off run on the routed database of commit 9ac239f (run 5) passed every
-check it judged, timing at all three corners in both modes included. Its DRC and LVS found no GDS,
-because a rebuild of the final stage removed it while the run went on. The database was rebuilt with
-the same figures, and run 6 passed DRC (590 rules, no marker) and LVS on its GDS. The figures are not
-yet recorded in runs/signoff.csv, which stands in signoff/pending. RTL freeze starts at commit
-0ec17ce.
+**Status: signed off.** The whole sign-off run 8 (`make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 050db3d, every stage rebuilt with eight threads) gave SIGNOFF PASS with nothing
+pending, and the project's own checks passed in the same run. Its figures are recorded in
+runs/signoff.csv, and runs/signoff_3.rst has the report's lines. RTL freeze starts at commit 0ec17ce.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 5 (`make signoff` stages at commit 9ac239f, eight threads)
-and from run 6 (DRC and LVS of the same database, rebuilt at commit 07ea930) as the run column says. Slack is signoff's, on extracted parasitics with 5% OCV.
+Figures are from the whole sign-off run 8 (commit 050db3d), as recorded in runs/signoff.csv, and
+from the project's own checks in the same run. Slack is signoff's, on extracted parasitics with 5%
+OCV. The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| core clock, setup | 11.111 ns at slow_1p08V_125C, 0.33 ns uncertainty | +0.683 ns (typ +1.212, fast +1.517) | 5 |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.029 ns fast, +0.177 ns slow | 5 |
-| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift +9.95 ns) | 5 |
-| clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.71 ns (flow/clock_report.tcl), mean arrival 1.68 ns (signoff) | 5 |
-| clock skew | at most 0.6 ns | 0.316 ns over flops and SRAM pins, 0.212 ns over registers (signoff) | 5 |
-| port budgets | 4.4 ns in, 5.5 ns stream, 9 ns AHB | met, port registers within 0.123 ns of the mean arrival | 5 |
-| stall share | at most 10% of decoder cycles | 1.08% | bench workload |
-| cycles an iteration | 13,158 plus drain and stall | 13,322 | bench workload |
-| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare | bench workload |
-| static IR drop | at most 3% a rail | 0.04% (fed at the TopMetal1 straps, the block's pins) | 5 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | no wire above Metal5, TopMetal2 empty | 5 |
-| outline and utilisation | 1:1 to 1.3:1, 54% start | 2,850.24 x 2,800.98 um (1.018), 56.5% | 5 |
-| router DRC, antennas | none | 0 and 0 | 5 |
-| DRC, LVS | none | no marker of 590 rules, LVS clean over 295,263 instances | 6 |
-| cells | about 31,000 planned | 43,065 synthesized, 41,005 logic cells | 5 |
-| power | none set | 61.5 mW in the workload's decoder window (typical corner) | 5 |
-| coverage | 90% lines and branches | 98.8% lines, 98.7% branches | 5 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% and 80% | 5 |
-
+| target | requirement | measured in run 8 |
+|---|---|---|
+| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty | +0.684 ns (typical +1.213, fast +1.518) |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.088 ns fast, +0.306 ns slow |
+| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +9.957 ns) |
+| clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.710 ns (flow/clock_report.tcl), mean arrival 1.684 ns (signoff) |
+| clock skew | at most 0.6 ns | 0.311 ns over flops and SRAM pins, 0.207 ns over registers (signoff) |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.122 ns of the mean arrival |
+| stall share | at most 10% of decoder cycles | 1.081% (bench workload) |
+| cycles an iteration | 13,158 plus stall | 13,322 (bench workload) |
+| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.26% (3.1 mV), fed at the strap ends |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required |
+| outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um (8,101,417 um2), 1.017 |
+| utilisation | 54% at the start | 56.1% placed, 56.5% routed |
+| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean |
+| cells | 43,065 planned (corrected to the first synthesis), at most 1.5 x 62,000 | 43,065 from synthesis, 52,042 placed with scan, tree and repair |
+| power | none set | 61.5 mW in the workload's decoder window (typical corner) |
+| coverage | 90% of lines and branches | 99.3% lines, 99.2% branches |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 |
+| bench time | all runs under 40 s (under 30 s aimed) | 22.0 s for five runs in Verilator (signoff's figure) |
 
 ## Closed and open
 
-Closed in runs 5 and 6: bench, coverage, mutants, gate-level simulation of the synthesized and final
-netlists, size, equivalence (final to synthesized, and to the RTL), structure, crossings, placement,
-macros, grid, routing, antennas, power, IR drop, corners, parasitics, slack, clocks, electrical, SDC,
-constraints and exceptions, the goals (stall share and decode slack), DRC and LVS. The project's own checks
-pass: floorplan, clock insertion and skew, scan shift through all nine chains, and the four-state
-reset check.
+Closed in run 8: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
+simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
+to the RTL, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC,
+LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, the six goals and
+the twelve planted faults), the project's own checks (floorplan, constraints, clock insertion and
+skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
+views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
+inside the kit's SRAM layouts. Its extra rule set had not finished after more than three hours on
+one core when this was written (runs/extra_rules.rst).
 
-Open:
+Open and known weaknesses:
 
-- runs/signoff.csv holds no recorded figures yet, so signoff's record check fails until a whole
-  run with `--record` is committed. Runs 5 and 6 together cover every other check, but no single
-  whole run has passed, so the design is not signed off.
 - The standard's LDPC parity-check table and frame tables are not available to the project. The
   schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
   model stands in for the standard's frame. Loading the standard's table changes only the ROM
   contents and the test cases.
-- The design has 43,065 cells against the requirements' estimate of 31,000, mostly in the front end
-  (runs/synthesis.rst). The locked limit of 62,000 planned cells is twice the requirements' figure.
-- The testbench's runs take about 40 to 45 seconds together in Verilator, at the edge of the
-  40-second budget, because the design simulates at 35,000 to 45,000 cycles a second.
-- Mutants that survive the bench: a stuck bit of the BCH_CYCLES snapshot (no exact cycle count is
-  specified to test against), the missing reset of `u_bch.u_stream.tmcc_mode`, an inverted clock on
-  one check-state macro, the AHB write flag inverted under `hready`, `u_derotator.sync_complete` stuck
-  at 1, `error_sync_end` inverted, `u_symbol_buffer.unpack_start` stuck at 1, and `read_valid`
-  inverted in the decoder's lane load. Each needs a better test.
-- Not provoked by the bench: a cut packet's closing word alone and word 379 taken in the cut cycle,
-  derotator saturation, read sizes other than word and unaligned addresses. Internal rules (stall
-  clears within 17 cycles, write-back bounds) are checked by assertions in the RTL, which the
-  four-state simulator sees only after the core reset is known.
-- The IR drop of 0.04% is fed at every TopMetal1 pin shape of the block, which flatters it. The
-  chip's real feed points are not known here, and the requirement's 3% is shared with the chip's
-  own drop. Metal fill, the density rules and the kit's extra DRC rules were not run.
-- After a core reset the first frame can be missed, because a window over data can pass the
-  detection threshold and cost a slot in verify. The bench restarts eight slots ahead of a frame for
-  that reason.
-
+- Seven mutants of signoff's draw survive the bench, each unreachable by a valid input
+  (27 of 30 and 16 of 20 are caught, against bars of 26 and 14):
+  - `u_regfile.u_status.result_bch_cycles[11]` stuck at 0: every count that the specification allows
+    lies between 12,983 and 13,049, where bit 11 is 0. The bench checks the exact count.
+  - `u_bch.u_stream.tmcc_mode` without reset: it is read only with column group 33, and the pass that
+    reaches that group loads it first.
+  - clock inverted at `u_ldpc.u_check1.u_macro`: in zero-delay simulation the macro samples the same
+    inputs half a cycle early. Its reads are at least two cycles apart and a write never drives its
+    output, so no port sees the change.
+  - `u_derotator.sync_complete` stuck at 1 and `error_sync_end` inverted: both act only in a slot whose
+    sync field is partly seen, which is only the slot of the lock, and there the sync sum is 0.
+  - `u_symbol_buffer.unpack_start` stuck at 1 (the iteration limit that travels with a codeword): the
+    copies differ only if the next codeword's first LLR arrives before the current load ends, and the
+    loader drains faster than symbols arrive.
+  - `read_valid` inverted in the lane's check-state load: the lane loads one cycle early from prefetch
+    registers that are already stable.
+- When a second cut meets the closing word of an earlier cut still on offer, no closing word follows
+  for the second packet. No word of it has left the block, and the specification states this, but the
+  host learns of that cut only from STREAM_OVERRUN.
+- The bench's aim at word 379 in the cycle of a cut is a measured cycle (the specification gives no
+  latency from a symbol to the high-water decision), and the window in which a cut gives the closing
+  word alone (about 67 cycles) is not specified.
+- After a core reset the first frame can be missed, because a window over data can pass the detection
+  threshold and cost a slot in verify. The bench starts 20 data symbols ahead of a sync field.
+- The block is delivered without metal fill, so the kit's density rules are left to the filled chip
+  (doc/integration.rst). Current density in the grid is not judged (the largest segment current is
+  0.66 mA, runs/supply.rst).
+- The hand-off SPEF is the flow's nominal extraction with its capacitance scaled by 1.12 and 0.88.
+  Sign-off extracts less capacitance, so hand-off arcs read up to 0.074 ns later than sign-off's
+  (runs/handoff.rst). The Liberty views' delay arcs carry no OCV derate.
+- Capture mode (`scan_en` low, `test_mode` high) has no constraint mode of its own, and no ATPG was
+  run. The SRAM arrays are not testable from the pins, since their BIST ports are tied off.
 
 ## Building and testing
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, a C
-compiler, the synthesis, place-and-route, simulation and equivalence tools listed in
+compiler, KLayout, the synthesis, place-and-route, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst), and the `signoff` command, which is the project's sign-off. Only
 its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation and four-state reset check |
-| `make signoff` | every stage to GDS, the hand-off views in build/handoff/, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ |
+| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars) |
 | `make cases` | regenerates tests/cases/ from the C model |
-| `make place`, `make final`, `make handoff` | the flow to placement, to the final routed database and GDS, and the hand-off views (GDS, LEF, Liberty at the slow and fast corners, scan-inserted netlist, SPEF, SDC of both modes) |
+| `make place`, `make final` | the flow to placement, and to the final routed database and GDS |
+| `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes), and each view read back against the database |
+| `make tables` | the pin, scan chain and port clock tables of doc/integration.rst, from the final database |
 
 The project's own checks stand where the sign-off command does not measure: `flow/check_floorplan.tcl`
 (utilisation, outline, macro places and orientations, keep-outs, pin sides, the SRAM pin to row rule,
-routing layers, scan chains), `flow/clock_report.tcl` (insertion delay and skew over every flop and
-SRAM clock pin), `tests/scan` (a shift through each of the nine chains on the scan-inserted netlist)
-and `tests/xcheck` (no unknown control output after reset, in four states). The requirement-3 figures
-come from the testbench's workload run and are judged by the goals in the locked limits.
+routing layers, scan chains), `flow/check_constraints.tcl` (every query of both modes matches, no
+endpoint is untimed, false paths are hold-only), `flow/clock_report.tcl` (insertion delay and skew over
+every flop and SRAM clock pin), `tests/scan` (a shift through each of the nine chains on the
+scan-inserted netlist), `tests/xcheck` (no unknown control output or register after reset, in four
+states) and `flow/handoff_check.tcl`. Each was seen to fail on a bad input: twelve of these are
+signoff's faults entries (runs/faults.rst), and the hand-off check's are in runs/handoff.rst. The
+requirement-3 figures come from the testbench's workload run and are judged by the goals in the
+locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
 ## Repository
 
@@ -113,10 +132,10 @@ come from the testbench's workload run and are judged by the goals in the locked
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench, its runs in tb/runs.txt |
 | model/ | C reference model, test case generator, LDPC schedule generator |
-| tests/ | generated test cases, scan shift simulation, four-state reset check |
+| tests/ | generated test cases, planted faults, scan shift simulation, four-state reset check |
 | constraints/ | func.sdc and scan_shift.sdc |
-| flow/ | layout settings, hooks and the flow's own checks |
+| flow/ | layout settings, hooks, hand-off scripts and the flow's own checks |
 | tools/ | tool commands, synthesis script, tool versions |
 | signoff/ | sign-off configuration, locked limits, open items |
-| doc/ | specification, interface, design review |
-| runs/ | runs table and run records |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | runs table, run records and runs/signoff.csv |
