@@ -41,11 +41,11 @@ OCV. The integration notes are in doc/integration.rst, and the runs table in run
 | outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um (8,101,417 um2), 1.017 |
 | utilisation | 54% at the start | 56.1% placed, 56.5% routed |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean |
-| cells | 43,065 planned (corrected to the first synthesis), at most 1.5 x 62,000 | 43,065 from synthesis, 52,042 placed with scan, tree and repair |
+| cells | 43,065 planned (corrected to the synthesized figure), at most 1.5 x 62,000 from synthesis | 43,065 from synthesis, 52,042 placed with scan, tree and repair |
 | power | none set | 61.5 mW in the workload's decoder window (typical corner) |
 | coverage | 90% of lines and branches | 99.3% lines, 99.2% branches |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 |
-| bench time | all runs under 40 s (under 30 s aimed) | 22.0 s for five runs in Verilator (signoff's figure) |
+| bench time | all runs under 40 s, about 30 s aimed | 22.0 s for five runs in Verilator (signoff's figure) |
 
 ## Closed and open
 
@@ -65,8 +65,9 @@ Open and known weaknesses:
   schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
   model stands in for the standard's frame. Loading the standard's table changes only the ROM
   contents and the test cases.
-- Seven mutants of signoff's draw survive the bench, each unreachable by a valid input
-  (27 of 30 and 16 of 20 are caught, against bars of 26 and 14):
+- Seven mutants of signoff's draw survive the bench (27 of 30 and 16 of 20 are caught, against bars
+  of 26 and 14). By the reasoning below, which is not a proof, none of them can be reached by a valid
+  input:
   - `u_regfile.u_status.result_bch_cycles[11]` stuck at 0: every count that the specification allows
     lies between 12,983 and 13,049, where bit 11 is 0. The bench checks the exact count.
   - `u_bch.u_stream.tmcc_mode` without reset: it is read only with column group 33, and the pass that
@@ -120,8 +121,9 @@ routing layers, scan chains), `flow/check_constraints.tcl` (every query of both 
 endpoint is untimed, false paths are hold-only), `flow/clock_report.tcl` (insertion delay and skew over
 every flop and SRAM clock pin), `tests/scan` (a shift through each of the nine chains on the
 scan-inserted netlist), `tests/xcheck` (no unknown control output or register after reset, in four
-states) and `flow/handoff_check.tcl`. Each was seen to fail on a bad input: twelve of these are
-signoff's faults entries (runs/faults.rst), and the hand-off check's are in runs/handoff.rst. The
+states) and `flow/handoff_check.tcl`. Each was seen to fail on a bad input: the first five through
+the twelve faults entries of the sign-off configuration (runs/faults.rst), and the hand-off check as
+runs/handoff.rst records. The
 requirement-3 figures come from the testbench's workload run and are judged by the goals in the
 locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
