@@ -91,3 +91,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 921,775
      - signoff_3.rst, extra_rules.rst
+   * - 9 release 1.0, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --release: SIGNOFF PASS
+     - +0.684
+     - 0
+     - +0.088 (fast)
+     - 3
+     - 0 (router), 0 (deck), LVS clean
+     - 921,775
+     - release.rst

@@ -1,0 +1,26 @@
+Whole sign-off run 9: release 1.0
+=================================
+
+Run 9 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit 80af312, the release 1.0 commit, which holds runs/signoff.csv from run 8. Every stage was
+rebuilt with eight threads, the hand-off views were built and read back (HANDOFF PASS), and the
+floorplan check, the scan shift simulation (``SCAN PASS: 9 chains, 2829 shift cycles``) and the
+four-state reset check (``XCHECK PASS``) passed before the command ran. It took 62 minutes. The
+rebuilt 6_final.def has the same sha256 as in run 8 (e21a7c63...), and ``strmcmp`` found the GDS
+equal to the one that the kit's deck checked (runs/extra_rules.rst).
+
+The verdict, with the release bars::
+
+    PASS  drc          3 of 3 items passed, 2827 s
+    PASS  lvs          11 of 11 items passed, 2842 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 131 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of
+report.json that the README's table quotes is equal to run 8's (setup +0.684 ns, hold +0.088 ns,
+clock latency 1.684 ns, skew 0.207 ns, drop 0.259%, power 61.5 mW, 43,065 cells, coverage 99.3%
+and 99.2%, mutants 90% and 80%, stall share 1.081%, 13,322 cycles an iteration), except the bench's
+time in Verilator, 24.3 s against 22.0 s.

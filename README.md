@@ -14,15 +14,18 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip.
 
-**Status: signed off.** The whole sign-off run 8 (`make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of commit 050db3d, every stage rebuilt with eight threads) gave SIGNOFF PASS with nothing
-pending, and the project's own checks passed in the same run. Its figures are recorded in
-runs/signoff.csv, and runs/signoff_3.rst has the report's lines. RTL freeze starts at commit 0ec17ce.
+**Status: signed off, release 1.0 is commit 80af312.** The whole sign-off run 8 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 050db3d, every stage rebuilt with eight
+threads) gave SIGNOFF PASS with nothing pending, and the project's own checks passed in the same run.
+Its figures are recorded in runs/signoff.csv, and runs/signoff_3.rst has the report's lines. Run 9
+(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 80af312) gave SIGNOFF PASS under
+the release bars with the same figures (runs/release.rst). RTL freeze starts at commit 0ec17ce.
 
 ## Targets and results
 
 Figures are from the whole sign-off run 8 (commit 050db3d), as recorded in runs/signoff.csv, and
-from the project's own checks in the same run. Slack is signoff's, on extracted parasitics with 5%
+from the project's own checks in the same run. The release run 9 (commit 80af312) gave the same
+figures, apart from the bench's time (24.3 s). Slack is signoff's, on extracted parasitics with 5%
 OCV. The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
 | target | requirement | measured in run 8 |
