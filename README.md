@@ -59,8 +59,8 @@ LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exception
 the twelve planted faults), the project's own checks (floorplan, constraints, clock insertion and
 skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
 views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
-inside the kit's SRAM layouts. Its extra rule set had not finished after more than three hours on
-one core when this was written (runs/extra_rules.rst).
+inside the kit's SRAM layouts. Its extra rule set had not finished after four and a half hours on
+one core, and its result is open (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
