@@ -28,6 +28,6 @@ Extra rules
 -----------
 
 The extra rule set runs as one KLayout job on one core. It started at 00:00 together with the main
-tables and had not finished at 04:28, after 290 minutes of processor time, when this record was last
+tables and had not finished at 04:28, after about 300 minutes of processor time, when this record was last
 committed; it writes no progress of its own. Its result is still open. The release GDS is the same
 layout (runs/release.rst), so the result, when it comes, applies to release 1.0.
