@@ -187,12 +187,39 @@ def attribute(instances, inputs, outputs, sinks, drivers):
     for name in instances:
         forward(name, set())
 
+    # clock buffers by the units of the registers, gates and macros they clock
+    clocked = {}
+
+    def clock_forward(name, trail):
+        if name in clocked:
+            return clocked[name]
+        if name in trail:
+            return {"other": 1.0}
+        trail.add(name)
+        shares = defaultdict(float)
+        loads = [load for net in outputs[name] for load in sinks.get(net, [])]
+        for load in loads:
+            if cell_class(load, instances[load]) == "clock tree":
+                part = clock_forward(load, trail)
+            else:
+                part = units[load]
+            for unit, share in part.items():
+                shares[unit] += share / len(loads)
+        if not loads:
+            shares["other"] = 1.0
+        trail.discard(name)
+        clocked[name] = dict(shares)
+        return clocked[name]
+
     # logic that reads only the read registers and the rotation is the read shifter
     for name, cell in instances.items():
         if cell_class(name, cell) == "logic" and "decoder lanes" in units[name]:
             if backward(name, set()) <= {"decoder read path"}:
                 units[name] = {"decoder read path": 1.0}
-    return units
+    for name, cell in instances.items():
+        if cell_class(name, cell) == "clock tree":
+            clock_forward(name, set())
+    return units, clocked
 
 
 def read_power(path):
@@ -253,10 +280,11 @@ def main():
 
     netlist = os.path.join(windows[0][1], "layout", "final.v")
     instances, inputs, outputs, sinks, drivers = read_netlist(netlist, directions)
-    units = attribute(instances, inputs, outputs, sinks, drivers)
+    units, clocked = attribute(instances, inputs, outputs, sinks, drivers)
 
     by_unit = []
     by_class = []
+    matrices = []
     totals = []
     for name, folder in windows:
         power = read_power(os.path.join(folder, "power", "instances.tsv"))
@@ -267,17 +295,27 @@ def main():
             fail(f"{name}: {len(missing)} instances not in {netlist}, first {missing[0]}")
         unit_mw = defaultdict(float)
         class_mw = defaultdict(float)
+        matrix = defaultdict(float)
         total = 0.0
         for instance, (cell, internal, switching, leakage, whole) in power.items():
             if abs(internal + switching + leakage - whole) > 1e-9 + 1e-6 * abs(whole):
                 fail(f"{name}: {instance} total differs from its parts")
             for unit, share in units.get(instance, {"other": 1.0}).items():
                 unit_mw[unit] += 1000.0 * whole * share
-            class_mw[cell_class(instance, cell)] += 1000.0 * (internal + switching)
+            kind = cell_class(instance, cell)
+            class_mw[kind] += 1000.0 * (internal + switching)
+            if kind == "clock tree" and instance in clocked:
+                owners = clocked[instance]
+            else:
+                owners = units.get(instance, {"other": 1.0})
+            for unit, share in owners.items():
+                matrix[(unit, kind)] += 1000.0 * (internal + switching) * share
+                matrix[(unit, "leakage")] += 1000.0 * leakage * share
             class_mw["leakage"] += 1000.0 * leakage
             total += 1000.0 * whole
         if abs(sum(unit_mw.values()) - total) > 1e-6 * total or abs(sum(class_mw.values()) - total) > 1e-6 * total:
             fail(f"{name}: the breakdown does not add up to the total")
+        matrices.append(matrix)
         by_unit.append(unit_mw)
         by_class.append(class_mw)
         totals.append(total)
@@ -291,6 +329,12 @@ def main():
     rows = [[kind] + [f"{mw.get(kind, 0.0):.2f}" for mw in by_class] for kind in CLASS_ORDER]
     rows.append(["total"] + [f"{total:.2f}" for total in totals])
     print(table("Power by class", rows, columns))
+    for (name, _), matrix in zip(windows, matrices):
+        owners = sorted({unit for unit, _ in matrix}, key=lambda unit: (UNIT_ORDER + [unit]).index(unit))
+        rows = [[unit] + [f"{matrix.get((unit, kind), 0.0):.2f}" for kind in CLASS_ORDER]
+                + [f"{sum(matrix.get((unit, kind), 0.0) for kind in CLASS_ORDER):.2f}"] for unit in owners]
+        print(table(f"Power by unit and class, {name} (mW), the clock tree by the units it clocks",
+                    rows, ["unit"] + CLASS_ORDER + ["total"]))
 
 
 if __name__ == "__main__":
