@@ -74,7 +74,8 @@
       "+test=bch_core_reset +seed=3",
       "+test=no_converge_hypotheses +seed=4",
       "+test=workload +seed=6",
-      "+test=config +seed=7"
+      "+test=config +seed=7",
+      "+test=operation +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

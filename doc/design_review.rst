@@ -55,7 +55,7 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - medium-high
      - A fabric reset or a register write changed the configuration under a live qualifier in mid-frame.
      - Shadows in the clk domain, loaded only at a frame boundary or while not locked.
-     - Bench run bch_core_reset (hresetn alone in mid-frame 1, in the data phase of a write: codeword 1 keeps its own emergency bit position and slot map, and the reset values load at the frame boundary; a slot-map commit in mid-frame 2) and bench run noisy (a settings commit in mid-frame).
+     - Bench run bch_core_reset (hresetn alone in mid-frame 1, in the data phase of a write: codeword 1 keeps its own emergency bit position and slot map, and the reset values load at the frame boundary; a slot-map commit in mid-frame 2), bench run noisy (a settings commit in mid-frame) and bench run operation (the reset values committed in mid-frame load at the dense frame's boundary, and the lock holds across the change of slot length).
    * - R9
      - medium
      - A reset of one domain cleared only one end of a toggle crossing, giving false interrupts or stale status.
@@ -95,7 +95,7 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - high
      - Settings changed at a frame boundary reached the codeword still being decoded.
      - MAX_ITERATIONS and EWS_POSITION travel with the codeword from its first symbol.
-     - Bench run noisy (a commit in mid-frame does not reach that codeword).
+     - Bench runs noisy (a commit in mid-frame does not reach that codeword) and operation (a commit of MAX_ITERATIONS 20 in mid-frame, and the codeword still stops unconverged after 3).
    * - S5
      - medium
      - An asynchronous assertion of rst_n could corrupt a word that the host accepted.

@@ -402,13 +402,8 @@ static void close_case(FILE *file)
     }
 }
 
-static void write_case(const char *directory, const char *name, const struct tmcc_config *config,
-                       const struct stream *stream, const struct tmcc_receiver *receiver)
+static void write_registers(FILE *file, const struct tmcc_config *config)
 {
-    FILE *file;
-
-    /* register writes and commit */
-    file = open_case(directory, name, "cfg");
     fprintf(file, "020 %08X\n", config->sync_word);
     fprintf(file, "024 %08X\n", config->slot_length);
     fprintf(file, "028 %08X\n", config->slot_count);
@@ -420,6 +415,16 @@ static void write_case(const char *directory, const char *name, const struct tmc
     fprintf(file, "040 %08X\n", config->ews_position);
     fprintf(file, "004 00000001\n");
     fprintf(file, "FFF FFFFFFFF\n");
+}
+
+static void write_case(const char *directory, const char *name, const struct tmcc_config *config,
+                       const struct stream *stream, const struct tmcc_receiver *receiver)
+{
+    FILE *file;
+
+    /* register writes and commit */
+    file = open_case(directory, name, "cfg");
+    write_registers(file, config);
     close_case(file);
 
     /* symbols as {sym_i, sym_q} */
@@ -880,6 +885,170 @@ static int hypotheses_case(const char *directory)
     return 0;
 }
 
+/*
+ * The operation case reaches lock and a complete codeword in a dense frame, and the host commits
+ * the register reset values during it, which load at the dense frame's boundary. The slot index
+ * then runs on from 359 under the new slot length of 9,276, so the stream completes that slot with
+ * main signal before the full-length frame starts. Its slots carry a second codeword, which never
+ * completes in the run. The dense codeword is sent noisy enough that it has not converged when
+ * MAX_ITERATIONS = 3 stops it, so a commit of 20 that reached it would show, and it carries
+ * emergency bit 1. The full-length part is sent at the lower noise of the clean cases.
+ */
+#define OPERATION_COMMIT_SLOT 60
+#define OPERATION_SIGMA 180
+#define OPERATION_FULL_SIGMA 60
+#define OPERATION_FULL_SLOTS 3
+#define OPERATION_LAST_SYMBOLS 64
+
+static void add_slot_rest(struct stream *stream, struct channel *channel, const struct tmcc_config *config,
+                          int first)
+{
+    for (int k = first; k < config->slot_length; k++)
+        channel_symbol(stream, channel, random_bit(&channel->random), k);
+}
+
+static const char *operation_scenario(const struct tmcc_config *full, const struct tmcc_receiver *receiver,
+                                      const struct sent_codeword *sent, size_t boundary, size_t full_start)
+{
+    const struct tmcc_codeword *codeword = &receiver->codewords[0];
+
+    if (receiver->lock_total != 1 || receiver->lock_losses != 0 || receiver->state != TMCC_LOCKED)
+        return "not exactly one lock, held to the end";
+    if (receiver->locks[0].symbol != DENSE_SLOT_LENGTH + TMCC_SYNC_LENGTH - 1)
+        return "lock is not on the second lead-in sync field";
+    if (receiver->load_total != 1 || receiver->loads[0] != (long)boundary)
+        return "the committed set is not loaded at the dense frame's boundary";
+    if (receiver->frame_starts != 2 || receiver->first_llr_total != 2
+        || receiver->first_llr_symbols[1] != (long)full_start + full->tmcc_offset)
+        return "the full-length frame does not start in its first slot";
+    if (!receiver->collecting || receiver->count != OPERATION_FULL_SLOTS * tmcc_slot_bits(full))
+        return "the full-length frame's LLRs are not all collected";
+    if (receiver->codeword_total != 1)
+        return "not exactly one codeword";
+    if (codeword->iterations != 3 || codeword->converged)
+        return "the dense codeword does not run three iterations without converging";
+    if (!codeword->bch.success || !packet_matches(codeword, sent->message))
+        return "the dense codeword's packet differs from the message";
+    if (codeword->ews_flag != 1)
+        return "the dense codeword does not raise the emergency flag";
+    return NULL;
+}
+
+static void write_commit(const char *directory, const char *name, size_t after, const struct tmcc_config *config)
+{
+    char path[4096];
+    FILE *file;
+
+    /* a second block after the first sentinel: the symbol after which the host commits, then the writes */
+    snprintf(path, sizeof(path), "%s/%s.cfg", directory, name);
+    file = fopen(path, "a");
+    if (!file) {
+        perror(path);
+        exit(2);
+    }
+    fprintf(file, "FFE %08X\n", (unsigned)after);
+    write_registers(file, config);
+    close_case(file);
+}
+
+/* symbol index of each frame's first TMCC symbol, then of each boundary symbol that loaded a commit */
+static void write_frames(const char *directory, const char *name, const struct tmcc_receiver *receiver)
+{
+    FILE *file = open_case(directory, name, "frm");
+
+    for (size_t f = 0; f < receiver->first_llr_total; f++)
+        fprintf(file, "%08lX\n", (unsigned long)receiver->first_llr_symbols[f]);
+    fprintf(file, "FFFFFFFF\n");
+    for (size_t l = 0; l < receiver->load_total; l++)
+        fprintf(file, "%08lX\n", (unsigned long)receiver->loads[l]);
+    fprintf(file, "FFFFFFFF\n");
+    close_case(file);
+}
+
+static int operation_case(const char *directory)
+{
+    const char *name = "operation";
+    struct tmcc_config dense;
+    struct tmcc_config full;
+    struct sent_codeword *sent = calloc(2, sizeof(*sent));
+    const char *problem = "no attempt";
+
+    if (!sent) {
+        fprintf(stderr, "tmcc_cases: out of memory\n");
+        exit(2);
+    }
+
+    dense_config(&dense);
+    dense.max_iterations = 3;
+    tmcc_config_reset(&full);
+
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) {
+        struct channel channel;
+        struct stream stream;
+        struct tmcc_receiver receiver;
+        size_t commit = (size_t)(2 + OPERATION_COMMIT_SLOT) * DENSE_SLOT_LENGTH;
+        size_t boundary;
+        size_t full_start;
+
+        memset(&channel, 0, sizeof(channel));
+        memset(&stream, 0, sizeof(stream));
+        channel.random = 0x6f700000 + (uint64_t)attempt;
+        channel.phase = (uint32_t)random_next(&channel.random);
+        channel.frequency = random_range(&channel.random, -8 * (1ll << 25), 7 * (1ll << 25));
+        channel.sigma = OPERATION_SIGMA;
+
+        /* lead-in and dense frame */
+        make_codeword(&channel.random, dense.ews_position, 1, 0, 0, &sent[0]);
+        add_filler_slots(&stream, &channel, &dense, 2);
+        add_frame(&stream, &channel, &dense, sent[0].bits);
+        boundary = stream.length - 1;
+
+        /* rest of the stretched slot, then the full-length frame's first slots */
+        channel.sigma = OPERATION_FULL_SIGMA;
+        add_slot_rest(&stream, &channel, &full, DENSE_SLOT_LENGTH);
+        full_start = stream.length;
+        make_codeword(&channel.random, full.ews_position, 0, 0, 0, &sent[1]);
+        for (int slot = 0; slot <= OPERATION_FULL_SLOTS; slot++)
+            add_slot(&stream, &channel, &full, slot == 0, sent[1].bits, slot * tmcc_slot_bits(&full));
+        stream.length = full_start + (size_t)OPERATION_FULL_SLOTS * (size_t)full.slot_length + OPERATION_LAST_SYMBOLS;
+
+        tmcc_receiver_init(&receiver, &dense);
+        for (size_t n = 0; n < stream.length; n++) {
+            tmcc_receiver_symbol(&receiver, stream.sym_i[n], stream.sym_q[n]);
+            if (n == commit)
+                tmcc_receiver_commit(&receiver, &full);
+        }
+
+        problem = operation_scenario(&full, &receiver, &sent[0], boundary, full_start);
+        if (!problem) {
+            write_case(directory, name, &dense, &stream, &receiver);
+            write_commit(directory, name, commit, &full);
+            write_frames(directory, name, &receiver);
+            printf("%-12s seed %llx  symbols %zu  offset %+.3f/128  hypothesis %d (nearest %d)\n",
+                   name, (unsigned long long)(0x6f700000 + (uint64_t)attempt), stream.length,
+                   channel.frequency / (double)(1 << 25), receiver.locks[0].hypothesis,
+                   nearest_hypothesis(channel.frequency));
+            printf("%-12s commit after symbol %zu, loaded at boundary symbol %ld, full-length frame from symbol %zu, "
+                   "first TMCC symbols %ld and %ld\n",
+                   name, commit, receiver.loads[0], full_start, receiver.first_llr_symbols[0],
+                   receiver.first_llr_symbols[1]);
+            print_codewords(name, &receiver, sent);
+        }
+
+        tmcc_receiver_free(&receiver);
+        stream_free(&stream);
+        if (!problem)
+            break;
+    }
+
+    free(sent);
+    if (problem) {
+        fprintf(stderr, "%s: %s after %d attempts\n", name, problem, ATTEMPTS);
+        return 1;
+    }
+    return 0;
+}
+
 static int generate(const char *directory)
 {
     int failed = 0;
@@ -887,6 +1056,7 @@ static int generate(const char *directory)
     for (size_t c = 0; c < sizeof(dense_cases) / sizeof(dense_cases[0]); c++)
         failed += dense_case(directory, &dense_cases[c]);
     failed += hypotheses_case(directory);
+    failed += operation_case(directory);
     return failed ? 1 : 0;
 }
 

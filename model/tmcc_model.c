@@ -9,8 +9,8 @@
 /*
  * The model is functional, not cycle-accurate. Symbol buffer overflow, the high-water mark and
  * cut packets depend on when symbols arrive relative to the decoder, so they are not modelled:
- * every complete codeword is decoded and every packet is whole. The settings are taken once, so
- * loads at frame boundaries are not modelled either.
+ * every complete codeword is decoded and every packet is whole. A commit is placed between two
+ * symbols, and the time that its load request takes to reach the core is not modelled.
  */
 
 #define GF_BITS 16
@@ -545,6 +545,15 @@ static void buffer_llr(struct tmcc_receiver *receiver, int llr, int first)
     if (first) {
         receiver->collecting = 1;
         receiver->count = 0;
+        receiver->max_iterations = receiver->config.max_iterations;
+        receiver->ews_position = receiver->config.ews_position;
+        receiver->first_llr_symbols = realloc(receiver->first_llr_symbols,
+                                              (receiver->first_llr_total + 1) * sizeof(long));
+        if (!receiver->first_llr_symbols) {
+            fprintf(stderr, "tmcc_model: out of memory\n");
+            exit(2);
+        }
+        receiver->first_llr_symbols[receiver->first_llr_total++] = receiver->symbols - 1;
     }
     if (!receiver->collecting)
         return;
@@ -565,8 +574,7 @@ static void buffer_llr(struct tmcc_receiver *receiver, int llr, int first)
     codeword->symbol = receiver->symbols;
     memcpy(codeword->llr, receiver->pending, TMCC_CODEWORD_BITS);
 
-    tmcc_decode_codeword(codeword, receiver->config.max_iterations,
-                         receiver->config.ews_position, receiver->ews_flag);
+    tmcc_decode_codeword(codeword, receiver->max_iterations, receiver->ews_position, receiver->ews_flag);
     receiver->ews_flag = codeword->ews_flag;
 }
 
@@ -670,6 +678,8 @@ static void derotator_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_
         if (receiver->sync_complete && polarity < 0) {
             receiver->first_pending = 1;
             receiver->frame_starts++;
+            receiver->slot = 0;
+            receiver->frame_seen = 1;
         }
 
         /* quarter turn from the pilot sum, every slot */
@@ -705,6 +715,18 @@ static void search_restart(struct tmcc_receiver *receiver)
     receiver->misses = 0;
 }
 
+static void load_holding(struct tmcc_receiver *receiver)
+{
+    receiver->config = receiver->holding;
+    receiver->holding_valid = 0;
+    receiver->loads = realloc(receiver->loads, (receiver->load_total + 1) * sizeof(long));
+    if (!receiver->loads) {
+        fprintf(stderr, "tmcc_model: out of memory\n");
+        exit(2);
+    }
+    receiver->loads[receiver->load_total++] = receiver->symbols - 1;
+}
+
 void tmcc_receiver_init(struct tmcc_receiver *receiver, const struct tmcc_config *config)
 {
     memset(receiver, 0, sizeof(*receiver));
@@ -722,6 +744,8 @@ void tmcc_receiver_free(struct tmcc_receiver *receiver)
     free(receiver->pending);
     free(receiver->locks);
     free(receiver->codewords);
+    free(receiver->loads);
+    free(receiver->first_llr_symbols);
     memset(receiver, 0, sizeof(*receiver));
 }
 
@@ -732,6 +756,7 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
     int best_metric = 0;
     int best = 0;
     int test;
+    int boundary;
 
     receiver->symbols++;
 
@@ -742,8 +767,13 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
     if (receiver->search_count < TMCC_SYNC_LENGTH)
         receiver->search_count++;
 
+    /*
+     * The index wraps at the slot length in force, so a load that changes the slot length at a
+     * frame boundary also sets the length of the slot that follows the boundary symbol, and the
+     * index runs on from the boundary symbol's index instead of restarting at 0.
+     */
     if (receiver->state != TMCC_SEARCH && receiver->state != TMCC_PEAK)
-        receiver->index = (receiver->index + 1) % config->slot_length;
+        receiver->index = receiver->index == config->slot_length - 1 ? 0 : (receiver->index + 1) & 0xFFFF;
 
     test = receiver->state == TMCC_SEARCH || receiver->state == TMCC_PEAK
                ? receiver->search_count >= TMCC_SYNC_LENGTH
@@ -784,6 +814,7 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
         if (best_metric >= config->threshold) {
             receiver->state = TMCC_LOCKED;
             receiver->misses = 0;
+            receiver->frame_seen = 0;
             receiver->locks = realloc(receiver->locks, (receiver->lock_total + 1) * sizeof(*receiver->locks));
             if (!receiver->locks) {
                 fprintf(stderr, "tmcc_model: out of memory\n");
@@ -801,18 +832,42 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
         break;
 
     case TMCC_LOCKED:
+        /* slot count and frame boundary */
+        if (receiver->index == 0)
+            receiver->slot = receiver->slot == config->slot_count - 1 ? 0 : (receiver->slot + 1) & 0xFF;
+        boundary = receiver->frame_seen && receiver->index == config->slot_length - 1
+                   && receiver->slot == config->slot_count - 1;
+
         derotator_symbol(receiver, sym_i, sym_q, receiver->index);
-        if (!test)
-            break;
-        if (best_metric >= config->threshold) {
-            receiver->misses = 0;
-        } else if (++receiver->misses == TMCC_MISS_LIMIT) {
-            receiver->lock_losses++;
-            receiver->locks[receiver->lock_total - 1].lost = receiver->symbols - 1;
-            receiver->running = 0;
-            receiver->collecting = 0;
-            search_restart(receiver);
+        if (test) {
+            if (best_metric >= config->threshold) {
+                receiver->misses = 0;
+            } else if (++receiver->misses == TMCC_MISS_LIMIT) {
+                receiver->lock_losses++;
+                receiver->locks[receiver->lock_total - 1].lost = receiver->symbols - 1;
+                receiver->running = 0;
+                receiver->collecting = 0;
+                search_restart(receiver);
+                if (receiver->holding_valid)
+                    load_holding(receiver);
+            }
         }
+
+        /* the committed set takes effect from the symbol after the boundary */
+        if (boundary && receiver->holding_valid)
+            load_holding(receiver);
         break;
+    }
+}
+
+void tmcc_receiver_commit(struct tmcc_receiver *receiver, const struct tmcc_config *config)
+{
+    receiver->holding = *config;
+    receiver->holding_valid = 1;
+
+    /* while not locked the set loads at once and the search starts again */
+    if (receiver->state != TMCC_LOCKED) {
+        load_holding(receiver);
+        search_restart(receiver);
     }
 }

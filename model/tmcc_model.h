@@ -84,6 +84,8 @@ struct tmcc_receiver {
     enum tmcc_sync_state state;
     int index;
     int misses;
+    int slot;
+    int frame_seen;
     int search_hits;
     int verify_failures;
     int lock_losses;
@@ -106,7 +108,17 @@ struct tmcc_receiver {
     int collecting;
     int count;
     int8_t *pending;
+    int max_iterations;
+    int ews_position;
     int ews_flag;
+
+    /* committed settings that wait for a frame boundary */
+    struct tmcc_config holding;
+    int holding_valid;
+    long *loads;
+    size_t load_total;
+    long *first_llr_symbols;
+    size_t first_llr_total;
 
     struct tmcc_lock *locks;
     size_t lock_total;
@@ -130,6 +142,7 @@ void tmcc_decode_codeword(struct tmcc_codeword *codeword, int max_iterations, in
 
 void tmcc_receiver_init(struct tmcc_receiver *receiver, const struct tmcc_config *config);
 void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q);
+void tmcc_receiver_commit(struct tmcc_receiver *receiver, const struct tmcc_config *config);
 void tmcc_receiver_free(struct tmcc_receiver *receiver);
 
 #endif
