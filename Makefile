@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 # --record for a run whose figures are committed to runs/signoff.csv, --release at a release
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-check test ci ci-flow signoff picture
+.PHONY: all cases model-check test ci ci-flow signoff power-windows picture
 
 # reference model and test cases
 cases:
@@ -31,6 +31,19 @@ ci: test ci-flow
 # checks, then the sign-off command
 signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
+	$(MAKE) power-windows
+
+# the operation run's other power windows, each from a configuration that differs only in [power]
+POWER_WINDOWS := standby bch
+
+power-windows:
+	set -o pipefail; for window in $(POWER_WINDOWS); do \
+		signoff run signoff/tmcc_top_$$window.toml --only power -j $(SIGNOFF_CORES) \
+			--out build/signoff/tmcc_top_$$window | tee build/signoff/power_$$window.log || exit 1; \
+		tail -1 build/signoff/power_$$window.log | grep -q '^SIGNOFF PARTIAL' || exit 1; \
+	done
+	python3 flow/power_breakdown.py "peak=build/signoff/tmcc_top" "bch=build/signoff/tmcc_top_bch" \
+		"standby=build/signoff/tmcc_top_standby" > build/signoff/power_breakdown.rst
 
 # picture of the routed layout, committed as doc/layout.png
 picture: $(FLOW_DIR)/layout_final.png
