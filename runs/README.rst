@@ -100,3 +100,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 921,775
      - release.rst
+   * - 10 power in operation, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --record and the operation run's peak power: SIGNOFF PASS
+     - +0.684
+     - 0
+     - +0.088 (fast)
+     - 3
+     - 0 (router), 0 (deck), LVS clean
+     - 921,775
+     - signoff_4.rst, power.rst

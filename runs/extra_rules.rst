@@ -27,7 +27,32 @@ own cells or wiring.
 Extra rules
 -----------
 
-The extra rule set runs as one KLayout job on one core. It started at 00:00 together with the main
-tables and had not finished at 04:28, after about 300 minutes of processor time, when this record was last
-committed; it writes no progress of its own. Its result is still open. The release GDS is the same
-layout (runs/release.rst), so the result, when it comes, applies to release 1.0.
+The first attempt ran the extra rule set as one KLayout job beside the main tables, from 00:00. It
+had not finished at 04:28, after about 300 minutes of processor time, and it ended with that session
+without a result. The deck writes its log only at its start and its end, and it prints a line a rule
+to a buffered output, so that run showed nothing of its progress.
+
+The second attempt started at 05:46 the next day on the same GDS, with only the deck's own options
+(the main tables reduced to the pin and forbidden tables, which ended in minutes)::
+
+    python3 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=tmcc_top.gds \
+        --topcell=tmcc_top --run_dir=run --mp=2 --density_thr=4 --no_density \
+        --no_feol --no_beol --no_offgrid --no_angle [--run_mode=flat]
+
+.. table:: Runs of the extra rule set on the release GDS
+
+   ==================  ==========  ========================================================================
+   run                 started     state
+   ==================  ==========  ========================================================================
+   deep mode           05:46       running; no rule had reported by 08:06 (2 h 31 min of processor time)
+   flat mode           05:46       killed by the kernel for want of memory at 06:19, at 31 GB
+   deep mode, on a     06:48       the same command with its output on a terminal, so that the deck's line a
+   terminal                        rule is not held back: no rule had reported by 08:06 (1 h 28 min)
+   deep mode, verbose  08:04       KLayout run on the deck with the same switches and ``-d 21``, which prints
+                                   the deck line of every operation, to show how far the deck gets
+   ==================  ==========  ========================================================================
+
+The deck's first rule (NW.a) stands at line 2,024, after about 1,600 lines of layer derivations, and
+none of the runs had left those derivations at the time above. The result of the extra rules is still
+open. The release GDS is the layout of runs 8 to 10, so the result, when it comes, applies to releases
+1.0 and 1.1.

@@ -4,7 +4,8 @@ Bad inputs to the project's own checks
 Each of the five checks that the project writes itself was run on bad inputs. A bad input is planted
 in a copy of the project and its layout database, either as a patch from tests/faults/ or by a script
 there that damages a copy of a built file. All twelve are caught and stand as ``[[fault]]`` entries at
-the end of signoff/tmcc_top.toml, so every whole sign-off plants them again. The sign-off command runs
+the end of signoff/tmcc_top.common.toml, which signoff/tmcc_top.toml includes, so every whole
+sign-off plants them again. The sign-off command runs
 each command once on a clean copy, where it must pass, and once on the faulted copy, where it must fail
 and print the text that the entry gives.
 

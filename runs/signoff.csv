@@ -1,8 +1,16 @@
 name,figure,value
 tmcc_top,bench_arrival_cycles,2.94649e+06
+tmcc_top,bench_bch_end_ns,1.56595e+06
+tmcc_top,bench_bch_start_ns,1.42169e+06
 tmcc_top,bench_decode_cycles,279430
 tmcc_top,bench_iteration_cycles,13322.3
+tmcc_top,bench_peak_end_ns,1.42169e+06
+tmcc_top,bench_peak_iterations,3
+tmcc_top,bench_peak_start_ns,977806
 tmcc_top,bench_stall_pct,1.081
+tmcc_top,bench_standby_end_ns,2.0586e+06
+tmcc_top,bench_standby_start_ns,1.78576e+06
+tmcc_top,bench_symbol_period_cycles,2.647
 tmcc_top,bench_window_end_ns,1.56639e+06
 tmcc_top,bench_window_start_ns,977228
 tmcc_top,cell_area_um2,921775
@@ -15,7 +23,7 @@ tmcc_top,exceptions,16
 tmcc_top,hold_slack_ns,0.088325
 tmcc_top,max_delays_ns,11.111
 tmcc_top,period_ns,11.111
-tmcc_top,power_mw,61.5275
+tmcc_top,power_mw,83.7648
 tmcc_top,setup_slack_ns,0.683972
 tmcc_top,synth_cells,43065
 tmcc_top,timed_endpoints,34879

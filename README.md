@@ -14,21 +14,27 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip.
 
-**Status: signed off, release 1.0 is commit 80af312.** The whole sign-off run 8 (`make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 050db3d, every stage rebuilt with eight
-threads) gave SIGNOFF PASS with nothing pending, and the project's own checks passed in the same run.
-Its figures are recorded in runs/signoff.csv, and runs/signoff_3.rst has the report's lines. Run 9
-(`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 80af312) gave SIGNOFF PASS under
-the release bars with the same figures (runs/release.rst). RTL freeze starts at commit 0ec17ce.
+**Status: signed off.** The whole sign-off run 10 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 9a84e45, every stage rebuilt with eight threads) gave SIGNOFF PASS with
+nothing pending, and the project's own checks and the standby and BCH power windows passed in the
+same run. Its figures are recorded in runs/signoff.csv, and runs/signoff_4.rst has the report's
+lines. Run 10 measures power in operation at 34 Mbaud (runs/power.rst), where release 1.0 measured
+the workload run's decoder window. The layout is that of release 1.0, and RTL freeze starts at
+commit 0ec17ce.
+
+Release 1.0 is commit 80af312 (runs/release.rst, run 9). It stays buildable from that commit: check
+it out in a fresh clone, link build/ to a cache folder, and run `make signoff
+SIGNOFF_FLAGS=--release`. Its `.ci/run` passed again from a fresh clone of 80af312 with
+an empty HOME in 15.9 minutes at four cores, with the tools of run 10.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 8 (commit 050db3d), as recorded in runs/signoff.csv, and
-from the project's own checks in the same run. The release run 9 (commit 80af312) gave the same
-figures, apart from the bench's time (24.3 s). Slack is signoff's, on extracted parasitics with 5%
-OCV. The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
+Figures are from the whole sign-off run 10 (commit 9a84e45), as recorded in runs/signoff.csv, and
+from the project's own checks in the same run. The layout and every timing, area and layout figure
+are equal to release 1.0's (runs 8 and 9). Slack is signoff's, on extracted parasitics with 5% OCV.
+The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
-| target | requirement | measured in run 8 |
+| target | requirement | measured in run 10 |
 |---|---|---|
 | core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty | +0.684 ns (typical +1.213, fast +1.518) |
 | hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.088 ns fast, +0.306 ns slow |
@@ -39,30 +45,36 @@ OCV. The integration notes are in doc/integration.rst, and the runs table in run
 | stall share | at most 10% of decoder cycles | 1.081% (bench workload) |
 | cycles an iteration | 13,158 plus stall | 13,322 (bench workload) |
 | 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare |
-| static IR drop | at most 3% a rail, 1% of it for the block | 0.26% (3.1 mV), fed at the strap ends |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.34% (4.1 mV) at the peak of operation, fed at the strap ends |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required |
 | outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um (8,101,417 um2), 1.017 |
 | utilisation | 54% at the start | 56.1% placed, 56.5% routed |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean |
 | cells | 43,065 planned (corrected to the synthesized figure), at most 1.5 x 62,000 from synthesis | 43,065 from synthesis, 52,042 placed with scan, tree and repair |
-| power | none set | 61.5 mW in the workload's decoder window (typical corner) |
+| power | none set | standby 26.5 mW, peak 83.8 mW, average 31.7 mW over a codeword period at 20 iterations (typical corner, bench run operation, run 10; runs/power.rst) |
 | coverage | 90% of lines and branches | 99.3% lines, 99.2% branches |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 |
-| bench time | all runs under 40 s, about 30 s aimed | 22.0 s for five runs in Verilator (signoff's figure) |
+| bench time | all runs under 40 s, about 30 s aimed | 25.7 s for six runs in Verilator (signoff's figure) |
 
 ## Closed and open
 
-Closed in run 8: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
+Closed in run 10: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
 to the RTL, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC,
 LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, the six goals and
 the twelve planted faults), the project's own checks (floorplan, constraints, clock insertion and
 skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
 views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
-inside the kit's SRAM layouts. Its extra rule set had not finished after four and a half hours on
-one core, and its result is open (runs/extra_rules.rst).
+inside the kit's SRAM layouts. Its extra rule set has no result yet: in flat mode it ran out of
+memory, and in deep mode it had not reached its first rule after two and a half hours of processor
+time when this page was last written (runs/extra_rules.rst).
 
 Open and known weaknesses:
+
+- Standby power is 26.5 mW, 76% of the energy of a codeword period at 20 iterations. The correlator
+  forms its 16 metrics for every symbol while locked (11.1 mW), and the idle decoder's registers are
+  clocked (6.5 mW). runs/power.rst lists the causes with estimated savings of about 22 mW in all;
+  none of them is made, since the RTL stays frozen.
 
 - The standard's LDPC parity-check table and frame tables are not available to the project. The
   schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
@@ -91,6 +103,11 @@ Open and known weaknesses:
 - The bench's aim at word 379 in the cycle of a cut is a measured cycle (the specification gives no
   latency from a symbol to the high-water decision), and the window in which a cut gives the closing
   word alone (about 67 cycles) is not specified.
+- A commit that changes `SLOT_LENGTH` while the core is locked loads at the frame boundary but does
+  not restart the slot index, so a stream whose next frame starts right after the boundary loses the
+  lock within four slots and that frame's codeword is lost. The specification states this and asks
+  for slot length changes while the core is not locked. The bench run operation pads the last dense
+  slot to the new length to keep the lock.
 - After a core reset the first frame can be missed, because a window over data can pass the detection
   threshold and cost a slot in verify. The bench starts 20 data symbols ahead of a sync field.
 - The block is delivered without metal fill, so the kit's density rules are left to the filled chip
@@ -112,7 +129,8 @@ its verdict SIGNOFF PASS signs the design off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation and four-state reset check |
-| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars) |
+| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` |
+| `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, and their breakdown by unit and class in build/signoff/power_breakdown.rst |
 | `make cases` | regenerates tests/cases/ from the C model |
 | `make place`, `make final` | the flow to placement, and to the final routed database and GDS |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes), and each view read back against the database |
