@@ -19,8 +19,8 @@ UNITS = [
     (r"u_ldpc\.u_post\d+\.u_macro$", "decoder posterior macros"),
     (r"u_ldpc\.u_check\d+\.u_macro$", "decoder check-state macros"),
     (r"u_ldpc\.gen_lane", "decoder lanes"),
-    (r"u_ldpc\.(gen_post_read|issue_rotation)", "decoder read path"),
-    (r"u_ldpc\.(restore_word|write_word|sum_rotation)", "decoder write path"),
+    (r"u_ldpc\.(gen_post_read|issue_rotation)", "decoder read shifter and registers"),
+    (r"u_ldpc\.(restore_word|write_word|sum_rotation)", "decoder write shifter and registers"),
     (r"u_ldpc\.", "decoder control"),
     (r"u_frame_sync\.u_correlator\.", "frame_sync correlator"),
     (r"u_frame_sync\.", "frame_sync lock and slots"),
@@ -215,8 +215,8 @@ def attribute(instances, inputs, outputs, sinks, drivers):
     # logic that reads only the read registers and the rotation is the read shifter
     for name, cell in instances.items():
         if cell_class(name, cell) == "logic" and "decoder lanes" in units[name]:
-            if backward(name, set()) <= {"decoder read path"}:
-                units[name] = {"decoder read path": 1.0}
+            if backward(name, set()) <= {"decoder read shifter and registers"}:
+                units[name] = {"decoder read shifter and registers": 1.0}
     for name, cell in instances.items():
         if cell_class(name, cell) == "clock tree":
             clock_forward(name, set())
