@@ -109,3 +109,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 921,775
      - signoff_4.rst, power.rst
+   * - 11 release 1.1, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --release: SIGNOFF PASS
+     - +0.684
+     - 0
+     - +0.088 (fast)
+     - 3
+     - 0 (router), 0 (deck), LVS clean
+     - 921,775
+     - release.rst

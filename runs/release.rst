@@ -1,5 +1,41 @@
+Release runs
+============
+
+Whole sign-off run 11: release 1.1
+----------------------------------
+
+Run 11 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit bfd9ef4, the release 1.1 commit, which holds runs/signoff.csv from run 10. Every stage was
+rebuilt with eight threads, the hand-off views were built and read back (HANDOFF PASS), the
+floorplan check, the scan shift simulation (``SCAN PASS: 9 chains, 2829 shift cycles``) and the
+four-state reset check (``XCHECK PASS``) passed, and the standby and BCH power windows ran after the
+command. The rebuilt 6_final.def has the same sha256 as in runs 8 to 10 (e21a7c63...).
+
+The verdict, with the release bars::
+
+    PASS  lvs          11 of 11 items passed, 2852 s
+    PASS  drc          3 of 3 items passed, 2881 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 125 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of report.json
+is equal to run 10's (setup +0.684 ns, hold +0.088 ns, drop 0.340%, power 83.8 mW at the peak,
+43,065 cells, coverage 99.3% and 99.2%, mutants 90% and 80%), except the bench's time in Verilator,
+24.8 s against 25.7 s. The standby and BCH windows gave 26.5 mW and 30.8 mW, as in run 10, and
+``strmcmp`` found the GDS equal to the one that the kit's deck reads (runs/extra_rules.rst). The run
+took 72.1 minutes. ``.ci/run`` passed from a fresh clone of commit c5a9541, which differs from
+bfd9ef4 only in the power breakdown's row names and runs/power.rst, with an empty HOME in 13.7
+minutes at four cores.
+
+Release 1.0 (commit 80af312) is rebuilt by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit. Its ``.ci/run`` passed again from a fresh clone with an empty HOME
+(15.9 minutes at four cores) on the machine of run 11.
+
 Whole sign-off run 9: release 1.0
-=================================
+---------------------------------
 
 Run 9 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
 of commit 80af312, the release 1.0 commit, which holds runs/signoff.csv from run 8. Every stage was

@@ -14,18 +14,20 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip.
 
-**Status: signed off.** The whole sign-off run 10 (`make signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit 9a84e45, every stage rebuilt with eight threads) gave SIGNOFF PASS with
-nothing pending, and the project's own checks and the standby and BCH power windows passed in the
-same run. Its figures are recorded in runs/signoff.csv, and runs/signoff_4.rst has the report's
-lines. Run 10 measures power in operation at 34 Mbaud (runs/power.rst), where release 1.0 measured
-the workload run's decoder window. The layout is that of release 1.0, and RTL freeze starts at
-commit 0ec17ce.
+**Status: signed off, release 1.1 is commit bfd9ef4.** The whole sign-off run 10 (`make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 9a84e45, every stage rebuilt with eight
+threads) gave SIGNOFF PASS with nothing pending, and the project's own checks and the standby and
+BCH power windows passed in the same run. Its figures are recorded in runs/signoff.csv, and
+runs/signoff_4.rst has the report's lines. Run 10 measures power in operation at 34 Mbaud
+(runs/power.rst), where release 1.0 measured the workload run's decoder window. Run 11 (`make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of bfd9ef4) gave SIGNOFF PASS under the
+release bars with the same figures (runs/release.rst). The layout is that of release 1.0, and RTL
+freeze starts at commit 0ec17ce.
 
 Release 1.0 is commit 80af312 (runs/release.rst, run 9). It stays buildable from that commit: check
 it out in a fresh clone, link build/ to a cache folder, and run `make signoff
-SIGNOFF_FLAGS=--release`. Its `.ci/run` passed again from a fresh clone of 80af312 with
-an empty HOME in 15.9 minutes at four cores, with the tools of run 10.
+SIGNOFF_FLAGS=--release`. Its `.ci/run` passed again from a fresh clone of 80af312 with an empty
+HOME in 15.9 minutes at four cores, with the tools of run 10.
 
 ## Targets and results
 
@@ -66,8 +68,9 @@ the twelve planted faults), the project's own checks (floorplan, constraints, cl
 skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
 views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
 inside the kit's SRAM layouts. Its extra rule set has no result yet: in flat mode it ran out of
-memory, and in deep mode it had not reached its first rule after two and a half hours of processor
-time when this page was last written (runs/extra_rules.rst).
+memory, and in deep mode it had not reached its first rule after almost four hours of processor
+time when this page was last written, held up by stepwise sizing loops of the deck's layer
+derivations (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
