@@ -28,7 +28,7 @@ Extra rules
 -----------
 
 The first attempt ran the extra rule set as one KLayout job beside the main tables, from 00:00. It
-had not finished at 04:28, after about 300 minutes of processor time, and it ended with that session
+had not finished at 04:28, after about 300 minutes of processor time, and it was stopped at 04:30
 without a result. The deck writes its log only at its start and its end, and it prints a line a rule
 to a buffered output, so that run showed nothing of its progress.
 
@@ -42,24 +42,24 @@ The second attempt started at 05:46 the next day on the same GDS, with only the 
 .. table:: Runs of the extra rule set on the release GDS
 
    ====================  =======  ==========================================================================
-   run                   started  state at 09:22
+   run                   started  state at 10:12
    ====================  =======  ==========================================================================
-   deep mode             05:46    running, no rule reported, 3 h 55 min of processor time
+   deep mode             05:46    running, no rule reported, 5 h 14 min of processor time
    flat mode             05:46    killed by the kernel for want of memory at 06:19, at 31 GB
    deep mode, on a       06:48    the same command with its output on a terminal, so that the deck's line
    terminal                       a rule is not held back: no rule by 08:19 (1 h 42 min), then stopped
    deep mode, verbose    08:04    KLayout on the deck with the same switches and ``-d 21``, which prints
-                                  the deck line of every operation: no rule reported, 1 h 29 min
+                                  the deck line of every operation: no rule reported, 2 h 19 min
    deep mode, verbose,   08:19    as above with the deck's own switch ``latchUpRules=false``: no rule
-   no latch-up                    reported, 1 h 6 min
+   no latch-up                    reported, 2 h 4 min
    ====================  =======  ==========================================================================
 
 The verbose runs show where the time goes. The deck's first rule (NW.a) stands at line 2,024, after
-about 1,600 lines of layer derivations. Among them, line 1,657 grows every contact inside Activ by
-6 um in 29 steps of 0.21 um (a sizing and an AND with Activ for each step, line 1,275). On this die a
-step took about a minute, and both verbose runs had finished the 29 steps by 09:05 and were still in
-the derivations after them at 09:22. The latch-up rules at line 2,838 repeat the same loop for every
-NWell tie in 200 steps of 0.1 um, and twice more in 29 steps, so the whole set needs several more
-hours. The run without the latch-up rules skips those loops only. The result of the extra rules is
-still open. The release GDS is the layout of runs 8 to 11, so the result, when it comes, applies to
-releases 1.0 and 1.1.
+about 1,600 lines of layer derivations. Among them, line 1,657 grows every contact inside Activ by 6
+um in 29 steps of 0.21 um (a sizing and an AND with Activ for each step, line 1,275). On this die a
+step took about a minute, and both verbose runs had finished the 29 steps by 09:05. At 10:12 both
+were still in the derivations after them, whose deck lines they print out of order. The latch-up
+rules at line 2,838 repeat the same loop for every NWell tie in 200 steps of 0.1 um, and twice more
+in 29 steps, so the whole set needs several more hours. The run without the latch-up rules skips
+those loops only. The result of the extra rules is still open. The release GDS is the layout of runs
+8 to 11, so the result, when it comes, applies to releases 1.0 and 1.1.

@@ -68,7 +68,7 @@ the twelve planted faults), the project's own checks (floorplan, constraints, cl
 skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
 views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
 inside the kit's SRAM layouts. Its extra rule set has no result yet: in flat mode it ran out of
-memory, and in deep mode it had not reached its first rule after almost four hours of processor
+memory, and in deep mode it had not reached its first rule after more than five hours of processor
 time when this page was last written, held up by stepwise sizing loops of the deck's layer
 derivations (runs/extra_rules.rst).
 
