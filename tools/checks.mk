@@ -45,3 +45,32 @@ xcheck:
 		grep -E '^(XCHECK|unknown at)|ERROR|FATAL|Fatal' $(XCHECK_DIR)/sim.log; \
 		if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log; then \
 			echo "xcheck failed (exit $$status), see $(XCHECK_DIR)/sim.log"; exit 1; fi
+
+# the block's ports against the reference release's RTL in lock step, on every run of both benches
+PORT_DIR := $(CHECKS_DIR)/ports
+PORT_REFERENCE ?= bfd9ef4
+PORT_BENCHES := tmcc_tb:tb/runs.txt
+PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv))
+
+.PHONY: port-compare
+
+port-compare:
+	rm -rf $(PORT_DIR)
+	mkdir -p $(PORT_DIR)/reference
+	git archive $(PORT_REFERENCE) rtl | tar -x -C $(PORT_DIR)/reference
+	python3 tests/ports/prefix_modules.py reference_ $(PORT_DIR)/reference/rtl/*.sv > $(PORT_DIR)/reference.sv
+	set -o pipefail; status=0; run=0; \
+	for bench in $(PORT_BENCHES); do \
+		top=$${bench%%:*}; list=$${bench#*:}; \
+		while read -r args; do \
+			run=$$((run + 1)); log=$(PORT_DIR)/run_$$run.log; \
+			$(CHECK_SIM) --seed 1 --top port_compare_tb -DBENCH_TOP=$$top tests/ports/port_compare_tb.sv \
+				$(PORT_BENCH_FILES) $(PORT_EXTRA_FILES) $(RTL_FILES) $(PORT_DIR)/reference.sv \
+				$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $$args +period_ns=11.111 > $$log 2>&1; sim=$$?; \
+			result=$$(grep -oE 'PORT COMPARE (PASS|FAIL).*' $$log | tail -1); \
+			echo "$$top $$args: $${result:-no result} (exit $$sim)"; \
+			if [ $$sim -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^PORT COMPARE PASS' $$log; then status=1; fi; \
+		done < $$list; \
+	done; \
+	if [ $$run -eq 0 ]; then echo "port-compare: no run"; exit 1; fi; \
+	exit $$status
