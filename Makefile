@@ -34,6 +34,7 @@ signoff: model-check final handoff handoff-check floorplan-check scan-check xche
 	$(MAKE) power-windows
 
 # the operation run's other power windows, each from a configuration that differs only in [power]
+# and its power goal, which flow/power_goal.py judges
 POWER_WINDOWS := standby bch
 
 power-windows:
@@ -44,6 +45,10 @@ power-windows:
 	done
 	python3 flow/power_breakdown.py "peak=build/signoff/tmcc_top" "bch=build/signoff/tmcc_top_bch" \
 		"standby=build/signoff/tmcc_top_standby" > build/signoff/power_breakdown.rst
+	status=0; for window in $(POWER_WINDOWS); do \
+		python3 flow/power_goal.py signoff/tmcc_top_$$window.toml build/signoff/tmcc_top_$$window/report.json \
+			|| status=1; \
+	done; exit $$status
 
 # picture of the routed layout, committed as doc/layout.png
 picture: $(FLOW_DIR)/layout_final.png

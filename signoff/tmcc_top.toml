@@ -6,3 +6,8 @@ include = "signoff/tmcc_top.common.toml"
 workload = "test=operation,seed=8"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# no higher than release 1.1's peak (run 10)
+[[goal]]
+figure = "power_mw"
+max = 83.8

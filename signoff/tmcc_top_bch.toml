@@ -5,3 +5,9 @@ include = "signoff/tmcc_top.common.toml"
 workload = "test=operation,seed=8"
 from_ns = "bch_start_ns"
 to_ns = "bch_end_ns"
+
+# no higher than release 1.1's window (run 10); judged by flow/power_goal.py, since a run of the
+# power check alone judges no goal
+[[goal]]
+figure = "power_mw"
+max = 30.8
