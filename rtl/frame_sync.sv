@@ -48,6 +48,22 @@ module frame_sync (
     sample_q <= sym_q;
   end
 
+  // lock state, index of the last result taken
+  state_t      state;
+  logic [15:0] index;
+
+  // correlator work while verifying or locked
+  // The index is one to five symbols behind the sample entering the window. Index 0 to 31 therefore
+  // shifts the older window for every symbol of slot index 5 to 31, and index 24 to 31 clocks the
+  // metrics for the whole of the test at 31.
+  logic        searching;
+  logic        window_enable;
+  logic        metric_enable;
+
+  assign searching = state == SEARCH || state == PEAK;
+  assign window_enable = searching || index < 16'd32;
+  assign metric_enable = searching || (index >= 16'd24 && index < 16'd32);
+
   // correlator
   logic        result_valid;
   logic [9:0]  result_i;
@@ -62,6 +78,8 @@ module frame_sync (
     .sample_i          (sample_i),
     .sample_q          (sample_q),
     .sync_word         (cfg_sync_word),
+    .window_enable     (window_enable),
+    .metric_enable     (metric_enable),
     .result_valid      (result_valid),
     .result_i          (result_i),
     .result_q          (result_q),
@@ -71,12 +89,10 @@ module frame_sync (
   );
 
   // lock state machine, one correlator result at a time in symbol order
-  state_t      state;
   logic [5:0]  search_count;
   logic [15:0] peak_metric;
   logic [2:0]  peak_age;
   logic [2:0]  peak_count;
-  logic [15:0] index;
   logic [1:0]  misses;
   logic [7:0]  slot;
   logic        frame_seen;

@@ -5,6 +5,8 @@ module frame_sync_correlator (
   input  logic signed [9:0]  sample_i,
   input  logic signed [9:0]  sample_q,
   input  logic        [31:0] sync_word,
+  input  logic               window_enable,
+  input  logic               metric_enable,
   output logic               result_valid,
   output logic signed [9:0]  result_i,
   output logic signed [9:0]  result_q,
@@ -24,8 +26,16 @@ module frame_sync_correlator (
     end
   end
 
-  // window of the last 32 symbols, shifted on its own gated clock
+  // window of the last 32 symbols
+  // Positions 27 to 31 shift with every symbol, since result_i and result_q come from 28 to 31.
+  // Position 27 is kept with them so that the older positions need only the symbols of slot index
+  // 5 to 31, which the index places without cfg_slot_length.
   logic window_clk;
+  logic older_clk;
+  logic signed [9:0] recent_i [5];
+  logic signed [9:0] recent_q [5];
+  logic signed [9:0] older_i [27];
+  logic signed [9:0] older_q [27];
   logic signed [9:0] window_i [32];
   logic signed [9:0] window_q [32];
 
@@ -36,22 +46,58 @@ module frame_sync_correlator (
     .gated_clk   (window_clk)
   );
 
+  clock_gate u_older_gate (
+    .clk         (window_clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
   always_ff @(posedge window_clk) begin
-    for (int k = 0; k < 31; k++) begin
-      window_i[k] <= window_i[k + 1];
-      window_q[k] <= window_q[k + 1];
+    for (int k = 0; k < 4; k++) begin
+      recent_i[k] <= recent_i[k + 1];
+      recent_q[k] <= recent_q[k + 1];
     end
-    window_i[31] <= sample_i;
-    window_q[31] <= sample_q;
+    recent_i[4] <= sample_i;
+    recent_q[4] <= sample_q;
+  end
+
+  always_ff @(posedge older_clk) begin
+    for (int k = 0; k < 26; k++) begin
+      older_i[k] <= older_i[k + 1];
+      older_q[k] <= older_q[k + 1];
+    end
+    older_i[26] <= recent_i[0];
+    older_q[26] <= recent_q[0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 27; k++) begin
+      window_i[k] = older_i[k];
+      window_q[k] = older_q[k];
+    end
+    for (int k = 0; k < 5; k++) begin
+      window_i[k + 27] = recent_i[k];
+      window_q[k + 27] = recent_q[k];
+    end
   end
 
   // segment sums, one half of the window a cycle
   // stage[2] sums positions 0 to 15 (segments 0 and 1), stage[3] positions 16 to 31
+  // The select stays on the first half while the metrics are closed, so that the trees see only the
+  // older positions and stand still between tests. It is a register of its own, equal to stage[3]
+  // while the metrics run, to keep its wide fan-out off the enable logic.
   logic second_half;
   logic signed [13:0] half_sum_re [2];
   logic signed [13:0] half_sum_im [2];
 
-  assign second_half = stage[3];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_half <= 1'b0;
+    end else begin
+      second_half <= stage[2] && metric_enable;
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -97,19 +143,27 @@ module frame_sync_correlator (
   end
 
   // segments 0 and 1 wait one cycle for segments 2 and 3, then all four hold for both groups
+  logic               metric_clk;
   logic signed [13:0] first_re [2];
   logic signed [13:0] first_im [2];
   logic               segment_clk;
   logic signed [13:0] segment_re [4];
   logic signed [13:0] segment_im [4];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (metric_enable),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
     first_re <= half_sum_re;
     first_im <= half_sum_im;
   end
 
   clock_gate u_segment_gate (
-    .clk         (clk),
+    .clk         (metric_clk),
     .enable      (stage[3]),
     .test_enable (scan_en),
     .gated_clk   (segment_clk)
@@ -171,7 +225,7 @@ module frame_sync_correlator (
   logic signed [19:0] y_u3_im;
 
   // butterfly inputs of the group, y's U[2] being -j times that of x
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     x_u_re[0] <= 20'(segment_re[0]) <<< 6;
     x_u_im[0] <= 20'(segment_im[0]) <<< 6;
     if (group_odd) begin
@@ -240,7 +294,7 @@ module frame_sync_correlator (
     odd_minus_im[1] = 22'(y_u1_im) - 22'(y_u3_im);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     // d1 = 2, 3, 0, 1 give h - d0 = 0, 4, 8, 12
     for (int b = 0; b < 2; b++) begin
       metric[b] <= magnitude(even_plus_re[b] - odd_plus_re[b], even_plus_im[b] - odd_plus_im[b]);
@@ -292,7 +346,7 @@ module frame_sync_correlator (
   logic [15:0] odd_metric;
   logic [2:0]  odd_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge metric_clk) begin
     if (stage[6]) begin
       even_metric <= group_metric;
       even_index <= group_index;
@@ -319,9 +373,22 @@ module frame_sync_correlator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // result_i and result_q are read only with result_valid
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (stage[8]),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     result_i <= window_i[symbol_position];
     result_q <= window_q[symbol_position];
+  end
+
+  always_ff @(posedge metric_clk) begin
     result_metric <= odd_wins ? odd_metric : even_metric;
     result_hypothesis <= odd_wins ? {odd_index, 1'b1} : {even_index, 1'b0};
   end
