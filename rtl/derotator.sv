@@ -17,7 +17,8 @@ module derotator (
   output logic        frame_start,
   output logic        llr_valid,
   output logic [5:0]  llr,
-  output logic        llr_first
+  output logic        llr_first,
+  input  logic        scan_en
 );
 
   // r * (-j)^turn
@@ -73,14 +74,18 @@ module derotator (
   logic        is_tmcc;
   logic [16:0] pilot_end;
   logic [16:0] tmcc_end;
+  logic        before_pilot_end;
+  logic        before_tmcc_end;
   logic        in_pilot_field;
   logic        in_tmcc_field;
 
   assign accept = running && in_valid && !lock_lost;
   assign pilot_end = 17'(cfg_pilot_offset) + 17'(cfg_pilot_length);
   assign tmcc_end = 17'(cfg_tmcc_offset) + 17'(cfg_tmcc_length);
-  assign in_pilot_field = in_index >= cfg_pilot_offset && 17'(in_index) < pilot_end;
-  assign in_tmcc_field = in_index >= cfg_tmcc_offset && 17'(in_index) < tmcc_end;
+  assign before_pilot_end = 17'(in_index) < pilot_end;
+  assign before_tmcc_end = 17'(in_index) < tmcc_end;
+  assign in_pilot_field = in_index >= cfg_pilot_offset && before_pilot_end;
+  assign in_tmcc_field = in_index >= cfg_tmcc_offset && before_tmcc_end;
   assign is_sync = in_index < 16'd32;
   assign is_pilot = !is_sync && in_pilot_field;
   assign is_tmcc = !is_sync && !in_pilot_field && in_tmcc_field;
@@ -95,8 +100,73 @@ module derotator (
     end
   end
 
+  // field symbols
+  // A symbol takes the field path when it is a sync symbol, or when the symbol before it lay short
+  // of a field's end or is unknown after a reset, a seed or a loss of lock. Main-signal symbols in a
+  // gap between fields and the first one after them are taken too, so that the gate enable never
+  // waits for the field comparators.
+  logic index_unknown;
+  logic field_possible;
+  logic take_field;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index_unknown <= 1'b1;
+      field_possible <= 1'b1;
+    end else begin
+      if (seed_valid || lock_lost) begin
+        index_unknown <= 1'b1;
+      end else if (accept) begin
+        index_unknown <= 1'b0;
+      end
+      field_possible <= index_unknown || before_pilot_end || before_tmcc_end;
+    end
+  end
+
+  assign take_field = accept && (is_sync || field_possible);
+
+  // clock gates
+  // The field gate opens for every stage of a field symbol and for the clears at seed and loss of
+  // lock. A pilot's second multiplier cycle is covered by product_valid, which is high with
+  // second_valid, and its last polarity step by third_valid. The NCO's two gates open only in the
+  // cycles in which its registers load.
+  logic rotate_valid;
+  logic rotate_field;
+  logic error_valid;
+  logic error_field;
+  logic post_valid;
+  logic product_valid;
+  logic third_valid;
+  logic field_enable;
+  logic field_clk;
+  logic step_clk;
+  logic phase_clk;
+
+  assign field_enable = take_field || rotate_field || error_field || post_valid || product_valid || third_valid
+                        || seed_valid || lock_lost;
+
+  clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (field_enable),
+    .test_enable (scan_en),
+    .gated_clk   (field_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (rotate_valid),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (error_valid || seed_valid),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
   // stage 1 registers
-  logic              rotate_valid;
   logic signed [9:0] rotate_i;
   logic signed [9:0] rotate_q;
   logic [1:0]        rotate_turn;
@@ -111,12 +181,14 @@ module derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_valid <= 1'b0;
+      rotate_field <= 1'b0;
     end else begin
       rotate_valid <= accept;
+      rotate_field <= take_field;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     rotate_i <= in_i;
     rotate_q <= in_q;
     rotate_turn <= in_index[1:0];
@@ -131,8 +203,12 @@ module derotator (
 
   // loop, first cycle: sine table and products
   // p = 1024 t + f turns a by (-j)^t exactly, and the table covers f alone. The rounding bias
-  // of 128 is added here so that the second cycle needs no carry for it.
+  // of 128 is added here so that the second cycle needs no carry for it. The rotation reads
+  // rotate_phase, a copy of phase[19:8] taken with each field symbol, so that the table and the
+  // products hold still while the NCO runs through the main signal.
   logic        [19:0] phase;
+  logic        [19:0] phase_update;
+  logic        [11:0] rotate_phase;
   logic signed [19:0] integ;
   logic signed [17:0] seed_step;
   logic signed [10:0] turned_re;
@@ -142,10 +218,10 @@ module derotator (
   logic signed [9:0]  cosine_signed;
   logic signed [9:0]  sine_signed;
 
-  assign {turned_re, turned_im} = quarter_rotate(rotate_i, rotate_q, rotate_turn + phase[19:18]);
+  assign {turned_re, turned_im} = quarter_rotate(rotate_i, rotate_q, rotate_turn + rotate_phase[11:10]);
 
   derotator_sine_table u_sine_table (
-    .angle  (phase[17:8]),
+    .angle  (rotate_phase[9:0]),
     .cosine (cosine),
     .sine   (sine)
   );
@@ -153,7 +229,6 @@ module derotator (
   assign cosine_signed = 10'(cosine);
   assign sine_signed = 10'(sine);
 
-  logic               error_valid;
   logic signed [18:0] product_re;
   logic signed [18:0] product_im;
   logic        [19:0] phase_step;
@@ -169,16 +244,21 @@ module derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_valid <= 1'b0;
+      error_field <= 1'b0;
     end else begin
       error_valid <= rotate_valid && !lock_lost;
+      error_field <= rotate_field && !lock_lost;
     end
   end
 
-  always_ff @(posedge clk) begin
-    product_re <= 19'(turned_re * cosine_signed) + 19'(turned_im * sine_signed) + 19'sd128;
-    product_im <= 19'(turned_im * cosine_signed) - 19'(turned_re * sine_signed) + 19'sd128;
+  always_ff @(posedge step_clk) begin
     phase_step <= phase + 20'(seed_step);
     phase_free <= phase + 20'(seed_step) + 20'(integ);
+  end
+
+  always_ff @(posedge field_clk) begin
+    product_re <= 19'(turned_re * cosine_signed) + 19'(turned_im * sine_signed) + 19'sd128;
+    product_im <= 19'(turned_im * cosine_signed) - 19'(turned_re * sine_signed) + 19'sd128;
     error_sync <= rotate_sync;
     error_pilot <= rotate_pilot;
     error_tmcc <= rotate_tmcc;
@@ -195,6 +275,8 @@ module derotator (
   logic               y_re_negative_tie;
   logic               y_im_negative_tie;
   logic signed [7:0]  error;
+  logic               loop_tmcc;
+  logic               loop_last_pilot;
   logic signed [20:0] integ_sum;
   logic signed [19:0] integ_next;
   logic        [19:0] phase_next;
@@ -241,45 +323,64 @@ module derotator (
     end
   end
 
+  // the error flags keep the last field symbol's values through the main signal, so every use is
+  // qualified by error_field
+  assign loop_tmcc = error_field && error_tmcc;
+  assign loop_last_pilot = error_field && error_last_pilot;
+
   always_comb begin
-    if (error_tmcc) begin
+    if (loop_tmcc) begin
       phase_next = phase_step + integ_next + (20'(error) <<< 7);
-    end else if (error_last_pilot) begin
+    end else if (loop_last_pilot) begin
       phase_next = phase_free + {quadrant, 18'd0};
     end else begin
       phase_next = phase_free;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    if (seed_valid) begin
+      phase_update = '0;
+    end else if (error_valid) begin
+      phase_update = phase_next;
+    end else begin
+      phase_update = phase;
+    end
+  end
+
+  // nco
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       integ <= '0;
       seed_step <= '0;
-    end else if (seed_valid) begin
-      phase <= '0;
-      integ <= '0;
-      seed_step <= 18'({seed, 13'd0}) - 18'sd65536;
-    end else if (error_valid) begin
-      phase <= phase_next;
-      if (error_tmcc) begin
+    end else begin
+      phase <= phase_update;
+      if (seed_valid) begin
+        integ <= '0;
+        seed_step <= 18'({seed, 13'd0}) - 18'sd65536;
+      end else if (loop_tmcc) begin
         integ <= integ_next;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seed_valid || (error_valid && error_slot_start)) begin
+  always_ff @(posedge field_clk) begin
+    rotate_phase <= phase_update[19:8];
+  end
+
+  always_ff @(posedge field_clk) begin
+    if (seed_valid || (error_field && error_slot_start)) begin
       pilot_sum <= '0;
       pilot_difference <= '0;
-    end else if (error_valid && error_pilot) begin
+    end else if (error_field && error_pilot) begin
       pilot_sum <= pilot_sum_next;
       pilot_difference <= pilot_difference_next;
     end
   end
 
   // stage 3 registers
-  logic               post_valid;
+  // only field symbols go on from here, since a main-signal symbol changes nothing past the NCO
   logic signed [10:0] post_re;
   logic signed [10:0] post_im;
   logic               post_sync;
@@ -294,11 +395,11 @@ module derotator (
     if (!rst_n) begin
       post_valid <= 1'b0;
     end else begin
-      post_valid <= error_valid && !lock_lost;
+      post_valid <= error_field && !lock_lost;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     post_re <= y_re;
     post_im <= y_im;
     post_sync <= error_sync;
@@ -325,7 +426,7 @@ module derotator (
   assign signed_re = post_sync_bit ? -16'(post_re) : 16'(post_re);
   assign signed_im = post_sync_bit ? -16'(post_im) : 16'(post_im);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_re <= '0;
       sync_im <= '0;
@@ -367,7 +468,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     second_im <= post_im;
     second_last_pilot <= post_last_pilot;
   end
@@ -385,15 +486,13 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     product <= 27'(factor_a * factor_b);
   end
 
-  logic               product_valid;
   logic               product_pilot;
   logic               product_tmcc;
   logic               product_slot_start;
-  logic               third_valid;
   logic               third_last_pilot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -406,7 +505,7 @@ module derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge field_clk) begin
     product_pilot <= post_pilot;
     product_tmcc <= post_tmcc;
     product_slot_start <= post_slot_start;
@@ -420,7 +519,7 @@ module derotator (
 
   assign polarity_next = polarity + 43'(product);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       polarity <= '0;
     end else if (seed_valid || lock_lost) begin
@@ -457,14 +556,18 @@ module derotator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       llr_valid <= 1'b0;
-      llr <= '0;
-      llr_first <= 1'b0;
     end else begin
       llr_valid <= product_valid && product_tmcc && !lock_lost;
-      if (product_valid && product_tmcc) begin
-        llr <= clamp_llr(round_256(scaled));
-        llr_first <= frame_open;
-      end
+    end
+  end
+
+  always_ff @(posedge field_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr <= '0;
+      llr_first <= 1'b0;
+    end else if (product_valid && product_tmcc) begin
+      llr <= clamp_llr(round_256(scaled));
+      llr_first <= frame_open;
     end
   end
 

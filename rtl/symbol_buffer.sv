@@ -17,7 +17,8 @@ module symbol_buffer (
   output logic [13:0] ews_position,
   output logic        high_water,
   output logic        overflow,
-  output logic [9:0]  level
+  output logic [9:0]  level,
+  input  logic        scan_en
 );
 
   localparam int unsigned CodewordLength = 34782;
@@ -31,6 +32,27 @@ module symbol_buffer (
 
   assign held = write_pointer - read_pointer;
   assign full = held[9];
+
+  // buffer gate
+  // Every register behind it changes only with an llr, a loss of lock or the loader's work. A read
+  // can only be issued while level, a cycle behind the pointers, is above zero, because the cycle
+  // after a word is completed holds its write.
+  logic read_issued;
+  logic read_landed;
+  logic word_valid;
+  logic memory_free;
+  logic buffer_enable;
+  logic buffer_clk;
+
+  assign buffer_enable = llr_valid || lock_lost || read_issued || read_landed || word_valid
+                         || (memory_free && level != 10'd0);
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
 
   // writer: every llr is one masked write into the word at the write pointer
   logic        taking;
@@ -59,28 +81,32 @@ module symbol_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_pending <= 1'b0;
+      overflow <= 1'b0;
+    end else begin
+      write_pending <= accept_llr && !blocked;
+      overflow <= accept_llr && blocked;
+    end
+  end
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       taking <= 1'b0;
       taken <= '0;
       slot <= '0;
       write_pointer <= '0;
       codeword_start <= '0;
-      write_pending <= 1'b0;
-      overflow <= 1'b0;
     end else begin
-      write_pending <= 1'b0;
-      overflow <= 1'b0;
       if (lock_lost) begin
         taking <= 1'b0;
         slot <= '0;
       end else if (accept_llr && blocked) begin
         taking <= 1'b0;
         slot <= '0;
-        overflow <= 1'b1;
         if (!llr_first) begin
           write_pointer <= codeword_start;
         end
       end else if (accept_llr) begin
-        write_pending <= 1'b1;
         taking <= !last_llr;
         slot <= word_end ? 4'd0 : position + 4'd1;
         if (word_end) begin
@@ -96,7 +122,7 @@ module symbol_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (accept_llr) begin
       write_address <= write_pointer[8:0];
       write_slot <= position;
@@ -105,7 +131,7 @@ module symbol_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_max_iterations <= '0;
       pending_ews_position <= '0;
@@ -135,15 +161,12 @@ module symbol_buffer (
   end
 
   // loader: one read a word, unpacked one llr a cycle while the posterior memory is free
-  logic        memory_free;
   logic        read_issue;
-  logic        read_issued;
-  logic        read_landed;
   logic [63:0] sram_read_data;
   logic [60:0] read_word;
   logic [60:0] word;
-  logic        word_valid;
   logic [3:0]  word_slot;
+  logic        word_done;
   logic        loading;
   logic [4:0]  column;
   logic [4:0]  lane;
@@ -163,6 +186,7 @@ module symbol_buffer (
   assign lane_now = unpack_start ? 5'd0 : lane;
   assign group_now = unpack_start ? 11'd0 : group_base;
   assign codeword_end = unpack_emit && group_now == 11'd2024 && lane_now == 5'd16 && column_now == 5'd21;
+  assign word_done = codeword_end || !unpack_emit || word_slot == 4'd9;
 
   always_comb begin
     unpack_value = word[5:0];
@@ -188,29 +212,38 @@ module symbol_buffer (
   );
 
   // read data is registered at once, because the macro's clock to output takes most of the cycle
-  always_ff @(posedge clk) begin
+  logic read_clk;
+  logic word_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_word <= sram_read_data[60:0];
   end
 
   // the word is held apart from the read register, since llr writes go on while it is unpacked
-  always_ff @(posedge clk) begin
-    if (read_landed) begin
-      word <= read_word;
-    end
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_landed),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= read_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
       read_issued <= 1'b0;
       read_landed <= 1'b0;
       word_valid <= 1'b0;
-      word_slot <= '0;
       memory_free <= 1'b1;
-      loading <= 1'b0;
-      column <= '0;
-      lane <= '0;
-      group_base <= '0;
       load_valid <= 1'b0;
       load_done <= 1'b0;
     end else begin
@@ -218,10 +251,6 @@ module symbol_buffer (
       read_landed <= read_issued;
       load_valid <= unpack_emit;
       load_done <= codeword_end;
-
-      if (read_issue) begin
-        read_pointer <= read_pointer + 10'd1;
-      end
 
       if (memory_release) begin
         memory_free <= 1'b1;
@@ -231,10 +260,28 @@ module symbol_buffer (
 
       if (read_landed) begin
         word_valid <= 1'b1;
-        word_slot <= '0;
-      end else if (word_valid && (codeword_end || !unpack_emit || word_slot == 4'd9)) begin
+      end else if (word_valid && word_done) begin
         word_valid <= 1'b0;
-      end else if (word_valid) begin
+      end
+    end
+  end
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      word_slot <= '0;
+      loading <= 1'b0;
+      column <= '0;
+      lane <= '0;
+      group_base <= '0;
+    end else begin
+      if (read_issue) begin
+        read_pointer <= read_pointer + 10'd1;
+      end
+
+      if (read_landed) begin
+        word_slot <= '0;
+      end else if (word_valid && !word_done) begin
         word_slot <= word_slot + 4'd1;
       end
 
@@ -257,7 +304,7 @@ module symbol_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (unpack_emit) begin
       load_address <= group_now + 11'(column_now);
       load_lane <= lane_now;
@@ -266,7 +313,7 @@ module symbol_buffer (
   end
 
   // active settings follow the codeword that the loader starts
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_iterations <= '0;
       ews_position <= '0;
