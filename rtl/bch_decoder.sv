@@ -62,13 +62,34 @@ module bch_decoder (
   logic        abort;
   logic        search_end;
 
+  // root clock
+  // start opens the gate in its own cycle. active keeps it open for the cycle after the return
+  // to IDLE, in which cut, memory_release and the locator's done fall.
+  logic active;
+  logic root_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= start || phase != IDLE;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (start || active),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
   // abandon counts from the result on, and loses to a last word taken in the same cycle
   assign abort = abandon && (phase == RESCALE || phase == READOUT) && !finished;
   assign stream_begin = (phase == IDLE && start) || (phase == RESCALE && locate_done && !abort);
   assign stream_advance = phase == SYNDROME || readout_advance;
 
   bch_stream u_stream (
-    .clk         (clk),
+    .clk         (root_clk),
     .rst_n       (rst_n),
     .begin_pass  (stream_begin),
     .tmcc_only   (phase == RESCALE),
@@ -88,7 +109,7 @@ module bch_decoder (
   );
 
   bch_syndrome u_syndrome (
-    .clk            (clk),
+    .clk            (root_clk),
     .clear          (phase == SYNDROME && filling),
     .update         (phase == SYNDROME && pair_valid),
     .pair_first     (pair_first),
@@ -104,7 +125,7 @@ module bch_decoder (
   );
 
   bch_berlekamp u_berlekamp (
-    .clk            (clk),
+    .clk            (root_clk),
     .rst_n          (rst_n),
     .begin_decode   (phase == SYNDROME && pair_valid && pair_last),
     .begin_rescale  (phase == RESULT),
@@ -125,7 +146,7 @@ module bch_decoder (
   );
 
   bch_chien u_chien (
-    .clk         (clk),
+    .clk         (root_clk),
     .rotate      (ring_rotate),
     .tail        (ring_tail),
     .step        (phase == SEARCH || (phase == READOUT && pair_valid)),
@@ -136,7 +157,7 @@ module bch_decoder (
   );
 
   bch_readout u_readout (
-    .clk           (clk),
+    .clk           (root_clk),
     .rst_n         (rst_n),
     .begin_readout (phase == RESCALE && locate_done && !abort),
     .abort         (abort),
@@ -172,7 +193,7 @@ module bch_decoder (
   // degree 12 or less has at most 12 roots
   assign decoded = 5'(root_count) == length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       pair_index <= '0;

@@ -17,7 +17,8 @@ module tmcc_output (
   output logic        tmcc_error,
   output logic        ews_flag,
   output logic        ews_rise,
-  output logic        packet_open
+  output logic        packet_open,
+  input  logic        scan_en
 );
 
   logic        skid_valid;
@@ -36,8 +37,29 @@ module tmcc_output (
   assign take = tmcc_valid && tmcc_ready;
   assign output_free = !tmcc_valid || take;
 
-  // output register
+  // root clock
+  // active follows the unit's own state a cycle late. That is enough, because the state only
+  // changes after a word, a cut or a result, and these open the gate in their own cycle.
+  logic active;
+  logic root_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= word_valid || cut || result_valid || tmcc_valid || skid_valid || closing || in_packet;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (word_valid || cut || result_valid || active),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  // output register
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       tmcc_valid <= 1'b0;
       tmcc_data <= '0;
@@ -75,7 +97,7 @@ module tmcc_output (
 
   // skid register
   // after a cut the closing word goes out ahead of the skid word, which is dropped
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
       skid_data <= '0;
@@ -92,7 +114,7 @@ module tmcc_output (
   end
 
   // packet state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       closing <= 1'b0;
       in_packet <= 1'b0;
@@ -112,7 +134,7 @@ module tmcc_output (
   assign packet_open = (tmcc_valid || in_packet) && !(take && tmcc_last);
 
   // emergency flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       ews_flag <= 1'b0;
       ews_rise <= 1'b0;

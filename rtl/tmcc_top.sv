@@ -124,7 +124,8 @@ module tmcc_top (
         .frame_start      (frame_start),
         .llr_valid        (llr_valid),
         .llr              (llr),
-        .llr_first        (llr_first)
+        .llr_first        (llr_first),
+        .scan_en          (scan_en)
     );
 
     // symbol buffer and loader
@@ -159,7 +160,8 @@ module tmcc_top (
         .ews_position       (ews_position),
         .high_water         (high_water),
         .overflow           (buffer_overflow),
-        .level              (buffer_level)
+        .level              (buffer_level),
+        .scan_en            (scan_en)
     );
 
     // ldpc decoder
@@ -257,7 +259,8 @@ module tmcc_top (
         .tmcc_error   (tmcc_error),
         .ews_flag     (ews_flag),
         .ews_rise     (ews_rise),
-        .packet_open  (packet_open)
+        .packet_open  (packet_open),
+        .scan_en      (scan_en)
     );
 
     // registers and crossings
