@@ -63,6 +63,27 @@ module ldpc_decoder (
   logic        stall;
   logic        read_issue;
 
+  // root clock gate
+  // the gate opens on start itself, so that the edge that samples start reaches the decoder, and
+  // stays open for one cycle after busy falls, so that done falls before the clock stops
+  logic clock_hold;
+  logic decode_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_hold <= 1'b0;
+    end else begin
+      clock_hold <= start || busy;
+    end
+  end
+
+  clock_gate u_gate_decode (
+    .clk         (clk),
+    .enable      (start || clock_hold),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
   // iteration control
   // the next iteration reads only after the last write-back of this one, so an
   // early stop never leaves writes of an iteration that should not have run
@@ -73,7 +94,7 @@ module ldpc_decoder (
   assign next_iteration = drain_done && !finish;
   assign restart = begin_decode || next_iteration;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       busy <= 1'b0;
@@ -122,7 +143,7 @@ module ldpc_decoder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       decode_cycles <= 20'd0;
       stall_cycles <= 20'd0;
@@ -138,7 +159,7 @@ module ldpc_decoder (
   end
 
   // reads go in issue cycles (phase 1), write-backs in decide cycles (phase 0)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
     end else if (begin_decode) begin
@@ -149,7 +170,7 @@ module ldpc_decoder (
   end
 
   ldpc_address_generator u_address_generator (
-    .clk                (clk),
+    .clk                (decode_clk),
     .rst_n              (rst_n),
     .restart            (restart),
     .advance            (read_issue),
@@ -168,7 +189,7 @@ module ldpc_decoder (
   assign decide = busy && !phase;
   assign request = (state == RUN) && candidate_valid && !candidate_bubble;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_request <= 1'b0;
       bubble_slot <= 1'b0;
@@ -198,25 +219,32 @@ module ldpc_decoder (
   logic       q_last;
   logic       hd_issued;
 
+  // the macro read registers serve hard-decision reads too, so their capture flags stay on clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= 1'b0;
-      read_valid <= 1'b0;
-      shift_valid <= 1'b0;
-      q_valid <= 1'b0;
       hd_issued <= 1'b0;
       hd_valid <= 1'b0;
     end else begin
       read_issued <= read_issue;
-      read_valid <= read_issued;
-      shift_valid <= read_valid;
-      q_valid <= shift_valid;
       hd_issued <= hd_read && !busy;
       hd_valid <= hd_issued;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      shift_valid <= 1'b0;
+      q_valid <= 1'b0;
+    end else begin
+      read_valid <= read_issued;
+      shift_valid <= read_valid;
+      q_valid <= shift_valid;
+    end
+  end
+
+  always_ff @(posedge decode_clk) begin
     if (read_issue) begin
       issue_rotation <= candidate_rotation;
       issue_edge <= candidate_edge;
@@ -382,7 +410,7 @@ module ldpc_decoder (
 
   assign final_load = q_valid && q_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_write_slices <= 1'b0;
       check_write_wait <= 1'b0;
@@ -395,7 +423,7 @@ module ldpc_decoder (
   end
 
   ldpc_check_state u_check_state (
-    .clk               (clk),
+    .clk               (decode_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .restart_decode    (begin_decode),
@@ -463,7 +491,7 @@ module ldpc_decoder (
 
   assign write_select = sequence_active && !phase;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_active <= 1'b0;
       sequence_edge <= 3'd0;
@@ -481,7 +509,7 @@ module ldpc_decoder (
   end
 
   // q values wait in the lanes' shift queues, the oldest at queue_level - 1
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_level <= 3'd0;
     end else if (begin_decode) begin
@@ -513,7 +541,7 @@ module ldpc_decoder (
   logic        write_first;
 
   ldpc_hazard u_hazard (
-    .clk               (clk),
+    .clk               (decode_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .clear             (begin_decode),
@@ -539,7 +567,7 @@ module ldpc_decoder (
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     ldpc_lane u_lane (
-      .clk              (clk),
+      .clk              (decode_clk),
       .scan_en          (scan_en),
       .pipeline_enable  (read_valid || shift_valid),
       .minimum_enable   (q_valid),
@@ -561,7 +589,7 @@ module ldpc_decoder (
   end
 
   // r selection, p + r, write shifter and write register stages
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
       sum_valid <= 1'b0;
@@ -588,8 +616,9 @@ module ldpc_decoder (
     .data_out (memory_word)
   );
 
-  // valid bits travel beside these stages, so they load every cycle
-  always_ff @(posedge clk) begin
+  // valid bits travel beside these stages, so they load in every decoder cycle. a core reset in
+  // mid-decode leaves them stale, which is safe because the reset clears the valid bits beside them
+  always_ff @(posedge decode_clk) begin
     select_address <= pop_address;
     select_rotation <= pop_rotation;
     select_first <= (sequence_edge == 3'd0);
@@ -605,7 +634,7 @@ module ldpc_decoder (
   end
 
   // early stop
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_dirty <= 1'b0;
       write_dirty <= 1'b0;
@@ -641,5 +670,6 @@ module ldpc_decoder (
       && $past(stall, 10) && $past(stall, 12) && $past(stall, 14) && $past(stall, 16)));
   a_idle_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_valid |-> !busy);
   a_idle_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_read |-> !busy);
+  a_closed_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start || clock_hold) |-> state == IDLE && !done && write_idle);
 
 endmodule
