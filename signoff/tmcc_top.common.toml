@@ -45,6 +45,12 @@ output_ns = [0.0, 5.5]
 figure = "ir_drop_pct"
 max = 1.0
 
+# gate opening and closing: lock loss, lost frame starts, commits, core resets and idle periods
+[[extra_bench]]
+top = "tmcc_gating_tb"
+files = ["tb/tmcc_port_checks.sv", "tests/gating/tmcc_gating_tb.sv"]
+plusargs = ["+test=lost_frame_start +seed=1", "+test=core_reset +seed=2"]
+
 # the AHB-Lite slave never stretches a transfer and never answers with an error
 [[allow]]
 what = "constant_output"
