@@ -49,8 +49,8 @@ xcheck:
 # the block's ports against the reference release's RTL in lock step, on every run of both benches
 PORT_DIR := $(CHECKS_DIR)/ports
 PORT_REFERENCE ?= bfd9ef4
-PORT_BENCHES := tmcc_tb:tb/runs.txt
-PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv))
+PORT_BENCHES := tmcc_tb:tb/runs.txt tmcc_gating_tb:$(PORT_DIR)/gating_runs.txt
+PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tests/gating/*.sv))
 
 .PHONY: port-compare
 
@@ -59,13 +59,17 @@ port-compare:
 	mkdir -p $(PORT_DIR)/reference
 	git archive $(PORT_REFERENCE) rtl | tar -x -C $(PORT_DIR)/reference
 	python3 tests/ports/prefix_modules.py reference_ $(PORT_DIR)/reference/rtl/*.sv > $(PORT_DIR)/reference.sv
+	python3 -c 'import tomllib; config = tomllib.load(open("signoff/tmcc_top.common.toml", "rb")); \
+		print("\n".join(run for bench in config["extra_bench"] if bench["top"] == "tmcc_gating_tb" for run in bench["plusargs"]))' \
+		> $(PORT_DIR)/gating_runs.txt
 	set -o pipefail; status=0; run=0; \
 	for bench in $(PORT_BENCHES); do \
 		top=$${bench%%:*}; list=$${bench#*:}; \
+		if [ ! -s $$list ]; then echo "port-compare: no runs in $$list"; status=1; fi; \
 		while read -r args; do \
 			run=$$((run + 1)); log=$(PORT_DIR)/run_$$run.log; \
 			$(CHECK_SIM) --seed 1 --top port_compare_tb -DBENCH_TOP=$$top tests/ports/port_compare_tb.sv \
-				$(PORT_BENCH_FILES) $(PORT_EXTRA_FILES) $(RTL_FILES) $(PORT_DIR)/reference.sv \
+				$(PORT_BENCH_FILES) $(RTL_FILES) $(PORT_DIR)/reference.sv \
 				$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $$args +period_ns=11.111 > $$log 2>&1; sim=$$?; \
 			result=$$(grep -oE 'PORT COMPARE (PASS|FAIL).*' $$log | tail -1); \
 			echo "$$top $$args: $${result:-no result} (exit $$sim)"; \
