@@ -23,13 +23,13 @@ model-check:
 test: model-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
-ci-flow: floorplan place equivalence early floorplan-check scan-check xcheck
+ci-flow: floorplan place equivalence early floorplan-check scan-check xcheck port-compare
 
 ci: test ci-flow
 
 # whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
 # checks, then the sign-off command
-signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck
+signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck port-compare
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
 	$(MAKE) power-windows
 

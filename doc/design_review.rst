@@ -106,3 +106,106 @@ run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a
      - The core could copy a half-written or changing configuration.
      - A commit copies all settings into a holding set that stays stable until the core acknowledges.
      - Bench runs config (commit while busy ignored) and noisy.
+
+Clock gating for standby
+------------------------
+
+The clock gating of release 1.2 (specification, Clock gating and power) changed the architecture and
+was reviewed in the same way, from the requirements, the specification and the new section alone.
+The cases worked were a lock lost and regained, a lost frame start, commits at a frame boundary and
+while unlocked, core and fabric resets in mid-decode and mid-readout, a decode that starts in the
+cycle a gate opens, scan shift with every gate closed, the first cycle after each reset, symbols at
+the full port rate and far apart, and the clock tree limits. The rows G1 to G11 were found in the
+first version of the section, which gave the gates' enables in outline, and the fixes are in the RTL
+and the section. A run of the port comparison (``make port-compare``) runs every run of both benches
+with release 1.1's RTL in lock step on the same inputs, and compares every output in mid-cycle of
+both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
+
+.. list-table:: Findings on clock gating
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - An output gate open only while a word is offered or a packet is open was closed when the BCH
+       result arrived 16 cycles before the first word, so ``ews_flag`` rose late and an early cut
+       gave no closing word.
+     - The output gate opens on ``result_valid``, ``word_valid`` and ``cut`` themselves, and passes
+       one edge after any of them or a word, skid word, closing word or open packet.
+     - Bench runs workload (early cut), operation (``ews_flag`` cycle), extra bench run core_reset
+       (exact ``ews_flag`` cycle), and the port comparison on all eight runs.
+   * - G2
+     - high
+     - A decoder gate closed after ``done`` stopped the hard-decision reads of the BCH decoder and the
+       loader's writes, which both use the decoder's memory ports.
+     - The load path, ``hd_issued``, ``hd_valid`` and the posterior read registers stay on the free
+       clock, the read registers behind their own gates on ``read_issued`` or ``hd_issued``.
+     - Every bench run that decodes, and the port comparison.
+   * - G3
+     - high
+     - A symbol buffer clocked only with an LLR or a loader step missed ``lock_lost``, which falls
+       outside the TMCC field, and went on counting the abandoned codeword.
+     - ``lock_lost`` is in the buffer gate's enable, and the level, overflow, high-water flag and the
+       loader's outputs stay on the free clock.
+     - Bench run no_converge_hypotheses (lock lost), extra bench run core_reset (lock lost on zeros,
+       then a clean decode), and the port comparison.
+   * - G4
+     - medium
+     - The plan did not say whether the lock seed, ``integ`` and ``phase`` were gated, nor how the sync
+       and pilot sums were cleared at a seed or a lost lock outside the fields.
+     - The NCO runs on its own gates once a locked symbol, the field gate opens on ``seed_valid`` and
+       ``lock_lost``, and the symbol after a seed is always taken as a possible field symbol.
+     - Bench run no_converge_hypotheses (relocks), extra bench run core_reset, and the port
+       comparison.
+   * - G5
+     - medium
+     - A BCH gate formed only from free-clock registers learns of the decoder's ``done`` one edge
+       late, and would miss it or count ``BCH_CYCLES`` one high.
+     - The BCH gate's enable contains ``start`` (the decoder's ``done``) itself, so the edge that
+       samples it passes. An enable may take a register behind another unit's gate where that
+       register can change only while its own gate is open.
+     - ``BCH_CYCLES`` in every bench run that decodes, checked against the model's cases.
+   * - G6
+     - medium
+     - A pulse or macro enable set at a gate's last open edge stays high while the gate is closed.
+     - Each unit's gate passes one edge after its last active cycle (``clock_hold``, ``active``), and
+       pulses and macro enables that the next unit reads lie on the free clock.
+     - The port comparison, and the assertion a_closed_idle in ldpc_decoder (decoder idle and no
+       write in flight whenever its gate is closed).
+   * - G7
+     - medium
+     - Gates of the register file's crossings hung from a unit's root would lose status and commit
+       acknowledgements in standby.
+     - The crossings and the register file get no root gate and keep their own gates on the free
+       clock.
+     - Bench run config and extra bench run lost_frame_start (commits and a fabric reset in
+       standby).
+   * - G8
+     - medium
+     - Two gates in series on the lanes, the correlator window and the Berlekamp-Massey registers add
+       insertion delay on the longest branches, and the plan gave no budget.
+     - The section gives the budget (1.71 ns in release 1.1, about 0.2 to 0.3 ns a gate stage), and
+       the clock report gives insertion and skew of every gated branch after the tree is built.
+     - The project's clock report and signoff's clocks check on the release run (runs/README.rst).
+   * - G9
+     - low
+     - The correlator section still said that the window is cleared when the search starts.
+     - The sentence now says that the search ignores its first 31 metrics.
+     - Bench runs noisy and no_converge_hypotheses (searches from reset and after a lost lock).
+   * - G10
+     - low
+     - No run compared the gated design with the ungated one cycle by cycle.
+     - The port comparison against release 1.1's RTL, and the extra bench with a lost frame start,
+       commits in standby and core resets in mid-decode and mid-readout.
+     - ``make port-compare``, run in the release run.
+   * - G11
+     - low
+     - The 8.0 mW target could not be checked from the plan.
+     - The section gives a standby estimate by unit, and the standby window's configuration holds
+       the goal, which ``make signoff`` judges.
+     - The standby power window of the release run (runs/power.rst).

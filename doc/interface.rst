@@ -170,8 +170,9 @@ normal case, and other sizes and addresses are given below.
 clears it, unless an event sets it in the same cycle, in which case it stays set.
 
 ``DECODE_RESULT``, ``DECODE_CYCLES``, ``STALL_CYCLES``, ``BCH_CYCLES`` and ``CODEWORD_COUNT`` change
-together, with the ``CODEWORD_DONE`` event, and ``STATUS`` bits 2 to 18 follow the core within about
-ten ``hclk`` cycles.
+together, with the ``CODEWORD_DONE`` event. A core reset leaves them at their values until that
+event, and the first codeword after it sets ``CODEWORD_COUNT`` to 1. ``STATUS`` bits 2 to 18 follow
+the core within about ten ``hclk`` cycles.
 
 ``BCH_CYCLES`` counts from the edge that starts the BCH decoder to the edge that ends its decoding,
 as the specification gives under BCH decoder, Decoding time.
@@ -228,8 +229,9 @@ Writes to the configuration registers (0x020 to 0x040) take no effect until a co
 holding set at its next frame boundary, or at once while it is not locked, and ``COMMIT_BUSY`` then
 clears. A commit while ``COMMIT_BUSY`` is set is ignored. The load that follows either reset
 keeps ``COMMIT_BUSY`` set from the reset until the core has taken it, so after a fabric reset with the
-core locked, ``STATUS`` reads 0x3 (0x6 once the first status snapshot has arrived) until the next frame
-boundary. A load while not locked restarts the frame
+core locked, ``STATUS`` reads 0x3 until the first status snapshot has arrived. It then shows
+``COMMIT_BUSY`` and ``LOCKED`` with the core's other fields (0x46 with hypothesis 4 and an empty
+buffer) until the next frame boundary. A load while not locked restarts the frame
 search. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
 never reaches a codeword that has already started to arrive.
 
