@@ -51,10 +51,11 @@ foreach port {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] s
     buffer_port $port
 }
 
-# scan_en, the pins behind any buffers that placement gave it
+# scan_en, the pins behind any buffers that synthesis or placement gave it
 proc scan_enable_leaves {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[is_buffer $inst]} {
             set inner [[$inst findITerm X] getNet]
