@@ -68,6 +68,45 @@ foreach clock {clk hclk} {
     if {!$passed} { incr failures }
 }
 
+# insertion and skew of each gated branch of clk, keyed by the clock gates above its pins
+proc gate_chain {iterm} {
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+                break
+            }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[string match {sg13g2_slgcp_*} [[$inst getMaster] getName]]} {
+            lappend chain [regsub {\.u_cell$} [$inst getName] {}]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [join [lreverse $chain] " > "]
+}
+
+set branches [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set chain [gate_chain $iterm]
+    dict lappend branches [expr {$chain eq "" ? "(no gate)" : $chain}] $arrival
+}
+puts $report "clk branches: pins, insertion range (ns), skew (ns), gates from the root"
+foreach branch [lsort [dict keys $branches]] {
+    set sorted [lsort -real [dict get $branches $branch]]
+    puts $report [format "  %5d  %.3f to %.3f  %.3f  %s" [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+        [expr {[lindex $sorted end] - [lindex $sorted 0]}] $branch]
+}
+
 # register clock pins that neither clock reaches, such as a pin left open
 set registers [lmap pin [all_registers -edge_triggered -clock_pins] { get_full_name $pin }]
 set missing {}
