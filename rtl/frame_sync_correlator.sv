@@ -31,6 +31,7 @@ module frame_sync_correlator (
   // Position 27 is kept with them so that the older positions need only the symbols of slot index
   // 5 to 31, which the index places without cfg_slot_length.
   logic window_clk;
+  logic older_enable;
   logic older_clk;
   logic signed [9:0] recent_i [5];
   logic signed [9:0] recent_q [5];
@@ -46,9 +47,13 @@ module frame_sync_correlator (
     .gated_clk   (window_clk)
   );
 
+  // The older positions take the free clock with the window gate's enable folded in, so that no
+  // register sits behind two gates in series.
+  assign older_enable = sample_valid && window_enable;
+
   clock_gate u_older_gate (
-    .clk         (window_clk),
-    .enable      (window_enable),
+    .clk         (clk),
+    .enable      (older_enable),
     .test_enable (scan_en),
     .gated_clk   (older_clk)
   );
@@ -146,6 +151,7 @@ module frame_sync_correlator (
   logic               metric_clk;
   logic signed [13:0] first_re [2];
   logic signed [13:0] first_im [2];
+  logic               segment_enable;
   logic               segment_clk;
   logic signed [13:0] segment_re [4];
   logic signed [13:0] segment_im [4];
@@ -162,9 +168,11 @@ module frame_sync_correlator (
     first_im <= half_sum_im;
   end
 
+  assign segment_enable = stage[3] && metric_enable;
+
   clock_gate u_segment_gate (
-    .clk         (metric_clk),
-    .enable      (stage[3]),
+    .clk         (clk),
+    .enable      (segment_enable),
     .test_enable (scan_en),
     .gated_clk   (segment_clk)
   );
