@@ -1,5 +1,6 @@
 module ldpc_check_state (
   input  logic             clk,
+  input  logic             decode_clk,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             restart_decode,
@@ -26,7 +27,7 @@ module ldpc_check_state (
   logic [10:0] write_row;
   logic [1:0]  write_bank;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_row <= 11'd1;
       prefetch_bank <= 2'd1;
@@ -44,7 +45,7 @@ module ldpc_check_state (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_row <= 11'd0;
       write_bank <= 2'd0;
@@ -92,7 +93,7 @@ module ldpc_check_state (
   logic [3:0][63:0] read_data;
   logic [49:0]      last_slice;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_captured <= 4'd0;
       slices_captured <= 1'b0;
@@ -102,7 +103,7 @@ module ldpc_check_state (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (read_slices) begin
       state_bank <= prefetch_bank;
     end
@@ -127,7 +128,7 @@ module ldpc_check_state (
   end
 
   // slice 4 was read into the first slice's bank, so it is kept before that bank is read again
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     if (slices_captured) begin
       last_slice <= read_data[state_bank][49:0];
     end
@@ -140,6 +141,6 @@ module ldpc_check_state (
     stored_state[305:256] = last_slice;
   end
 
-  a_port_use: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((read_slices || read_last_slice) && (write_slices || write_last_slice)));
+  a_port_use: assert property (@(posedge decode_clk) disable iff (rst_n !== 1'b1) !((read_slices || read_last_slice) && (write_slices || write_last_slice)));
 
 endmodule

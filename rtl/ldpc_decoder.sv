@@ -66,6 +66,8 @@ module ldpc_decoder (
   // root clock gate
   // the gate opens on start itself, so that the edge that samples start reaches the decoder, and
   // stays open for one cycle after busy falls, so that done falls before the clock stops
+  // the gates in the lanes, check state and hazard detector take clk rather than decode_clk, so that
+  // no register sits behind two gates in series. their enables are low whenever this gate is closed
   logic clock_hold;
   logic decode_clk;
 
@@ -423,7 +425,8 @@ module ldpc_decoder (
   end
 
   ldpc_check_state u_check_state (
-    .clk               (decode_clk),
+    .clk               (clk),
+    .decode_clk        (decode_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .restart_decode    (begin_decode),
@@ -541,7 +544,8 @@ module ldpc_decoder (
   logic        write_first;
 
   ldpc_hazard u_hazard (
-    .clk               (decode_clk),
+    .clk               (clk),
+    .decode_clk        (decode_clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),
     .clear             (begin_decode),
@@ -567,7 +571,8 @@ module ldpc_decoder (
 
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     ldpc_lane u_lane (
-      .clk              (decode_clk),
+      .clk              (clk),
+      .decode_clk       (decode_clk),
       .scan_en          (scan_en),
       .pipeline_enable  (read_valid || shift_valid),
       .minimum_enable   (q_valid),
@@ -671,5 +676,6 @@ module ldpc_decoder (
   a_idle_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_valid |-> !busy);
   a_idle_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) hd_read |-> !busy);
   a_closed_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start || clock_hold) |-> state == IDLE && !done && write_idle);
+  a_closed_fine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start || clock_hold) |-> !(read_valid || shift_valid || q_valid || read_issued || read_issue));
 
 endmodule

@@ -1,5 +1,6 @@
 module ldpc_hazard (
   input  logic        clk,
+  input  logic        decode_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        clear,
@@ -26,7 +27,7 @@ module ldpc_hazard (
   logic [4:0]  rotation [DEPTH];
   logic        push_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= 4'd0;
     end else if (clear) begin
@@ -71,7 +72,7 @@ module ldpc_hazard (
 
   assign hazard = (|match) || (late_valid && (late_address == candidate_address));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decode_clk or negedge rst_n) begin
     if (!rst_n) begin
       stall <= 1'b0;
     end else if (clear) begin
@@ -81,7 +82,7 @@ module ldpc_hazard (
     end
   end
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> level < 4'(DEPTH) && !pop);
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> level != 4'd0);
+  a_no_overflow: assert property (@(posedge decode_clk) disable iff (rst_n !== 1'b1) push |-> level < 4'(DEPTH) && !pop);
+  a_no_underflow: assert property (@(posedge decode_clk) disable iff (rst_n !== 1'b1) pop |-> level != 4'd0);
 
 endmodule

@@ -1,5 +1,6 @@
 module ldpc_lane (
   input  logic        clk,
+  input  logic        decode_clk,
   input  logic        scan_en,
 
   input  logic        pipeline_enable,
@@ -217,7 +218,7 @@ module ldpc_lane (
   logic [7:0]        q_write;
   logic              q_write_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     message <= new_message;
     q_write <= popped[7:0];
     q_write_sign <= popped[8];
@@ -239,7 +240,7 @@ module ldpc_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decode_clk) begin
     posterior_out <= posterior_next;
     decision_changed <= posterior_next[7] ^ q_write_sign;
   end
