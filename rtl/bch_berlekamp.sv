@@ -1,5 +1,6 @@
 module bch_berlekamp (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
   input  logic        begin_decode,
   input  logic        begin_rescale,
@@ -170,7 +171,7 @@ module bch_berlekamp (
   assign iteration_end = state == UPDATE && half && term == 4'd12;
   assign ring_init = state == CONVERT && (index == 4'd0 || (index == 4'd1 && count <= 4'd3));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       rescale <= 1'b0;

@@ -65,6 +65,8 @@ module bch_decoder (
   // root clock
   // start opens the gate in its own cycle. active keeps it open for the cycle after the return
   // to IDLE, in which cut, memory_release and the locator's done fall.
+  // The submodules' own gates run from clk, not root_clk, to keep one gate on every clock path.
+  // Each of their enables is low while phase is IDLE, so a change to one must keep it so.
   logic active;
   logic root_clk;
 
@@ -89,7 +91,8 @@ module bch_decoder (
   assign stream_advance = phase == SYNDROME || readout_advance;
 
   bch_stream u_stream (
-    .clk         (root_clk),
+    .clk         (clk),
+    .root_clk    (root_clk),
     .rst_n       (rst_n),
     .begin_pass  (stream_begin),
     .tmcc_only   (phase == RESCALE),
@@ -109,7 +112,7 @@ module bch_decoder (
   );
 
   bch_syndrome u_syndrome (
-    .clk            (root_clk),
+    .clk            (clk),
     .clear          (phase == SYNDROME && filling),
     .update         (phase == SYNDROME && pair_valid),
     .pair_first     (pair_first),
@@ -125,7 +128,8 @@ module bch_decoder (
   );
 
   bch_berlekamp u_berlekamp (
-    .clk            (root_clk),
+    .clk            (clk),
+    .root_clk       (root_clk),
     .rst_n          (rst_n),
     .begin_decode   (phase == SYNDROME && pair_valid && pair_last),
     .begin_rescale  (phase == RESULT),
@@ -146,7 +150,7 @@ module bch_decoder (
   );
 
   bch_chien u_chien (
-    .clk         (root_clk),
+    .clk         (clk),
     .rotate      (ring_rotate),
     .tail        (ring_tail),
     .step        (phase == SEARCH || (phase == READOUT && pair_valid)),
@@ -157,7 +161,8 @@ module bch_decoder (
   );
 
   bch_readout u_readout (
-    .clk           (root_clk),
+    .clk           (clk),
+    .root_clk      (root_clk),
     .rst_n         (rst_n),
     .begin_readout (phase == RESCALE && locate_done && !abort),
     .abort         (abort),

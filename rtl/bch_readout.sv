@@ -1,5 +1,6 @@
 module bch_readout (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
   input  logic        begin_readout,
   input  logic        abort,
@@ -46,7 +47,7 @@ module bch_readout (
   assign pending = 5'(count) + 5'(in_flight) + 5'd1;
   assign advance = running && !padding && (pending <= 5'd15 || output_free);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       padding <= 1'b0;

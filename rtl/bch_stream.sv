@@ -1,5 +1,6 @@
 module bch_stream (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
   input  logic        begin_pass,
   input  logic        tmcc_only,
@@ -47,7 +48,7 @@ module bch_stream (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       tmcc_mode <= 1'b0;
@@ -88,7 +89,7 @@ module bch_stream (
   logic [3:1] stage_emit;
   logic [3:1] stage_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge root_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_fill_even <= '0;
