@@ -189,9 +189,11 @@ both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
      - medium
      - Two gates in series on the lanes, the correlator window and the Berlekamp-Massey registers add
        insertion delay on the longest branches, and the plan gave no budget.
-     - The section gives the budget (1.71 ns in release 1.1, about 0.2 to 0.3 ns a gate stage), and
-       the clock report gives insertion and skew of every gated branch after the tree is built.
-     - The project's clock report and signoff's clocks check on the release run (runs/README.rst).
+     - No register lies behind two gates in series. The older gates take the free clock with enables
+       that are low whenever their unit's root gate is closed. The first layout with gates in series
+       read 2.76 ns at the tree stage against the 2.7 ns limit (runs/signoff_5.rst).
+     - The clock report's table of gated branches, the assertions a_closed_idle and a_closed_fine in
+       ldpc_decoder, and the port comparison.
    * - G9
      - low
      - The correlator section still said that the window is cleared when the search starts.
