@@ -47,6 +47,7 @@ export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))detail_place_post.tcl
 # with the other tree options. a forced buffer distance is left out: at 100 um it made a trunk of
 # 23 to 29 levels from the south pin and an insertion delay of 2.7 to 3.16 ns.
 export CTS_CLUSTER_SIZE = 8
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 # hold into the SRAMs needs a margin of its own. 0.1 ns, repaired on estimated wires, left 0.02 ns
