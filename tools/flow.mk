@@ -9,7 +9,7 @@ OPENROAD_OPEN ?= openroad
 # place and route through OpenROAD-flow-scripts, one stage at a time
 # the tree builder takes a skew bound of its own, or it spends skew on timing. the bound leaves room
 # for the 50 to 70 ps that routing adds; at 0.5 ns the tree spread its sinks over 0.52 ns.
-CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25
+CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) CTS_ARGS="$(CTS_ARGS)"
