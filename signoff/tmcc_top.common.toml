@@ -49,7 +49,7 @@ max = 1.0
 [[extra_bench]]
 top = "tmcc_gating_tb"
 files = ["tb/tmcc_port_checks.sv", "tests/gating/tmcc_gating_tb.sv"]
-plusargs = ["+test=lost_frame_start +seed=1", "+test=core_reset +seed=2"]
+plusargs = ["+test=lost_frame_start +seed=1", "+test=core_reset +seed=2", "+test=early_crossing +seed=9"]
 
 # the AHB-Lite slave never stretches a transfer and never answers with an error
 [[allow]]

@@ -62,6 +62,10 @@ module tmcc_gating_tb;
   localparam int IDLE_CYCLES = 12000;
   localparam int END_IDLE_CYCLES = 6000;
   localparam realtime COMMIT_LOAD_NS = 10000.0;
+  // cycles from the edge that samples the symbol which fills the buffer to the high-water mark to
+  // the edge at which the readout cut rises, measured on this RTL with the readout held
+  localparam int CUT_CYCLES = 17;
+  localparam int LEAD_ZEROS = 64;
 
   localparam realtime HCLK_START = 7.3;
   localparam realtime HCLK_PERIOD = 20.0;
@@ -1256,6 +1260,200 @@ module tmcc_gating_tb;
     expect_event_totals('{2, 1, 1, 4, 1, 1, 0, 1});
   endtask
 
+  // correlator metric of the window ending at symbol last, as the specification forms it
+  localparam int TWIDDLE_COS [16] = '{64, 59, 45, 24, 0, -24, -45, -59, -64, -59, -45, -24, 0, 24, 45, 59};
+
+  function automatic int window_metric(input int last, input logic [31:0] sync_word);
+    int segment_i [4];
+    int segment_q [4];
+    int best;
+    best = 0;
+    for (int m = 0; m < 4; m++) begin
+      segment_i[m] = 0;
+      segment_q[m] = 0;
+    end
+    for (int k = 0; k < 32; k++) begin
+      int in_phase;
+      int quadrature;
+      int rotated_i;
+      int rotated_q;
+      in_phase = int'($signed(stream[last - 31 + k][19:10]));
+      quadrature = int'($signed(stream[last - 31 + k][9:0]));
+      case (k % 4)
+        0: begin rotated_i = in_phase;    rotated_q = quadrature;  end
+        1: begin rotated_i = quadrature;  rotated_q = -in_phase;   end
+        2: begin rotated_i = -in_phase;   rotated_q = -quadrature; end
+        default: begin rotated_i = -quadrature; rotated_q = in_phase; end
+      endcase
+      if (sync_word[31 - k]) begin
+        rotated_i = -rotated_i;
+        rotated_q = -rotated_q;
+      end
+      segment_i[k / 8] += rotated_i;
+      segment_q[k / 8] += rotated_q;
+    end
+    for (int h = 0; h < 16; h++) begin
+      longint sum_i;
+      longint sum_q;
+      int metric;
+      sum_i = 0;
+      sum_q = 0;
+      for (int m = 0; m < 4; m++) begin
+        int q;
+        int cosine;
+        int sine;
+        q = ((h - 8) * m) & 15;
+        cosine = TWIDDLE_COS[q];
+        sine = TWIDDLE_COS[(q + 12) % 16];
+        sum_i += longint'(segment_i[m]) * cosine + longint'(segment_q[m]) * sine;
+        sum_q += longint'(segment_q[m]) * cosine - longint'(segment_i[m]) * sine;
+      end
+      if (sum_i < 0)
+        sum_i = -sum_i;
+      if (sum_q < 0)
+        sum_q = -sum_q;
+      metric = int'((sum_i + sum_q + 32) >> 6);
+      if (metric > 65535)
+        metric = 65535;
+      if (metric > best)
+        best = metric;
+    end
+    return best;
+  endfunction
+
+  task automatic prepend_zeros(input int count);
+    for (int i = stream_length - 1; i >= 0; i--)
+      stream[i + count] = stream[i];
+    for (int i = 0; i < count; i++)
+      stream[i] = 20'h00000;
+    stream_length += count;
+  endtask
+
+  // two_frames behind a run of zeros, so the search is armed when the first sync field arrives, and
+  // with THRESHOLD set to the best metric of the windows that end one, three or five symbols before
+  // the field's end. The search then crosses early and must still find the peak among the next seven
+  // windows, lock at the right slot index and decode codeword 1 bit-exact.
+  task automatic run_early_crossing();
+    logic [31:0] sync_word;
+    int sync_end;
+    int early_end;
+    int threshold;
+    int peak_end;
+    int peak;
+    watchdog_cycles = 160000;
+    load_case("two_frames");
+    prepend_zeros(LEAD_ZEROS);
+    sync_word = 32'(case_value(REG_SYNC_WORD));
+    sync_end = LEAD_ZEROS + 31;
+
+    // early window and threshold from the stream
+    threshold = 0;
+    early_end = -1;
+    for (int offset = 1; offset <= 5; offset += 2)
+      if (window_metric(sync_end - offset, sync_word) > threshold) begin
+        threshold = window_metric(sync_end - offset, sync_word);
+        early_end = sync_end - offset;
+      end
+    for (int last = 31; last < early_end; last++)
+      if (window_metric(last, sync_word) >= threshold)
+        fail($sformatf("window ending at %0d crosses THRESHOLD %0d ahead of the early window", last, threshold));
+    peak = 0;
+    peak_end = -1;
+    for (int last = early_end; last < early_end + 8; last++)
+      if (window_metric(last, sync_word) > peak) begin
+        peak = window_metric(last, sync_word);
+        peak_end = last;
+      end
+    if (peak_end != sync_end || early_end < 0)
+      fail($sformatf("peak %0d at %0d, early crossing %0d at %0d: the case does not cross early", peak, peak_end,
+                     threshold, early_end));
+    $display("THRESHOLD %0d crossed %0d symbols before the sync field's end, peak %0d", threshold,
+             sync_end - early_end, peak);
+    for (int i = 0; i < config_pairs; i++)
+      if (config_memory[2 * i][11:0] == REG_THRESHOLD)
+        config_memory[2 * i + 1] = 32'(threshold);
+
+    expect_codeword(case_result[0], case_bch_cycles[0], case_result[0][12] && case_result[0][6], 1);
+    expect_packet(0);
+    start_up();
+    expect_register(REG_THRESHOLD, 32'(threshold), "THRESHOLD");
+    check_hypothesis = 1;
+    host_on = 1;
+    start_feed(0, LEAD_ZEROS + codeword_end_index(0) + 1);
+
+    waiting_for = "codeword 1 and its packet";
+    while (codewords_seen < 1 || packets_taken < 1)
+      @(posedge hclk);
+    close_run(1);
+    expect_event_totals('{1, int'(case_result[0][12] && case_result[0][6]), 0, 1, 0, 0, 0, 0});
+  endtask
+
+  // bch: the readout of codeword 1 is held with tmcc_ready low and the feed paused after its last
+  // symbol. Frame 2 then fills the buffer to the high-water mark, and the core reset is timed to land
+  // at the edge of the readout cut. Nothing may be offered after the reset, and the host must see the
+  // aborted packet but no stream overrun.
+  task automatic run_cut_reset();
+    int hold_index;
+    int water_index;
+    int target_edge;
+    logic [31:0] status;
+    watchdog_cycles = 160000;
+    load_case("bch");
+    hold_index = codeword_end_index(0) + 1;
+    water_index = frame_start_index(1);
+    while (buffered_words(frame_start_index(1), water_index + 1) < HIGH_WATER)
+      water_index++;
+    expect_codeword(case_result[0], case_bch_cycles[0], 1'b1, 1);
+    start_up();
+    check_hypothesis = 1;
+    ready_mode = READY_LOW;
+    host_on = 1;
+    start_feed(0, hold_index);
+
+    waiting_for = "word 0 of packet 1 on offer";
+    while (tmcc_valid !== 1'b1)
+      @(posedge clk);
+    if (feed_index != hold_index)
+      fail("word 0 on offer before the feed paused");
+    repeat (100) @(posedge clk);
+    feed_stop = stream_length;
+
+    // core reset two edges ahead of the cut
+    waiting_for = "the high-water mark";
+    wait_fed(water_index);
+    target_edge = sample_edge(water_index) + CUT_CYCLES - 2;
+    if (clk_count >= target_edge)
+      fail("too late for the cut");
+    while (clk_count < target_edge)
+      @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b0;
+    feed_on = 0;
+    feed_noise = 1;
+    ready_mode = READY_HIGH;
+    repeat (4) @(posedge clk);
+    if (tmcc_valid !== 1'b0)
+      fail("tmcc_valid still high two edges after the core reset");
+    host_pause();
+    wait_hclk(20);
+
+    @(posedge clk);
+    #(0.55 * period_ns);
+    rst_n = 1'b1;
+    feed_noise = 0;
+    locked_expected = 0;
+    wait_core_out_of_reset();
+    repeat (3000) @(posedge clk);
+    if (words_taken != 0)
+      fail($sformatf("%0d words taken after the core reset", words_taken));
+    expect_events(8'h1 << STREAM_ABORTED, "after a core reset at the readout cut");
+    read_register(REG_STATUS, status);
+    if (status[LOCKED] || status[DECODING] || status[17:8] != 0)
+      fail($sformatf("STATUS %h after the core reset, expected an idle core", status));
+    close_run(1);
+    expect_event_totals('{1, 1, 0, 1, 0, 0, 0, 1});
+  endtask
+
   // run selection
   string test_name;
 
@@ -1279,6 +1477,8 @@ module tmcc_gating_tb;
     case (test_name)
       "lost_frame_start": run_lost_frame_start();
       "core_reset":       run_core_reset();
+      "early_crossing":   run_early_crossing();
+      "cut_reset":        run_cut_reset();
       default:            fail({"unknown test ", test_name});
     endcase
     finish_run(1);
