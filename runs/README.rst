@@ -118,3 +118,57 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 921,775
      - release.rst
+   * - 12 clock gating, gates in series
+     - tree stage: clock report 2.764 ns over the 2.7 ns limit; built on to GDS as a trial
+     - +0.704 (flow's final report)
+     - 0
+     - +0.134 (fast, flow)
+     - \-
+     - 0 (router)
+     - \-
+     - clock_gating.rst
+   * - 13 one gate a path
+     - detailed route: one Metal2 short between two tie nets at C1, extraction refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router)
+     - \-
+     - clock_gating.rst
+   * - 14 padded tie cells (trial)
+     - detailed route: the same short
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router)
+     - \-
+     - clock_gating.rst
+   * - 15 shared tie cells
+     - GDS; symbol port registers 0.065 ns later than the front end's balance
+     - +0.645 (flow's final report)
+     - 0
+     - +0.088 (fast, flow)
+     - \-
+     - 0 (router)
+     - 921,018
+     - clock_gating.rst
+   * - 16 symbol registers -0.13 ns (trial)
+     - GDS; symbol port registers 0.073 ns early
+     - +0.777 (flow's final report)
+     - 0
+     - +0.076 (fast, flow)
+     - \-
+     - 0 (router)
+     - \-
+     - clock_gating.rst
+   * - 17 symbol registers -0.06 ns
+     - GDS; symbol port registers at 1.590 ns slow
+     - +0.705 (flow's final report)
+     - 0
+     - +0.052 (fast, flow)
+     - \-
+     - 0 (router)
+     - 922,388
+     - clock_gating.rst
