@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Power of one or more sign-off power windows, by unit and by class, as reStructuredText tables.
 
-Each window is a sign-off output folder (power/instances.tsv, layout/final.v). Cells that synthesis
-left without a hierarchical name are given to the units of the registers and macros they feed.
+Each window is a sign-off output folder (power/instances.tsv, layout/final.v), attributed on its own
+netlist. Cells that synthesis left without a hierarchical name are given to the units of the
+registers and macros they feed.
 """
 
 import argparse
@@ -279,15 +280,18 @@ def main():
         name, folder = item.split("=", 1)
         windows.append((name, folder))
 
-    netlist = os.path.join(windows[0][1], "layout", "final.v")
-    instances, inputs, outputs, sinks, drivers = read_netlist(netlist, directions)
-    units, clocked = attribute(instances, inputs, outputs, sinks, drivers)
-
+    # each window is attributed on its own layout's netlist, so that releases can stand side by side
+    layouts = {}
     by_unit = []
     by_class = []
     matrices = []
     totals = []
     for name, folder in windows:
+        netlist = os.path.join(folder, "layout", "final.v")
+        if netlist not in layouts:
+            instances, inputs, outputs, sinks, drivers = read_netlist(netlist, directions)
+            layouts[netlist] = (instances, *attribute(instances, inputs, outputs, sinks, drivers))
+        instances, units, clocked = layouts[netlist]
         power = read_power(os.path.join(folder, "power", "instances.tsv"))
         # fill, tap and antenna cells are not in the netlist
         missing = [instance for instance, row in power.items()
