@@ -6,6 +6,8 @@ it: area and pins against the floorplan, timing budgets across boundaries and co
 plans, and the design's own hazards (R1 to R12). A second reading of the plan added the cases S1 to
 S6. Each row gives the failing case, its severity, the fix now in the specification, and the test or
 run that covers it. A bench run is a run of tb/tmcc_tb.sv, and an assertion is a property in the RTL.
+Sign-off builds the bench without assertions, so they are evaluated in the simulator runs of
+``make port-compare``, which run every bench run, where a failed assertion fails the run.
 
 .. list-table:: Findings
    :header-rows: 1
