@@ -172,3 +172,12 @@ that changed the design or the flow.
      - 0 (router)
      - 922,388
      - clock_gating.rst
+   * - 18 release 1.2 candidate, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --record: SIGNOFF PASS, standby 6.60 mW
+     - +0.663
+     - 0
+     - +0.044 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 922,388
+     - signoff_5.rst, power.rst

@@ -63,3 +63,27 @@ rules at line 2,838 repeat the same loop for every NWell tie in 200 steps of 0.1
 in 29 steps, so the whole set needs several more hours. The run without the latch-up rules skips
 those loops only. The result of the extra rules is still open. The release GDS is the layout of runs
 8 to 11, so the result, when it comes, applies to releases 1.0 and 1.1.
+
+Third attempt
+-------------
+
+The third attempt started at 11:03 the next day on the GDS of release 1.1 rebuilt from commit bfd9ef4
+(6_final.def sha256 e21a7c63..., the layout of runs 8 to 11), as two KLayout jobs on the deck with the
+switches that run_drc.py gives it for the extra rule set in deep mode, ``-d 21`` for its progress,
+two threads each, and only the deck's own options: one with the latch-up rules (the deck's default)
+and one with ``latchUpRules=false``.
+
+.. table:: Runs of the extra rule set, third attempt
+
+   ================  =======  ========================================================================
+   run               started  state
+   ================  =======  ========================================================================
+   no latch-up       11:03    ended at 13:30 (2 h 27 min, 5.4 GB): 287 rules, no marker
+                              (``Number of DRC errors for maximum rule set: 0``, an empty report)
+   with latch-up     11:03    running at 13:50, in the latch-up rules' derivations (deck line 2,788)
+   ================  =======  ========================================================================
+
+The run without the latch-up rules is the first result of the extra rule set on this block. It
+applies to the layout of releases 1.0 and 1.1. The latch-up rules stay open until the second run
+ends. At 13:50 the same run without the latch-up rules was started on the GDS of release 1.2 (run 18,
+6_final.def sha256 4997a689...).

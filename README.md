@@ -14,92 +14,109 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip.
 
-**Status: signed off, release 1.1 is commit bfd9ef4.** The whole sign-off run 10 (`make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 9a84e45, every stage rebuilt with eight
-threads) gave SIGNOFF PASS with nothing pending, and the project's own checks and the standby and
-BCH power windows passed in the same run. Its figures are recorded in runs/signoff.csv, and
-runs/signoff_4.rst has the report's lines. Run 10 measures power in operation at 34 Mbaud
-(runs/power.rst), where release 1.0 measured the workload run's decoder window. Run 11 (`make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of bfd9ef4) gave SIGNOFF PASS under the
-release bars with the same figures (runs/release.rst). The layout is that of release 1.0, and RTL
-freeze starts at commit 0ec17ce.
+**Status: signed off, release 1.2 candidate.** Release 1.2 gates the clocks of idle units, which
+takes standby power from 26.5 mW to 6.60 mW (runs/power.rst). The whole sign-off run 18 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0c0469d, every stage rebuilt with
+eight threads) gave SIGNOFF PASS with nothing pending, and the project's own checks, the port
+comparison with release 1.1's RTL and the standby and BCH power windows with their goals passed in
+the same run. Its figures are recorded in runs/signoff.csv, and runs/signoff_5.rst has the report's
+lines. The release run under `--release` is recorded in runs/release.rst. RTL freeze starts at commit
+0ec17ce, and the clock gating was made under it with runs/power.rst as its reason.
 
-Release 1.0 is commit 80af312 (runs/release.rst, run 9). It stays buildable from that commit: check
-it out in a fresh clone, link build/ to a cache folder, and run `make signoff
-SIGNOFF_FLAGS=--release`. Its `.ci/run` passed again from a fresh clone of 80af312 with an empty
-HOME in 15.9 minutes at four cores, with the tools of run 10.
+Release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312 (runs/release.rst). Each stays
+buildable from its commit: check it out in a fresh clone, link build/ to a cache folder, and run
+`make signoff SIGNOFF_FLAGS=--release`. Release 1.1's layout was rebuilt from bfd9ef4 with the tools
+of run 18 to the same 6_final.def (sha256 e21a7c63...), and its three power windows gave the figures
+of run 10 again.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 10 (commit 9a84e45), as recorded in runs/signoff.csv, and
-from the project's own checks in the same run. The layout and every timing, area and layout figure
-are equal to release 1.0's (runs 8 and 9). Slack is signoff's, on extracted parasitics with 5% OCV.
-The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
+Figures are from the whole sign-off run 18 (commit 0c0469d), as recorded in runs/signoff.csv, and
+from the project's own checks in the same run. Slack is signoff's, on extracted parasitics with 5%
+OCV. The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
-| target | requirement | measured in run 10 |
+| target | requirement | measured in run 18 |
 |---|---|---|
-| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty | +0.684 ns (typical +1.213, fast +1.518) |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.088 ns fast, +0.306 ns slow |
-| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +9.957 ns) |
-| clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.710 ns (flow/clock_report.tcl), mean arrival 1.684 ns (signoff) |
-| clock skew | at most 0.6 ns | 0.311 ns over flops and SRAM pins, 0.207 ns over registers (signoff) |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.122 ns of the mean arrival |
+| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty | +0.663 ns (typical +1.254, fast +1.544) |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.044 ns fast, +0.206 ns slow |
+| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +9.902 ns) |
+| clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin, behind the gates too | 1.789 ns (flow/clock_report.tcl), reference arrival 1.771 ns (signoff) |
+| clock skew | at most 0.6 ns | 0.258 ns over flops and SRAM pins, 0.176 ns over registers (signoff) |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.100 ns of the mean arrival |
+| symbol port latency | held at the front end's balance, 1.588 ns slow and 0.691 ns fast | 1.590 ns slow (1.563 to 1.609), 0.712 ns fast (doc/integration.rst) |
 | stall share | at most 10% of decoder cycles | 1.081% (bench workload) |
 | cycles an iteration | 13,158 plus stall | 13,322 (bench workload) |
 | 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare |
-| static IR drop | at most 3% a rail, 1% of it for the block | 0.34% (4.1 mV) at the peak of operation, fed at the strap ends |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.4 mV) at the peak of operation, fed at the strap ends |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required |
 | outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um (8,101,417 um2), 1.017 |
 | utilisation | 54% at the start | 56.1% placed, 56.5% routed |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean |
-| cells | 43,065 planned (corrected to the synthesized figure), at most 1.5 x 62,000 from synthesis | 43,065 from synthesis, 52,042 placed with scan, tree and repair |
-| power | none set | standby 26.5 mW, peak 83.8 mW, average 31.7 mW over a codeword period at 20 iterations (typical corner, bench run operation, run 10; runs/power.rst) |
-| coverage | 90% of lines and branches | 99.3% lines, 99.2% branches |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 |
-| bench time | all runs under 40 s, about 30 s aimed | 25.7 s for six runs in Verilator (signoff's figure) |
+| cells | at most 1.5 x 62,000 from synthesis | 42,766 from synthesis, 52,134 placed with scan, tree and repair |
+| standby power | at most 8.0 mW at the typical corner | 6.60 mW, 5.5 mA (bench run operation's standby window) |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.9 mW (57.4 mA) and 11.8 mW |
+| average power | none set | 12.3 mW (10.2 mA) over a codeword period at 20 iterations, 7.5 mW at 3 (runs/power.rst) |
+| function | no port or register shows a difference from release 1.1 | the port comparison with release 1.1's RTL passed on all nine bench runs |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 |
+| bench time | all runs under 40 s | 14.9 s for the six runs of the locked bench in Verilator (signoff's figure) |
 
 ## Closed and open
 
-Closed in run 10: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
+Closed in run 18: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
 to the RTL, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC,
-LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, the six goals and
+LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, the seven goals and
 the twelve planted faults), the project's own checks (floorplan, constraints, clock insertion and
-skew, scan shift through all nine chains, four-state reset check) and the read-back of the hand-off
-views. The kit's own DRC script ran its 37 main rule tables on the same GDS and found markers only
-inside the kit's SRAM layouts. Its extra rule set has no result yet: in flat mode it ran out of
-memory, and in deep mode it had not reached its first rule after more than five hours of processor
-time when this page was last written, held up by stepwise sizing loops of the deck's layer
-derivations (runs/extra_rules.rst).
+skew with a table of every gated branch, scan shift through all nine chains, four-state reset check,
+the port comparison with release 1.1's RTL, and the standby and BCH power goals) and the read-back of
+the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at
+an ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in
+deep mode on release 1.1's GDS, found no marker in its 287 rules without the latch-up rules (2 h 27
+min). Its latch-up rules had not ended when this page was written, and the same run on release 1.2's
+GDS was started later (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
-- Standby power is 26.5 mW, 76% of the energy of a codeword period at 20 iterations. The correlator
-  forms its 16 metrics for every symbol while locked (11.1 mW), and the idle decoder's registers are
-  clocked (6.5 mW). runs/power.rst lists the causes with estimated savings of about 22 mW in all;
-  none of them is made, since the RTL stays frozen.
-
-- The standard's LDPC parity-check table and frame tables are not available to the project. The
-  schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
-  model stands in for the standard's frame. Loading the standard's table changes only the ROM
-  contents and the test cases.
-- Seven mutants of signoff's draw survive the bench (27 of 30 and 16 of 20 are caught, against bars
-  of 26 and 14). By the reasoning below, which is not a proof, none of them can be reached by a valid
-  input:
+- Standby is 6.60 mW. The older clock gates of the decoder lanes and the BCH decoder run on the free
+  clock, so that no register lies behind two gates and the tree meets the insertion limit; a layout
+  with gates in series gave 5.11 mW but 2.76 ns of insertion at the tree stage (runs/clock_gating.rst).
+  The SRAM clock pins are not gated (0.2 mW estimated), to keep the tree balanced to the macros.
+- The symbol port registers are at 1.590 ns at the slow corner, within 0.025 ns of the front end's
+  balance, but at 0.712 ns at the fast corner, 0.021 ns later than release 1.1's mean, and the block's
+  mean, from which the budgets count, is now 0.050 ns after the front end's edge at the fast corner.
+  The chip's hold check at the fast corner sees this (doc/integration.rst).
+- Hold at the fast corner is +0.044 ns, half of release 1.1's +0.088 ns.
+- Sign-off builds the bench without assertions, so the RTL's assertions (including a_closed_idle and
+  a_closed_fine, which state that the decoder's fine gates stay shut while its root gate is closed)
+  are evaluated only in the simulator runs of the port comparison and the four-state reset check.
+- Six mutants of signoff's draw survive both benches (28 of 30 and 16 of 20 are caught, against
+  bars of 26 and 14). By the reasoning below, which is not a proof, five of them cannot be reached by a
+  valid input, and the second only by a core reset in one exact cycle:
   - `u_regfile.u_status.result_bch_cycles[11]` stuck at 0: every count that the specification allows
     lies between 12,983 and 13,049, where bit 11 is 0. The bench checks the exact count.
-  - `u_bch.u_stream.tmcc_mode` without reset: it is read only with column group 33, and the pass that
-    reaches that group loads it first.
+  - `u_bch.cut` without reset: it is a one-cycle pulse that the BCH gate's extra edge clears, so only a
+    core reset that lands in its cycle shows it. The extra bench's run cut_reset times that reset from
+    a measured constant and catches the mutant in Verilator, but fails on the design in the port
+    comparison's simulator, which orders the same edge's reset and pulse the other way. It is kept
+    callable (`+test=cut_reset`) and out of the run list.
   - clock inverted at `u_ldpc.u_check1.u_macro`: in zero-delay simulation the macro samples the same
     inputs half a cycle early. Its reads are at least two cycles apart and a write never drives its
     output, so no port sees the change.
-  - `u_derotator.sync_complete` stuck at 1 and `error_sync_end` inverted: both act only in a slot whose
-    sync field is partly seen, which is only the slot of the lock, and there the sync sum is 0.
+  - `u_derotator.post_sync` stuck at 1: it acts only in a slot whose sync field is partly seen, which
+    is only the slot of the lock, and there the sync sum is 0.
   - `u_symbol_buffer.unpack_start` stuck at 1 (the iteration limit that travels with a codeword): the
     copies differ only if the next codeword's first LLR arrives before the current load ends, and the
     loader drains faster than symbols arrive.
   - `read_valid` inverted in the lane's check-state load: the lane loads one cycle early from prefetch
     registers that are already stable.
+  - `u_frame_sync.searching` taking PEAK as a locked state was a survivor of the first draw and is now
+    caught by the extra bench's run early_crossing, whose threshold makes the peak search move past
+    its crossing.
+- The standard's LDPC parity-check table and frame tables are not available to the project. The
+  schedule ROM holds a code of the standard's family shape from model/gen_schedule.py, and the frame
+  model stands in for the standard's frame. Loading the standard's table changes only the ROM
+  contents and the test cases.
 - When a second cut meets the closing word of an earlier cut still on offer, no closing word follows
   for the second packet. No word of it has left the block, and the specification states this, but the
   host learns of that cut only from STREAM_OVERRUN.
@@ -131,9 +148,10 @@ its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation and four-state reset check |
+| `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation, four-state reset check and port comparison |
+| `make port-compare` | every run of both benches with release 1.1's RTL (commit bfd9ef4, from git) in lock step on the same inputs, comparing every output in mid-cycle of both clocks |
 | `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` |
-| `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, and their breakdown by unit and class in build/signoff/power_breakdown.rst |
+| `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, their breakdown by unit and class in build/signoff/power_breakdown.rst, and their power goals (flow/power_goal.py) |
 | `make cases` | regenerates tests/cases/ from the C model |
 | `make place`, `make final` | the flow to placement, and to the final routed database and GDS |
 | `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes), and each view read back against the database |
@@ -145,9 +163,11 @@ routing layers, scan chains), `flow/check_constraints.tcl` (every query of both 
 endpoint is untimed, false paths are hold-only), `flow/clock_report.tcl` (insertion delay and skew over
 every flop and SRAM clock pin), `tests/scan` (a shift through each of the nine chains on the
 scan-inserted netlist), `tests/xcheck` (no unknown control output or register after reset, in four
-states) and `flow/handoff_check.tcl`. Each was seen to fail on a bad input: the first five through
-the twelve faults entries of the sign-off configuration (runs/faults.rst), and the hand-off check as
-runs/handoff.rst records. The
+states), `flow/handoff_check.tcl`, `make port-compare` (tests/ports) and `flow/power_goal.py` (the
+standby and BCH goals, since a run of the power check alone judges no goal). Each was seen to fail on
+a bad input: the first five through the twelve faults entries of the sign-off configuration
+(runs/faults.rst), the hand-off check as runs/handoff.rst records, the port comparison on a copy of
+the RTL whose emergency flag resets to 1, and the power goal on release 1.1's standby (26.54 mW). The
 requirement-3 figures come from the testbench's workload run and are judged by the goals in the
 locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
@@ -158,7 +178,7 @@ locked limits, beside the die area, the aspect ratio and the block's 1% share of
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | self-checking top-level testbench, its runs in tb/runs.txt |
 | model/ | C reference model, test case generator, LDPC schedule generator |
-| tests/ | generated test cases, planted faults, scan shift simulation, four-state reset check |
+| tests/ | generated test cases, planted faults, scan shift simulation, four-state reset check, port comparison, the extra bench for the clock gates (tests/gating) |
 | constraints/ | func.sdc and scan_shift.sdc |
 | flow/ | layout settings, hooks, hand-off scripts and the flow's own checks |
 | tools/ | tool commands, synthesis script, tool versions |
