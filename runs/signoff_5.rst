@@ -79,6 +79,17 @@ Every one of the nine runs of the port comparison passed. The figures that moved
    lines and branches covered (%)             99.3, 99.2          99.4, 99.3
    =========================================  ==================  ==================
 
+The worst paths of sign-off's slack check, from its reports of the functional mode::
+
+    setup, slow:  0.6627  u_frame_sync.u_correlator.x_u_re[2][0] -> u_frame_sync.u_correlator.metric[3][15]
+    setup, slow:  0.6734  u_frame_sync.u_correlator.x_u_re[2][0] -> u_frame_sync.u_correlator.metric[3][14]
+    hold, fast:   0.0437  u_ldpc.gen_lane[12].u_lane.final_state[11] -> u_ldpc.u_check3.u_macro
+    hold, fast:   0.0438  u_ldpc.gen_lane[10].u_lane.final_state[9] -> u_ldpc.u_check1.u_macro
+    hold, fast:   0.0471  u_ldpc.write_word[28] -> u_ldpc.u_post0.u_macro
+
+The worst setup path is the correlator's butterfly into a metric register, as in release 1.1, now
+behind the metric gate. The worst hold paths run from the lanes' check-state and write registers
+into the SRAM data pins, whose clock comes about 0.15 ns before the flops' (runs/clock_gating.rst).
 Hold at the fast corner is half of release 1.1's. The flow repairs hold to a margin of 0.15 ns on
 estimated wires and repairs again on extracted wires below 0.03 ns (flow/config.mk), and sign-off's
 own extraction reads 0.044 ns. Cells from synthesis fell by 299 although the gates added logic, since
