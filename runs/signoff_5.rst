@@ -89,7 +89,8 @@ The worst paths of sign-off's slack check, from its reports of the functional mo
 
 The worst setup path is the correlator's butterfly into a metric register, as in release 1.1, now
 behind the metric gate. The worst hold paths run from the lanes' check-state and write registers
-into the SRAM data pins, whose clock comes about 0.15 ns before the flops' (runs/clock_gating.rst).
+into the SRAM data pins, which bound hold in release 1.1 too (the note on HOLD_SLACK_MARGIN in
+flow/config.mk).
 Hold at the fast corner is half of release 1.1's. The flow repairs hold to a margin of 0.15 ns on
 estimated wires and repairs again on extracted wires below 0.03 ns (flow/config.mk), and sign-off's
 own extraction reads 0.044 ns. Cells from synthesis fell by 299 although the gates added logic, since
