@@ -98,8 +98,10 @@ Open and known weaknesses:
   - `u_bch.cut` without reset: it is a one-cycle pulse that the BCH gate's extra edge clears, so only a
     core reset that lands in its cycle shows it. The extra bench's run cut_reset times that reset from
     a measured constant and catches the mutant in Verilator, but fails on the design in the port
-    comparison's simulator, which orders the same edge's reset and pulse the other way. It is kept
-    callable (`+test=cut_reset`) and out of the run list.
+    comparison's simulator, which orders the same edge's reset and pulse the other way (and where
+    the run's `tmcc_ready` rises one edge before the reset lands). It is kept callable
+    (`+test=cut_reset`) and out of the run list. `test_mode`, which would give an asynchronous reset,
+    must be 0 in functional operation, so it cannot serve.
   - clock inverted at `u_ldpc.u_check1.u_macro`: in zero-delay simulation the macro samples the same
     inputs half a cycle early. Its reads are at least two cycles apart and a write never drives its
     output, so no port sees the change.
