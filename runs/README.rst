@@ -181,3 +181,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 922,388
      - signoff_5.rst, power.rst
+   * - 19 release 1.2, whole sign-off
+     - GDS, hand-off views, own checks, whole sign-off with --release: SIGNOFF PASS
+     - +0.663
+     - 0
+     - +0.044 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 922,388
+     - release.rst

@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Whole sign-off run 19: release 1.2
+----------------------------------
+
+Run 19 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit 21d0164, the release 1.2 commit, which holds runs/signoff.csv from run 18. Every stage was
+rebuilt with eight threads, the hand-off views were built and read back (HANDOFF PASS), the
+floorplan check, the scan shift simulation (``SCAN PASS: 9 chains, 2838 shift cycles``), the
+four-state reset check (``XCHECK PASS``) and the port comparison with release 1.1's RTL on all nine
+bench runs passed, and the standby and BCH power windows met their goals (6.60 mW against 8.0 mW,
+11.83 mW against 30.8 mW). The rebuilt 6_final.def has the same sha256 as in run 18 (4997a689...).
+
+The verdict, with the release bars::
+
+    PASS  drc          3 of 3 items passed, 2532 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 135 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of report.json
+is equal to run 18's (setup +0.663 ns, hold +0.044 ns, drop 0.285%, power 68.9 mW at the peak,
+42,766 cells), except those that a release counts on the locked bench alone: coverage 99.3% of lines
+and 99.2% of branches, and 75% of the control mutants (15 of 20, against a bar of 70%), where run 18
+with the extra bench gave 99.4%, 99.3% and 80%. The bench's time in Verilator was 25.7 s against
+14.9 s, on a machine that also ran the kit's deck and a CI run. The run took 68.0 minutes.
+``.ci/run`` passed from a fresh clone of commit 21d0164 with an empty HOME in 18.8 minutes at four
+cores, beside this run.
+
+Release 1.1 (commit bfd9ef4) is rebuilt by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit. Its layout was rebuilt on the machine of run 19 to the same 6_final.def
+(sha256 e21a7c63...), and its three power windows gave 83.76, 30.82 and 26.54 mW, the figures of
+run 10.
+
 Whole sign-off run 11: release 1.1
 ----------------------------------
 

@@ -14,14 +14,15 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip.
 
-**Status: signed off, release 1.2 candidate.** Release 1.2 gates the clocks of idle units, which
-takes standby power from 26.5 mW to 6.60 mW (runs/power.rst). The whole sign-off run 18 (`make
+**Status: signed off, release 1.2 is commit 21d0164.** Release 1.2 gates the clocks of idle units,
+which takes standby power from 26.5 mW to 6.60 mW (runs/power.rst). The whole sign-off run 18 (`make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0c0469d, every stage rebuilt with
 eight threads) gave SIGNOFF PASS with nothing pending, and the project's own checks, the port
 comparison with release 1.1's RTL and the standby and BCH power windows with their goals passed in
 the same run. Its figures are recorded in runs/signoff.csv, and runs/signoff_5.rst has the report's
-lines. The release run under `--release` is recorded in runs/release.rst. RTL freeze starts at commit
-0ec17ce, and the clock gating was made under it with runs/power.rst as its reason.
+lines. Run 19 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 21d0164) gave SIGNOFF
+PASS under the release bars with the same layout and figures (runs/release.rst). RTL freeze starts at
+commit 0ec17ce, and the clock gating was made under it with runs/power.rst as its reason.
 
 Release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312 (runs/release.rst). Each stays
 buildable from its commit: check it out in a fresh clone, link build/ to a cache folder, and run
@@ -73,8 +74,9 @@ the port comparison with release 1.1's RTL, and the standby and BCH power goals)
 the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at
 an ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in
 deep mode on release 1.1's GDS, found no marker in its 287 rules without the latch-up rules (2 h 27
-min). Its latch-up rules had not ended when this page was written, and the same run on release 1.2's
-GDS was started later (runs/extra_rules.rst).
+min). Its latch-up rules had not ended after four hours, and the same run on release 1.2's GDS had not
+ended either when this page was written (runs/extra_rules.rst), so for release 1.2 the extra rules
+are open.
 
 Open and known weaknesses:
 
