@@ -80,16 +80,16 @@ and one with ``latchUpRules=false``.
    ================  =======  ========================================================================
    no latch-up       11:03    ended at 13:30 (2 h 27 min, 5.4 GB): 287 rules, no marker
                               (``Number of DRC errors for maximum rule set: 0``, an empty report)
-   with latch-up     11:03    running at 15:00, in the latch-up rules' stepwise derivations (deck line
-                              2,788) since before 13:50, 4 h 13 min of processor time
-   no latch-up,      13:50    running at 15:00 on release 1.2's GDS, at deck line 1,992 after 1 h 9 min
+   with latch-up     11:03    ended at 15:35 (4 h 32 min, 5.7 GB): 292 rules with the latch-up rules
+                              LU.a to LU.d1, no marker, an empty report
+   no latch-up,      13:50    running at 15:38 on release 1.2's GDS, at deck line 1,992 after 1 h 48 min
    release 1.2
    ================  =======  ========================================================================
 
-The run without the latch-up rules is the first result of the extra rule set on this block. It
-applies to the layout of releases 1.0 and 1.1. The latch-up rules stay open until the second run
-ends, and the first run's figures say that it needs its 200 steps of 0.1 um for every NWell tie
-(deck line 2,838) before any latch-up rule reports. At 13:50 the same run without the latch-up rules
-was started on the GDS of release 1.2 (run 18, 6_final.def sha256 4997a689..., GDS sha256
-63f32fec...). Both runs that are still going die with the session; what they reach is not known to
-these records.
+These are the first results of the extra rule set on this block. The whole set, latch-up rules
+included, found no marker on the layout of releases 1.0 and 1.1, so with the main tables above the
+kit's DRC is clean there apart from the off-grid pins inside the kit's SRAM layouts. The latch-up
+rules spent most of their time in the 200 steps of 0.1 um for every NWell tie (deck line 2,838).
+At 13:50 the run without the latch-up rules was started on the GDS of release 1.2 (run 18,
+6_final.def sha256 4997a689..., GDS sha256 63f32fec...). It was still going when this record was
+written, and it dies with the session, so for release 1.2 the extra rules are open.

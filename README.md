@@ -73,10 +73,9 @@ skew with a table of every gated branch, scan shift through all nine chains, fou
 the port comparison with release 1.1's RTL, and the standby and BCH power goals) and the read-back of
 the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at
 an ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in
-deep mode on release 1.1's GDS, found no marker in its 287 rules without the latch-up rules (2 h 27
-min). Its latch-up rules had not ended after four hours, and the same run on release 1.2's GDS had not
-ended either when this page was written (runs/extra_rules.rst), so for release 1.2 the extra rules
-are open.
+deep mode on release 1.1's GDS, found no marker in its 292 rules, latch-up rules included (4 h 32
+min). On release 1.2's GDS the same set had not ended when this page was written, so there it is
+open (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
