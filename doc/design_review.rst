@@ -213,3 +213,116 @@ both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
      - The section gives a standby estimate by unit, and the standby window's configuration holds
        the goal, which ``make signoff`` judges.
      - The standby power window of the release run (runs/power.rst).
+
+Spare cells for metal-only changes
+----------------------------------
+
+The spare cells of release 1.3 (specification, Spare cells) were reviewed from the requirements, the
+specification and that section alone. The cases worked were a fix of one flop and three gates near
+the lock state machine, one in the AHB register file on ``hclk`` and one at the east output port, a
+spare flop in scan shift and after a core reset, used and unused, the clock tree's insertion and skew
+with the spare flops on it, and a spare input whose tie cell is shared. The rows M1 to M14 were found
+in the first version of the section, and the fixes are in the section and in flow/spares.tcl.
+
+.. list-table:: Findings on spare cells
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M1
+     - high
+     - Two rules gave a cluster's flop its clock, so a ``clk`` cluster in the south band could get an
+       ``hclk`` flop and leave the lock state machine without a ``clk`` spare flop in reach.
+     - A cluster's flop takes the clock whose flops placed it, and distance is measured to a cluster
+       of the flop's own clock.
+     - The spare table check, which measures the largest distance for each clock on the final
+       database.
+   * - M2
+     - high
+     - A used spare flop could stay off the chains, which breaks full scan, and the chain checks
+       skipped every ``spare_*`` cell, so a spliced spare went unchecked.
+     - A used spare flop is spliced into a chain of its clock. The chain checks skip a spare flop
+       only while its ``SCE`` is on its tie net.
+     - The floorplan check, the scan shift test (tests/scan) and the chain table.
+   * - M3
+     - high
+     - Nothing tied the database of a later change to release 1.3's base layers.
+     - The change's own sign-off configuration has a ``[frozen]`` table whose start is release 1.3's
+       final DEF, rebuilt from the release commit with the sha256 of the release record, and keeps
+       the base layers, the pins and the outline.
+     - The release record of release 1.3 (runs/release.rst).
+   * - M4
+     - medium
+     - The section joined a used spare's reset to the synchronised core reset, which in test mode is
+       bypassed and whose first stages lie on chains, and some ``clk`` flops take the fabric reset.
+     - The reset pin joins the reset net that already drives the neighbouring flops of the same
+       reset, a leaf behind the ``test_mode`` multiplexer.
+     - The section's rule, applied by the later change and tested by its own bench run.
+   * - M5
+     - medium
+     - A metal-only change cannot add a hold buffer, and a chain splice is a direct ``Q`` to ``SCD``
+       path.
+     - Each cluster holds a delay cell (``sg13g2_dlygate4sd3_1``).
+     - The spare table check (cells of each cluster).
+   * - M6
+     - medium
+     - A fix next to gated logic needs the cluster's only MUX2 for the enable, so a fix that needs a
+       mux of its own must reach another cluster.
+     - Not taken into the cluster, to keep the spares near 2% of the cells. The NAND2 pair and the
+       AOI21 form a second multiplexer, and the next cluster lies within about 300 um.
+     - Open as a limitation of the cluster (README).
+   * - M7
+     - medium
+     - One spare flop at a port rarely covers a change to a port's word, and a spare flop at the
+       symbol port would not sit at the symbol registers' latency.
+     - The clusters at the symbol and the stream port registers hold four flops each, and those at
+       the symbol port are built at the symbol registers' latency.
+     - The spare table check and the clock report (spare flops listed apart).
+   * - M8
+     - medium
+     - The plan gave no figure for the clock tree and the standby power with about 90 more clock pins.
+     - The clock report lists the spare flops apart, and the run records give insertion, skew and
+       the standby window with the spares against release 1.2.
+     - The clock report and the standby power window of the sign-off run.
+   * - M9
+     - medium
+     - Distance was not defined, and the 5 um margin did not allow for a cluster's own spread.
+     - Distance is the straight line from a flop's centre to the mean of the cluster's cell centres,
+       at most 150 um in the routed layout, and the check fails above it.
+     - The spare table check.
+   * - M10
+     - medium
+     - The section read as if ``dont_touch`` began at the first legalisation, after the repair
+       that runs before it.
+     - ``dont_touch`` from insertion, ``FIRM`` from the first legalisation. The check fails on a
+       changed master or tie connection, and a missing cell.
+     - The spare table check.
+   * - M11
+     - medium
+     - The section did not say which steps a metal-only change may run, nor what becomes of a
+       functional cell that a change frees.
+     - Connectivity edits, incremental routing, antenna fixes by layer jumps and metal fill only,
+       ``dont_touch`` lifted only from the used spares, and freed cells kept with their inputs tied.
+     - The section's rule, and the ``[frozen]`` table of the later change (M3).
+   * - M12
+     - medium
+     - The plan did not say how equivalence treats registers that the RTL lacks.
+     - The spare flops have no fanout. The equivalence proof of the placed netlist and sign-off's
+       equiv and rtl checks are run with the spares in.
+     - ``make equivalence`` and sign-off's equiv and rtl checks (runs/spares.rst).
+   * - M13
+     - low
+     - Taking a pin off a shared tie net could leave the pins behind it open, and the only tie high
+       served the flop's reset.
+     - The tie net is routed again from its tie cell, and the tie-high net also gives a constant 1.
+     - The later change's LVS and routing checks.
+   * - M14
+     - low
+     - The section gave no placed count, and a port cluster's target could fall inside a macro's halo.
+     - The runs record the count and share. The port clusters go to the free site nearest the mean of
+       the port registers.
+     - The spare table summary in the run record.
