@@ -29,9 +29,9 @@ ci: test ci-flow
 
 # whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
 # checks, then the sign-off command
-signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck port-compare
+signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck port-compare tables
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
-	$(MAKE) power-windows
+	status=0; $(MAKE) power-windows || status=1; $(MAKE) port-latency || status=1; exit $$status
 
 # the operation run's other power windows, each from a configuration that differs only in [power]
 # and its power goal, which flow/power_goal.py judges
@@ -50,8 +50,12 @@ power-windows:
 			|| status=1; \
 	done; exit $$status
 
-# picture of the routed layout, committed as doc/layout.png
-picture: $(FLOW_DIR)/layout_final.png
+# pictures of the routed layout, committed as doc/layout.png and doc/layout_spares.png
+picture: $(FLOW_DIR)/layout_final.png $(FLOW_DIR)/layout_spares.png
+
+$(FLOW_DIR)/layout_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
+		PICTURE_SPARES=1 $(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_spares.log 2>&1 || { tail -5 $(LOGS)/picture_spares.log; exit 1; }
 
 $(FLOW_DIR)/layout_final.png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \

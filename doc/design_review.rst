@@ -298,7 +298,7 @@ in the first version of the section, and the fixes are in the section and in flo
      - medium
      - The section read as if ``dont_touch`` began at the first legalisation, after the repair
        that runs before it.
-     - ``dont_touch`` from insertion, ``FIRM`` from the first legalisation. The check fails on a
+     - ``dont_touch`` from insertion, ``FIRM`` from their own legalisation. The check fails on a
        changed master or tie connection, and a missing cell.
      - The spare table check.
    * - M11

@@ -326,8 +326,15 @@ foreach chain {0 1 2 3 4 5 6 7 8} {
     }
     lappend lengths $length
 }
+# a free spare flop, its scan enable still tied, stays out of the chains
+proc free_spare {inst} {
+    set enable [$inst findITerm SCE]
+    expr {[string match {spare_*} [$inst getName]] && $enable ne "NULL" && [$enable getNet] ne "NULL"
+        && [string match {spare_c*_low_*} [[$enable getNet] getName]]}
+}
 set unchained 0
 foreach inst [$block getInsts] {
+    if {[free_spare $inst]} continue
     if {[string match {sg13g2_sdf*} [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} { incr unchained }
 }
 if {$unchained > 0} { lappend chain_faults "$unchained scan flops in no chain" }

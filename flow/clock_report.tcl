@@ -28,7 +28,7 @@ set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set reached {}
 foreach clock {clk hclk} {
-    set arrivals [dict create flop {} sram {}]
+    set arrivals [dict create flop {} spare {} sram {}]
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         dict set reached [get_full_name $pin] $clock
         set late [get_property $pin arrival_max_rise]
@@ -36,11 +36,11 @@ foreach clock {clk hclk} {
         if {$late eq "" || $early eq ""} {
             utl::error FLW 721 "[get_full_name $pin] of $clock has no arrival"
         }
-        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-        set kind [expr {[$master isBlock] ? "sram" : "flop"}]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set kind [expr {[[$inst getMaster] isBlock] ? "sram" : [string match {spare_*} [$inst getName]] ? "spare" : "flop"}]
         dict lappend arrivals $kind [list [expr {($early + $late) / 2.0}] [get_full_name $pin]]
     }
-    set all [concat [dict get $arrivals flop] [dict get $arrivals sram]]
+    set all [concat [dict get $arrivals flop] [dict get $arrivals spare] [dict get $arrivals sram]]
     if {[llength [dict get $arrivals flop]] == 0} {
         utl::error FLW 722 "no flop is clocked by $clock"
     }
@@ -48,7 +48,7 @@ foreach clock {clk hclk} {
         utl::error FLW 723 "[llength [dict get $arrivals sram]] SRAM clock pins on clk, expected 8"
     }
 
-    foreach kind {flop sram} {
+    foreach kind {flop spare sram} {
         set sorted [lsort -real -index 0 [dict get $arrivals $kind]]
         if {[llength $sorted] == 0} continue
         set line [format "%-5s %-5s %5d pins  insertion %.3f to %.3f ns  (earliest %s, latest %s)" $clock $kind \

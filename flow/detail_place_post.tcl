@@ -1,3 +1,17 @@
+# spare clusters, placed from the flops' legal places, then legalised among the logic
+source [file join [file dirname $::env(POST_DETAIL_PLACE_TCL)] spares.tcl]
+detailed_placement
+
+# spare cells stay where they were legalised
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {spare_*} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+utl::info FLW 966 "$spares spare cells fixed in place"
+
 # legal placement
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations != 0} {

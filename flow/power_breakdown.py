@@ -30,6 +30,7 @@ UNITS = [
     (r"u_bch\.", "bch"),
     (r"u_output\.", "output"),
     (r"u_regfile\.", "regfile"),
+    (r"spare_", "spare cells"),
 ]
 
 UNIT_ORDER = [name for _, name in UNITS] + ["clock tree", "other"]

@@ -129,11 +129,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         "``scan_in\[$chain\]``" [port_x "scan_in\[$chain\]"] "``scan_out\[$chain\]``" [port_x "scan_out\[$chain\]"]]
 }
 
-# every scan flop on a chain, and no other register
+# every scan flop on a chain but free spares, whose scan enable is still tied, and no other register
 set scan_flops 0
 set loose {}
 set plain {}
 foreach inst [$block getInsts] {
+    set enable [$inst findITerm SCE]
+    if {[string match {spare_*} [$inst getName]] && $enable ne "NULL" && [$enable getNet] ne "NULL"
+        && [string match {spare_c*_low_*} [[$enable getNet] getName]]} continue
     if {[is_scan_flop $inst]} {
         incr scan_flops
         if {![dict exists $on_chain [$inst getName]]} { lappend loose [$inst getName] }

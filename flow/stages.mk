@@ -69,7 +69,7 @@ place: $(RESULTS)/3_place.def $(FLOW_DIR)/layout_placed.png
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/floorplan.sha256 flow/config.mk flow/global_place_post.tcl flow/read_registers.tcl \
-		flow/scan_stitch.tcl flow/test_ports.tcl flow/detail_place_post.tcl flow/check_constraints.tcl constraints/scan_shift.sdc \
+		flow/scan_stitch.tcl flow/test_ports.tcl flow/spares.tcl flow/detail_place_post.tcl flow/check_constraints.tcl constraints/scan_shift.sdc \
 		tools/flow.mk)
 
 $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256 $(RESULTS)/2_floorplan.def
@@ -170,7 +170,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 HANDOFF := build/handoff
 HANDOFF_RESULTS := $(RESULTS)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
-	_func.sdc _scan_shift.sdc)
+	_func.sdc _scan_shift.sdc _spares.csv)
 HANDOFF_FAST_LIBS = $(call orfs_value,FAST_LIB_FILES)
 
 # the extraction rules are nominal only. the slow views take the maximum RC and the fast views the
@@ -189,8 +189,19 @@ define handoff_view
 		$(PNR_SCRIPT) flow/handoff.tcl > $(6).log 2>&1 || { tail -8 $(6).log; exit 1; }
 endef
 
+# the spare table is written from the final database as a view, read back against it, and summed up
+# for the documents. every flop must lie within SPARE_MAX_DISTANCE (um) of a cluster on its clock.
+SPARE_MAX_DISTANCE := 150
+
+define spare_table
+	SPARE_ODB=$(abspath $(1)) SPARE_MODE=$(2) SPARE_VIEW=$(if $(3),$(abspath $(3))) SPARE_SUMMARY=$(if $(4),$(abspath $(4))) \
+	SPARE_MAX_DISTANCE=$(SPARE_MAX_DISTANCE) $(PNR_SCRIPT) flow/spare_table.tcl > $(5) 2>&1 \
+		|| { grep -E '^(FAIL|SPARES) ' $(5) || tail -5 $(5); exit 1; }
+	grep -E '^(clusters|spare cells|largest distance|view|SPARES) ' $(5)
+endef
+
 $(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc \
-	constraints/scan_shift.sdc
+	constraints/scan_shift.sdc flow/spare_table.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
@@ -204,6 +215,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gd
 	$(call handoff_view,timing,$(SYNTH_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_slow.spef,,$(HANDOFF)/$(DESIGN_NAME)_slow.lib)
 	$(call handoff_view,timing,$(HANDOFF_FAST_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_fast.spef,,$(HANDOFF)/$(DESIGN_NAME)_fast.lib)
 	rm $(HANDOFF)/views.sdc
+	$(call spare_table,$(HANDOFF_RESULTS)/6_final.odb,write,$(HANDOFF)/$(DESIGN_NAME)_spares.csv,,$(HANDOFF)/$(DESIGN_NAME)_spares.csv.log)
 	ls -l $(HANDOFF_VIEWS)
 
 # read-back of the views, each in a session of its own, against the timing of the database with
@@ -261,6 +273,7 @@ handoff-check:
 	klayout -zz -r flow/handoff_gds.py -rd gds=$(abspath $(HANDOFF)/$(DESIGN_NAME).gds) -rd cell=$(DESIGN_NAME) \
 		-rd free_layer=$(HANDOFF_FREE_LAYER_GDS) -rd out=$(CHECK_DIR)/gds.tsv > $(HANDOFF_CHECK)/gds.log 2>&1 \
 		|| { tail -5 $(HANDOFF_CHECK)/gds.log; exit 1; }
+	$(call spare_table,$(HANDOFF_RESULTS)/6_final.odb,check,$(HANDOFF)/$(DESIGN_NAME)_spares.csv,,$(HANDOFF_CHECK)/spares.log)
 	$(call handoff_check,compare,all,,,,)
 	grep -E '^(setup|clock_to_output_max) +(slow|fast) +(sym_valid|tmcc_valid)|^largest|^(netlist|liberty) ' \
 		$(HANDOFF_CHECK)/handoff_check.rpt
@@ -295,3 +308,23 @@ tables: flow/pin_table.tcl flow/scan_chain_table.tcl flow/port_clock_report.tcl
 	$(call port_clock_table,slow_1p08V_125C,$(SYNTH_LIBS))
 	$(call port_clock_table,fast_1p32V_m40C,$(HANDOFF_FAST_LIBS))
 	cat $(TABLES)/port_clocks_slow_1p08V_125C.rpt $(TABLES)/port_clocks_fast_1p32V_m40C.rpt
+
+# summary of the spare table for the documents, from the final database as it stands
+.PHONY: spare-table
+spare-table: flow/spare_table.tcl
+	@test -s $(TABLES_RESULTS)/6_final.odb || { echo "$(TABLES_RESULTS)/6_final.odb is missing"; exit 1; }
+	mkdir -p $(TABLES)
+	$(call spare_table,$(TABLES_RESULTS)/6_final.odb,write,,$(TABLES)/spares.rst,$(TABLES)/spares.log)
+	cat $(TABLES)/spares.rst
+
+# the symbol port registers at both corners, and the clk tree's mean at the fast corner, against the
+# front end's edge: release 1.1's mean insertion delay, to which the chip balances the front end
+FRONT_END_EDGE_SLOW := 1.588
+FRONT_END_EDGE_FAST := 0.691
+PORT_LATENCY_TOLERANCE := 0.010
+
+.PHONY: port-latency
+port-latency:
+	python3 flow/port_latency_goal.py $(PORT_LATENCY_TOLERANCE) \
+		slow_1p08V_125C=$(TABLES)/port_clocks_slow_1p08V_125C.rpt:$(FRONT_END_EDGE_SLOW) \
+		fast_1p32V_m40C=$(TABLES)/port_clocks_fast_1p32V_m40C.rpt:$(FRONT_END_EDGE_FAST):tree

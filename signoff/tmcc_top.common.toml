@@ -157,6 +157,13 @@ says = "SCAN FAIL"
 needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
 
 [[fault]]
+name = "spare_cell_removed"
+build = "make -f tests/faults/faults.mk spare-cell-removed NUM_CORES=1"
+command = "make spare-table NUM_CORES=1"
+says = "SPARES FAIL"
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+
+[[fault]]
 name = "xcheck_flag_unreset"
 patch = "tests/faults/ews_flag_unreset.patch"
 command = "make xcheck CHECK_THREADS=1"

@@ -24,6 +24,7 @@ set body [string range $text $start [expr {$finish - 1}]]
 set loads [dict create]
 set pins_of [dict create]
 set scan_flops {}
+set spare_flops {}
 set instances 0
 
 foreach statement [split $body ";"] {
@@ -131,12 +132,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $output
 
-# every scan flop lies on a chain
+# every scan flop lies on a chain, but free spares, whose scan enable is still tied
 set loose {}
 foreach name $scan_flops {
-    if {![dict exists $on_chain $name]} { lappend loose $name }
+    if {[dict exists $on_chain $name]} continue
+    set enable [expr {[dict exists $pins_of $name SCE] ? [dict get $pins_of $name SCE] : ""}]
+    if {[string match {spare_*} $name] && [string match {spare_c*_low_*} $enable]} {
+        lappend spare_flops $name
+        continue
+    }
+    lappend loose $name
 }
 if {[llength $loose] > 0} {
     fail "[llength $loose] of [llength $scan_flops] scan flops lie on no chain, among them [lindex $loose 0]"
 }
-puts "[llength $scan_flops] scan flops, all on the $chains chains"
+puts "[expr {[llength $scan_flops] - [llength $spare_flops]}] scan flops, all on the $chains chains, and [llength $spare_flops] free spare flops outside them"
