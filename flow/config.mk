@@ -53,7 +53,9 @@ export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 # hold into the SRAMs needs a margin of its own. 0.1 ns, repaired on estimated wires, left 0.02 ns
 # at the SRAM data pins once extracted at the fast corner.
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# the tree can put a capture branch 0.15 ns before its launch branch, which took the correlator's
+# metric paths from 0.70 to 0.37 ns at this stage, so setup is repaired to the release target here
+export SETUP_SLACK_MARGIN = 0.65
 
 # global route
 export MIN_ROUTING_LAYER = Metal2
@@ -68,11 +70,15 @@ export DETAILED_ROUTE_ARGS = -bottom_routing_layer Metal1 -top_routing_layer Met
 export POST_FILLCELL_TCL = $(dir $(DESIGN_CONFIG))route_post.tcl
 
 # final
-# a repair on extracted wires runs where the routed design misses setup, or holds by under 0.03 ns,
-# then routes the touched nets again; the route's own settings are passed on under names of their
-# own because the final stage clears them
+# a repair on extracted wires runs where the routed design has under 0.6 ns of setup or 0.1 ns of
+# hold, then routes the touched nets again; the route's own settings are passed on under names of
+# their own because the final stage clears them. the SRAM clock pins take 0.1 ns more hold margin
+# in that repair, since sign-off's extraction reads their data paths shorter again.
 export POST_DENSITY_FILL_TCL = $(dir $(DESIGN_CONFIG))eco.tcl
-export ECO_HOLD_SLACK = 0.03
+export ECO_SETUP_SLACK = 0.6
+export ECO_SETUP_MARGIN = 0.65
+export ECO_HOLD_SLACK = 0.1
 export ECO_HOLD_MARGIN = 0.06
+export ECO_MACRO_HOLD_MARGIN = 0.1
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_ROUTE_ARGS = $(DETAILED_ROUTE_ARGS)
