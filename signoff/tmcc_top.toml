@@ -11,3 +11,13 @@ to_ns = "peak_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 83.8
+
+# release 1.3 takes back the timing margins of release 1.1: hold at the fast corner no less than
+# release 1.1's (run 10), and setup at the slow corner no less than 0.6 ns
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.088
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.6
