@@ -3,6 +3,8 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_1_fill.spef
 read_spef $::env(RESULTS_DIR)/6_1_fill.spef
 
+source [file join [file dirname $::env(POST_DENSITY_FILL_TCL)] clock_balance.tcl]
+
 set ::eco_needed 0
 foreach corner {slow fast} {
     if {[worst_slack -max -corner $corner] < $::env(ECO_SETUP_SLACK) || [worst_slack -min -corner $corner] < $::env(ECO_HOLD_SLACK)} {

@@ -11,6 +11,11 @@ REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/base
 
 include tools/flow.mk
 
+# the front end's edge: release 1.1's mean clock arrival over the core clock's registers at each
+# corner, to which the chip balances the front end's tree (doc/integration.rst)
+export FRONT_END_EDGE_SLOW := 1.588
+export FRONT_END_EDGE_FAST := 0.691
+
 # libraries and cells of the flow's configuration, macros last
 SYNTH_LIBS = $(call orfs_value,SLOW_LIB_FILES)
 SYNTH_LEFS = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
@@ -148,7 +153,8 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/4_cts_clock.rpt 
 	$(REPORTS)/6_final_clock.rpt
 
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.sha256 FORCE
-	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/stage_report.tcl tools/flow.mk)
+	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl \
+		flow/clock_balance.py flow/stage_report.tcl tools/flow.mk,$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/final.sha256 $(RESULTS)/5_route.def
 	rm -f $(RESULTS)/6_*
@@ -318,9 +324,7 @@ spare-table: flow/spare_table.tcl
 	cat $(TABLES)/spares.rst
 
 # the symbol port registers at both corners, and the clk tree's mean at the fast corner, against the
-# front end's edge: release 1.1's mean insertion delay, to which the chip balances the front end
-FRONT_END_EDGE_SLOW := 1.588
-FRONT_END_EDGE_FAST := 0.691
+# front end's edge, which the final stage's clock balance also takes
 PORT_LATENCY_TOLERANCE := 0.010
 
 .PHONY: port-latency

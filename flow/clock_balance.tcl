@@ -1,0 +1,248 @@
+# clock balance against the front end's edge, on the routed design
+# the chip balances the front end's tree to the clk pin with release 1.1's mean insertion delay. The
+# tree builder's mean moves by 0.1 ns or more with small changes of the netlist, and the symbol port
+# registers' branch does not scale between corners as that edge does. So the routed tree is measured
+# at both corners, a root delay takes its mean to the edge at the fast corner, and the symbol port
+# registers get a branch of their own from a tap on the tree, whose cells are chosen from the measured
+# arrivals and chosen again once it is routed.
+set ::balance_dir $::env(RESULTS_DIR)/clock_balance
+file mkdir $::balance_dir
+set ::balance_script_dir [file dirname [info script]]
+
+proc balance_measure {tag} {
+    global balance_dir balance_script_dir
+    set odb $balance_dir/$tag.odb
+    write_db $odb
+    foreach corner {slow fast} libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+        set ::env(ARRIVALS_ODB) $odb
+        set ::env(ARRIVALS_LIBS) $libs
+        set ::env(ARRIVALS_SDC) [file join $balance_script_dir .. constraints func.sdc]
+        set ::env(ARRIVALS_SPEF) $::env(RESULTS_DIR)/6_1_fill.spef
+        set ::env(ARRIVALS_OUT) $balance_dir/${tag}_$corner.txt
+        exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+            $balance_script_dir/clock_arrivals.tcl > $balance_dir/${tag}_$corner.log 2>@1
+    }
+    file delete $odb
+}
+
+proc balance_plan {tag mode args} {
+    global balance_dir balance_script_dir
+    set libs {}
+    foreach corner_libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+        lappend libs [lindex $corner_libs 0]
+    }
+    set report [exec python3 $balance_script_dir/clock_balance.py $mode $balance_dir/${tag}_slow.txt \
+        $balance_dir/${tag}_fast.txt {*}$libs $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
+        $balance_dir/${tag}_plan.tcl {*}$args]
+    puts $report
+    uplevel #0 [list source $balance_dir/${tag}_plan.tcl]
+}
+
+proc balance_net {name} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block $name]
+    if {$net eq "NULL"} { utl::error FLW 811 "net $name exists" }
+    return $net
+}
+
+proc balance_cell {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    if {$inst eq "NULL"} { utl::error FLW 812 "cell $name exists or $master is unknown" }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc balance_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        if {($direction eq "out") == [$iterm isOutputSignal]} { return $iterm }
+    }
+    utl::error FLW 813 "[$inst getName] has no $direction pin"
+}
+
+# a chain of cells from a net to a new net, the cells placed at the given points
+proc balance_chain {prefix cells from points} {
+    set net $from
+    set number 0
+    foreach master $cells point $points {
+        set inst [balance_cell $master ${prefix}_$number {*}$point]
+        [balance_pin $inst in] connect $net
+        set net [balance_net ${prefix}_net_$number]
+        [balance_pin $inst out] connect $net
+        incr number
+    }
+    return $net
+}
+
+# cells and nets of an earlier balance, the tree's first cell given back to the clock pin
+proc balance_remove {} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm clk] getNet]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[string match {clock_root_*} [$inst getName]] || [string match {symbol_clock_*} [$inst getName]]} {
+            lappend cells $inst
+        }
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {[string match {clock_root_net_*} [$net getName]] || [string match {symbol_clock_*} [$net getName]]} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[lsearch -exact $cells $inst] >= 0} continue
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            if {[string match {clock_root_net_*} [$net getName]]} { $iterm connect $port_net }
+            $inst setDoNotTouch $kept
+        }
+    }
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { $iterm disconnect }
+        }
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+# clock buffers of the tree left without loads, and the nets that they drove
+proc balance_prune {} {
+    set block [ord::get_db_block]
+    set pruned 1
+    set count 0
+    while {$pruned} {
+        set pruned 0
+        foreach inst [$block getInsts] {
+            if {![string match {clkbuf_*} [$inst getName]]} continue
+            set output [balance_pin $inst out]
+            set net [$output getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            }
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            odb::dbInst_destroy $inst
+            incr count
+            set pruned 1
+        }
+    }
+    return $count
+}
+
+proc balance_build {tag} {
+    global clock_root_cells symbol_tap symbol_pads symbol_leaf_cell symbol_leaf_pins balance_dir
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # root delay between the clock pin and the first cell of the tree
+    set port_net [[$block findBTerm clk] getNet]
+    set loads [$port_net getITerms]
+    if {[llength $clock_root_cells] > 0} {
+        set first [[lindex $loads 0] getInst]
+        lassign [$first getLocation] x y
+        set points [lmap cell $clock_root_cells { list $x $y }]
+        set root_net [balance_chain clock_root $clock_root_cells $port_net $points]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $root_net
+        }
+    }
+
+    # the symbol port registers' clock pins, from the measured list, in order of x
+    set flops {}
+    set channel [open $balance_dir/${tag}_slow.txt]
+    while {[gets $channel line] >= 0} {
+        if {[lindex $line 0] ne "symbol"} continue
+        set name [lindex $line 1]
+        set inst [$block findInst [file dirname $name]]
+        if {$inst eq "NULL"} { utl::error FLW 814 "no register [file dirname $name]" }
+        lappend flops [list [lindex $line 4] [lindex $line 5] [$inst findITerm [file tail $name]]]
+    }
+    close $channel
+    set flops [lsort -real -index 0 $flops]
+    set center_x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops] * $dbu}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops] * $dbu}]
+
+    # pads along the line from the tap to the registers' centre
+    lassign $symbol_tap tap_name tap_pin
+    set tap [$block findInst $tap_name]
+    if {$tap eq "NULL"} { utl::error FLW 815 "no tap $tap_name" }
+    set tap_net [[$tap findITerm $tap_pin] getNet]
+    lassign [$tap getLocation] tap_x tap_y
+    set count [llength $symbol_pads]
+    set points {}
+    for {set number 0} {$number < $count} {incr number} {
+        set share [expr {($number + 1.0) / ($count + 1.0)}]
+        lappend points [list [expr {$tap_x + $share * ($center_x - $tap_x)}] [expr {$tap_y + $share * ($center_y - $tap_y)}]]
+    }
+    set trunk [balance_chain symbol_clock_pad $symbol_pads $tap_net $points]
+
+    # leaves of at most symbol_leaf_pins registers, each at its registers' centre
+    set leaf 0
+    for {set first 0} {$first < [llength $flops]} {incr first $symbol_leaf_pins} {
+        set group [lrange $flops $first [expr {$first + $symbol_leaf_pins - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / [llength $group] * $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group] * $dbu}]
+        set net [balance_chain symbol_clock_leaf_$leaf [list $symbol_leaf_cell] $trunk [list [list $x $y]]]
+        foreach flop $group {
+            set iterm [lindex $flop 2]
+            set inst [$iterm getInst]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+        }
+        incr leaf
+    }
+    set pruned [balance_prune]
+    utl::info FLW 816 "clock balance: root [llength $clock_root_cells] cells, symbol branch from $tap_name, [llength $symbol_pads] pads, $leaf leaves, $pruned tree buffers left without loads removed"
+}
+
+proc balance_route {} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$::env(ECO_ROUTE_ARGS)
+    filler_placement $::env(ECO_FILL_CELLS)
+    global_connect
+    set violations [check_placement -verbose]
+    if {$violations ne "" && $violations != 0} {
+        utl::error FLW 817 "$violations placement violations after the clock balance"
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+    read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+}
+
+# first balance from the routed tree, then the cells chosen once more from the routed branch. More
+# rounds did not converge: the branch's fast-to-slow ratio follows the tree near its leaves (about
+# 0.44), where the edge's is 0.435, so a round moves the error between the corners.
+balance_measure routed
+balance_plan routed plan
+balance_build routed
+balance_route
+balance_measure balanced
+set present_root [join $::clock_root_cells ,]
+set present_branch "[lindex $::symbol_tap 0]:[join $::symbol_pads ,]"
+balance_plan balanced adjust $present_root $present_branch
+if {$::balance_measured_error > 0.004
+    && ([join $::clock_root_cells ,] ne $present_root || "[lindex $::symbol_tap 0]:[join $::symbol_pads ,]" ne $present_branch)} {
+    balance_remove
+    balance_build balanced
+    balance_route
+}
+
+# port budgets count from the balanced tree
+set ::clock_tree_built 1
+read_sdc [file join $::balance_script_dir .. constraints func.sdc]
