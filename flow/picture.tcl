@@ -34,9 +34,13 @@ set width 1400
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width \
-    -display_option {Layers/TopMetal1 false} \
-    -display_option {Layers/TopVia1 false} \
-    -display_option {Layers/Metal5 false} \
-    -display_option {Layers/Metal1 false} \
-    $::env(PICTURE_PNG)
+set hidden {TopMetal1 TopVia1 Metal5 Metal1}
+# the routing is left out where the spare clusters are marked, so that the boxes show
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+    lappend hidden Metal2 Metal3 Metal4 Via1 Via2 Via3 Via4
+}
+set options {}
+foreach layer $hidden {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $width {*}$options $::env(PICTURE_PNG)
