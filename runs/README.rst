@@ -190,3 +190,75 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 922,388
      - release.rst
+   * - 20 spare clusters after global placement
+     - detailed route: one Metal2 short at C1's BIST tie pins, extraction refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router)
+     - 955,630 (global route)
+     - spares.rst
+   * - 21 fourteen-cell clusters
+     - GDS; sign-off slack only
+     - +0.430
+     - 0
+     - +0.035 (fast)
+     - \-
+     - 0 (router)
+     - 948,028
+     - spares.rst
+   * - 22 setup and hold repair, reach 140 um
+     - GDS; sign-off slack, clocks, equiv, rtl, structure, crossings; spare table failed at 153.04 um
+     - +0.786
+     - 0
+     - +0.118 (fast)
+     - \-
+     - 0 (router)
+     - 947,342
+     - spares.rst
+   * - 23 clusters after legalisation
+     - GDS; sign-off slack, clocks, equiv, structure; spare table, floorplan and scan checks
+     - +0.711
+     - 0
+     - +0.103 (fast)
+     - \-
+     - 0 (router)
+     - 942,196
+     - spares.rst
+   * - 24 clock balance trial
+     - GDS from run 23's route; symbol registers 1.515 / 0.676 ns
+     - +0.760 (flow's final report)
+     - 0
+     - +0.099 (fast, flow)
+     - \-
+     - 0 (router)
+     - 942,234
+     - spares.rst
+   * - 25 clock balance, far taps
+     - GDS from run 23's route; symbol registers off by up to 0.25 ns
+     - +0.714 (flow's final report)
+     - 0
+     - +0.127 (fast, flow)
+     - \-
+     - 0 (router)
+     - 942,185
+     - spares.rst
+   * - 26 clock balance, near taps
+     - GDS from run 23's route; sign-off slack, clocks, electrical, equiv, structure, crossings, placement, routing
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router)
+     - 942,456
+     - spares.rst
+   * - 27 release 1.3 candidate, whole sign-off
+     - GDS, hand-off views with the spare table, own checks, whole sign-off with --record: SIGNOFF PASS, standby 7.12 mW; symbol registers 0.026 ns early at the slow corner
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,398
+     - signoff_6.rst, spares.rst, power.rst

@@ -1,9 +1,9 @@
 Bad inputs to the project's own checks
 ======================================
 
-Each of the five checks that the project writes itself was run on bad inputs. A bad input is planted
+Each of the six checks that the project writes itself and judges by a planted fault was run on bad inputs. A bad input is planted
 in a copy of the project and its layout database, either as a patch from tests/faults/ or by a script
-there that damages a copy of a built file. All twelve are caught and stand as ``[[fault]]`` entries at
+there that damages a copy of a built file. All thirteen are caught and stand as ``[[fault]]`` entries at
 the end of signoff/tmcc_top.common.toml, which signoff/tmcc_top.toml includes, so every whole
 sign-off plants them again. The sign-off command runs
 each command once on a clean copy, where it must pass, and once on the faulted copy, where it must fail
@@ -85,6 +85,11 @@ seconds from the times of its log, with three commands running side by side.
      - ``make xcheck``
      - ``unknown at 363.1 ns: hrdata of a read at 0x010 is 000000xx`` and ``XCHECK FAIL: 2 unknown values in 457 clk and 254 hclk samples``
      - 2
+   * - spare table
+     - spare cell ``spare_c00_xor2_0`` removed from a copy of the routed database (``remove_spare_cell.tcl``)
+     - ``make spare-table``
+     - ``FAIL spare_c00 has 0 xor2 cells, not 1`` and ``SPARES FAIL: spare_c00 has 0 xor2 cells, not 1 (2 faults)``
+     - \-
 
 The constraint check has no make target of its own, because the floorplan and placement stages call it
 inside their recipes. tests/faults/faults.mk calls the same ``check_constraints`` macro on the placed
@@ -92,6 +97,10 @@ DEF, so that a fault does not rebuild the stage. The floorplan and clock command
 ``make -o`` for the same reason, and the clock command reruns the report with ``-W
 flow/clock_report.tcl``. The tied scan pins are written into a copy of the routed database, from which
 ``make scan-check`` writes its netlist as usual.
+
+The spare table's fault was added with release 1.3 and planted by hand on the database of run 21,
+then by the faults check of run 27 (13 of 13 items), whose time for it is not broken out. The second
+line also names the tie net that lost its ``dont_touch`` when the cell was taken out.
 
 A tied scan input is found by the chain trace before the simulation starts. A tied scan enable leaves
 the chain whole in the netlist, so only the shift simulation finds it.

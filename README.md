@@ -12,82 +12,98 @@ decoded TMCC carries the emergency start bit. It is one flat level, `tmcc_top`, 
 Posterior macros lie along the north edge, the check-state macros in the turned west and east
 columns, the symbol buffer in the south-west corner, and the logic in the centre and the south band.
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
-left to the chip.
+left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: signed off, release 1.2 is commit 21d0164.** Release 1.2 gates the clocks of idle units,
-which takes standby power from 26.5 mW to 6.60 mW (runs/power.rst). The whole sign-off run 18 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 0c0469d, every stage rebuilt with
-eight threads) gave SIGNOFF PASS with nothing pending, and the project's own checks, the port
-comparison with release 1.1's RTL and the standby and BCH power windows with their goals passed in
-the same run. Its figures are recorded in runs/signoff.csv, and runs/signoff_5.rst has the report's
-lines. Run 19 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of 21d0164) gave SIGNOFF
-PASS under the release bars with the same layout and figures (runs/release.rst). RTL freeze starts at
-commit 0ec17ce, and the clock gating was made under it with runs/power.rst as its reason.
+**Status: «STATUS».** Release 1.3 is the base layout for functional changes made in Metal1 to Metal5
+alone. It keeps release 1.2's RTL, function and outline, and adds 89 clusters of spare cells (1,252
+spare cells and 447 tie cells), so that every flop has a cluster of its own clock within 150 um
+(doc/specification.rst, Spare cells). It also takes back the margins that release 1.2 gave away: hold
+at the fast corner is back above release 1.1's, and the clock tree's mean and the symbol port
+registers are set on the routed tree against the front end's edge. The whole sign-off run 27 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8807aa6, every stage rebuilt with
+eight threads) gave «VERDICT27» with nothing pending. The project's own checks passed in the same run,
+the port comparison with release 1.1's RTL on all nine bench runs included, except the symbol
+registers' latency at the slow corner (below). Its figures are recorded in runs/signoff.csv, and
+runs/signoff_6.rst has the report's lines. «RELEASE»
 
-Release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312 (runs/release.rst). Each stays
-buildable from its commit: check it out in a fresh clone, link build/ to a cache folder, and run
-`make signoff SIGNOFF_FLAGS=--release`. Release 1.1's layout was rebuilt from bfd9ef4 with the tools
-of run 18 to the same 6_final.def (sha256 e21a7c63...), and its three power windows gave the figures
-of run 10 again.
+Release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312
+(runs/release.rst). Each stays buildable from its commit: check it out in a fresh clone, link build/
+to a cache folder, and run `make signoff SIGNOFF_FLAGS=--release`. Release 1.2's run 19 did exactly
+that from 21d0164, and release 1.1's layout was rebuilt from bfd9ef4 to the same 6_final.def (sha256
+e21a7c63...) with the tools of run 18.
 
 ## Targets and results
 
-Figures are from the whole sign-off run 18 (commit 0c0469d), as recorded in runs/signoff.csv, and
-from the project's own checks in the same run. Slack is signoff's, on extracted parasitics with 5%
-OCV. The integration notes are in doc/integration.rst, and the runs table in runs/README.rst.
+Figures are from the whole sign-off runs 18 (release 1.2, commit 0c0469d) and 27 (release 1.3
+candidate, commit 8807aa6), as recorded in runs/signoff.csv at each, and from the project's own
+checks in the same runs. Slack is signoff's, on extracted parasitics with 5% OCV. The integration
+notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
-| target | requirement | measured in run 18 |
-|---|---|---|
-| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty | +0.663 ns (typical +1.254, fast +1.544) |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty | +0.044 ns fast, +0.206 ns slow |
-| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +9.902 ns) |
-| clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin, behind the gates too | 1.789 ns (flow/clock_report.tcl), reference arrival 1.771 ns (signoff) |
-| clock skew | at most 0.6 ns | 0.258 ns over flops and SRAM pins, 0.176 ns over registers (signoff) |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.100 ns of the mean arrival |
-| symbol port latency | held at the front end's balance, 1.588 ns slow and 0.691 ns fast | 1.590 ns slow (1.563 to 1.609), 0.712 ns fast (doc/integration.rst) |
-| stall share | at most 10% of decoder cycles | 1.081% (bench workload) |
-| cycles an iteration | 13,158 plus stall | 13,322 (bench workload) |
-| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare |
-| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.4 mV) at the peak of operation, fed at the strap ends |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required |
-| outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um (8,101,417 um2), 1.017 |
-| utilisation | 54% at the start | 56.1% placed, 56.5% routed |
-| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean |
-| cells | at most 1.5 x 62,000 from synthesis | 42,766 from synthesis, 52,134 placed with scan, tree and repair |
-| standby power | at most 8.0 mW at the typical corner | 6.60 mW, 5.5 mA (bench run operation's standby window) |
-| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.9 mW (57.4 mA) and 11.8 mW |
-| average power | none set | 12.3 mW (10.2 mA) over a codeword period at 20 iterations, 7.5 mW at 3 (runs/power.rst) |
-| function | no port or register shows a difference from release 1.1 | the port comparison with release 1.1's RTL passed on all nine bench runs |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 |
-| bench time | all runs under 40 s | 14.9 s for the six runs of the locked bench in Verilator (signoff's figure) |
+| target | requirement | run 18 (release 1.2) | run 27 (release 1.3) |
+|---|---|---|---|
+| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; release 1.3: at least +0.6 ns | +0.663 ns | +0.711 ns (typical +1.220, fast +1.516) |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; release 1.3: at least release 1.1's +0.088 ns | +0.044 ns | +0.116 ns fast, +0.382 ns slow |
+| fabric clock and scan shift | 20 ns, 40 ns | met | met in both modes at every corner (scan shift setup +9.772 ns) |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.789 ns | 1.656 ns (flow/clock_report.tcl), reference arrival 1.652 ns (signoff) |
+| clock skew | at most 0.6 ns | 0.258 ns | 0.268 ns over flops, spare flops and SRAM pins, 0.200 ns over registers (signoff) |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port skew 0.100 ns | met, port registers within 0.063 ns of the mean arrival |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.712 ns | 1.562 ns (0.026 ns early, open), 0.686 ns (flow/port_latency_goal.py) |
+| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.741 ns | 0.685 ns |
+| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | none | 89 clusters, 142.93 um on clk and 139.00 um on hclk, 1,252 cells (2.3%) |
+| stall share | at most 10% of decoder cycles | 1.081% | 1.081% (bench workload) |
+| cycles an iteration | 13,158 plus stall | 13,322 | 13,322 (bench workload) |
+| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles | 279,430 cycles, 2,667,064 to spare |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.42 mV) | 0.29% (3.47 mV) at the peak of operation, fed at the strap ends |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required |
+| outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um | unchanged, 1.017 |
+| utilisation | 54% at the start | 56.5% routed | 56.4% placed, 56.8% routed |
+| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean | 0, 0, no marker, clean |
+| cells | at most 1.5 x 62,000 from synthesis | 42,766, 52,134 placed | 42,766 from synthesis, 54,044 placed with scan, tree, repair and spares |
+| standby power | at most 8.0 mW at the typical corner | 6.60 mW | 7.12 mW, 5.9 mA (bench run operation's standby window) |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.9 mW, 11.8 mW | 69.4 mW (57.8 mA) and 12.3 mW |
+| average power | none set | 12.3 mW at 20 iterations, 7.5 mW at 3 | 12.8 mW (10.6 mA) over a codeword period at 20 iterations, 8.0 mW at 3 (runs/power.rst) |
+| function | no port or register shows a difference from release 1.1 | passed | the port comparison with release 1.1's RTL passed on all nine bench runs; equivalence proved with the spares in |
+| coverage | 90% of lines and branches | 99.4%, 99.3% | 99.4% lines, 99.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| bench time | all runs under 40 s | 14.9 s | 23.2 s for the six runs of the locked bench in Verilator (signoff's figure, loaded machine) |
 
 ## Closed and open
 
-Closed in run 18: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
+Closed in run 27: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
-to the RTL, structure, crossings, placement, macros, grid, routing, antennas, power, IR drop, DRC,
-LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions, the seven goals and
-the twelve planted faults), the project's own checks (floorplan, constraints, clock insertion and
-skew with a table of every gated branch, scan shift through all nine chains, four-state reset check,
-the port comparison with release 1.1's RTL, and the standby and BCH power goals) and the read-back of
-the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at
-an ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in
-deep mode on release 1.1's GDS, found no marker in its 292 rules, latch-up rules included (4 h 32
-min). On release 1.2's GDS the same set had not ended when this page was written, so there it is
-open (runs/extra_rules.rst).
+to the RTL with the spares in, structure, crossings, placement, macros, grid, routing, antennas,
+power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions,
+the nine goals and the thirteen planted faults), the project's own checks (floorplan, constraints,
+clock insertion and skew with the spare flops listed apart and a table of every gated branch, scan
+shift through all nine chains, four-state reset check, the port comparison with release 1.1's RTL,
+the spare table and its read-back, and the standby and BCH power goals) and the read-back of the
+hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
+ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own
+in deep mode on release 1.1's GDS, found no marker in its 292 rules, latch-up rules included. On the
+GDS of releases 1.2 and 1.3 the same set is open (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
-- Standby is 6.60 mW. The older clock gates of the decoder lanes and the BCH decoder run on the free
-  clock, so that no register lies behind two gates and the tree meets the insertion limit; a layout
-  with gates in series gave 5.11 mW but 2.76 ns of insertion at the tree stage (runs/clock_gating.rst).
-  The SRAM clock pins are not gated (0.2 mW estimated), to keep the tree balanced to the macros.
-- The symbol port registers are at 1.590 ns at the slow corner, within 0.025 ns of the front end's
-  balance, but at 0.712 ns at the fast corner, 0.021 ns later than release 1.1's mean, and the block's
-  mean, from which the budgets count, is now 0.050 ns after the front end's edge at the fast corner.
-  The chip's hold check at the fast corner sees this (doc/integration.rst).
-- Hold at the fast corner is +0.044 ns, half of release 1.1's +0.088 ns.
+- The symbol port registers sit at 1.562 ns at the slow corner, 0.026 ns before the front end's edge,
+  against a tolerance of 0.010 ns. The fast corner (0.686 ns) and the tree's mean there (0.685 ns) are
+  met. Their branch scales between the corners as the gated tree near its leaves does (fast-to-slow
+  ratio about 0.44), and the edge as release 1.1's ungated tree did (0.435), so the clock balance's
+  rounds move the error between the corners (runs/spares.rst). The early edge at the slow corner
+  takes 0.026 ns from the front end's setup and none from its hold. `make signoff` ends with this
+  goal's FAIL.
+- The spare cells are 2.3% of the placed cells, above the 1.5 to 2% aimed at, because clusters are
+  placed at a reach of 140 um to keep the 150 um limit after legalisation (a reach of 145 um gave
+  149.65 um and 84 clusters). Each cluster has one MUX2, so a fix that needs a multiplexer next to
+  gated logic takes a second one from the NAND2 pair and the AOI21 or from the next cluster.
+- The clock balance adds two inverters at the root of ``clk`` and a branch of nine cells for the
+  symbol registers, chosen by flow/clock_balance.py from Liberty delays and the measured arrivals. Its
+  model misses by up to 0.03 ns a round, so it keeps two rounds.
+- Standby is 7.12 mW, against 6.60 mW in release 1.2: the spare flops' clock pins (0.36 mW), their
+  leaf buffers, and the balance's cells. The older clock gates of the decoder lanes and the BCH decoder
+  run on the free clock, so that no register lies behind two gates (runs/clock_gating.rst). The SRAM
+  clock pins are not gated (0.2 mW estimated).
+- No metal-only change has been made on release 1.3's database yet, so the spares' use rests on the
+  specification's rules and the spare table's checks, not on a change that was signed off.
 - Sign-off builds the bench without assertions, so the RTL's assertions (including a_closed_idle and
   a_closed_fine, which state that the decoder's fine gates stay shut while its root gate is closed)
   are evaluated only in the simulator runs of the port comparison and the four-state reset check.
@@ -153,12 +169,15 @@ its verdict SIGNOFF PASS signs the design off.
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation, four-state reset check and port comparison |
 | `make port-compare` | every run of both benches with release 1.1's RTL (commit bfd9ef4, from git) in lock step on the same inputs, comparing every output in mid-cycle of both clocks |
-| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` |
+| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks and tables, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` and `make port-latency` |
 | `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, their breakdown by unit and class in build/signoff/power_breakdown.rst, and their power goals (flow/power_goal.py) |
 | `make cases` | regenerates tests/cases/ from the C model |
 | `make place`, `make final` | the flow to placement, and to the final routed database and GDS |
-| `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes), and each view read back against the database |
+| `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes, the spare table), and each view read back against the database |
 | `make tables` | the pin, scan chain and port clock tables of doc/integration.rst, from the final database |
+| `make spare-table` | the spare table's summary (clusters, cells, free cells and the largest flop distance of each clock) from the final database, with the same checks as the hand-off view |
+| `make port-latency` | the symbol port registers at both corners and the tree's mean at the fast corner against the front end's edge, from `make tables` (flow/port_latency_goal.py) |
+| `make picture` | doc/layout.png and doc/layout_spares.png from the final DEF |
 
 The project's own checks stand where the sign-off command does not measure: `flow/check_floorplan.tcl`
 (utilisation, outline, macro places and orientations, keep-outs, pin sides, the SRAM pin to row rule,
@@ -166,11 +185,16 @@ routing layers, scan chains), `flow/check_constraints.tcl` (every query of both 
 endpoint is untimed, false paths are hold-only), `flow/clock_report.tcl` (insertion delay and skew over
 every flop and SRAM clock pin), `tests/scan` (a shift through each of the nine chains on the
 scan-inserted netlist), `tests/xcheck` (no unknown control output or register after reset, in four
-states), `flow/handoff_check.tcl`, `make port-compare` (tests/ports) and `flow/power_goal.py` (the
-standby and BCH goals, since a run of the power check alone judges no goal). Each was seen to fail on
-a bad input: the first five through the twelve faults entries of the sign-off configuration
-(runs/faults.rst), the hand-off check as runs/handoff.rst records, the port comparison on a copy of
-the RTL whose emergency flag resets to 1, and the power goal on release 1.1's standby (26.54 mW). The
+states), `flow/handoff_check.tcl`, `make port-compare` (tests/ports), `flow/power_goal.py` (the
+standby and BCH goals, since a run of the power check alone judges no goal), `flow/spare_table.tcl`
+(every cluster against the specification, its ties, `dont_touch` and `FIRM`, and the largest distance
+from a flop to a cluster of its clock) and `flow/port_latency_goal.py`. Each was seen to fail on a bad
+input: the first five and the spare table through the thirteen faults entries of the sign-off
+configuration (runs/faults.rst), the hand-off check as runs/handoff.rst records, the port comparison
+on a copy of the RTL whose emergency flag resets to 1, the power goal on release 1.1's standby
+(26.54 mW), and the port latency goal on release 1.2's tables (0.021 ns and 0.050 ns off at the fast
+corner). The spare table also failed on a moved cluster (187.62 um), an edited view and a tie net
+with nine loads. The
 requirement-3 figures come from the testbench's workload run and are judged by the goals in the
 locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
