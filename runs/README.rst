@@ -262,3 +262,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,398
      - signoff_6.rst, spares.rst, power.rst
+   * - 28 release 1.3, whole sign-off
+     - GDS, hand-off views with the spare table, own checks, whole sign-off with --release: SIGNOFF PASS
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,398
+     - release.rst

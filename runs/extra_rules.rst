@@ -93,3 +93,24 @@ rules spent most of their time in the 200 steps of 0.1 um for every NWell tie (d
 At 13:50 the run without the latch-up rules was started on the GDS of release 1.2 (run 18,
 6_final.def sha256 4997a689..., GDS sha256 63f32fec...). It was still going when this record was
 written, and it dies with the session, so for release 1.2 the extra rules are open.
+
+Releases 1.2 and 1.3
+--------------------
+
+The next session started the whole set again, latch-up rules on as the deck's default, deep mode and
+two threads, on release 1.2's GDS (the same file as above, GDS sha256 63f32fec...) at 16:30. Release
+1.3's GDS got the same run from 18:14, on the layout of its record run 27 (6_final.def sha256
+d478ba3c9ec2f5df..., GDS sha256 cb66b26f...), which the release run 28 rebuilt to the same DEF. A
+first start at 17:25 on the layout of run 23 was stopped, since the clock balance changed that
+layout. Neither run had ended when this record was written, so for releases 1.2 and 1.3 the extra
+rules are open. A run that the end of the session stops is lost with it.
+
+.. table:: Runs of the extra rule set with latch-up rules, releases 1.2 and 1.3
+
+   ===========  =======  =========================================================================
+   GDS          started  state at 20:18
+   ===========  =======  =========================================================================
+   release 1.2  16:30    running, at deck line 2,788 after 3 h 47 min, ahead of the latch-up rules
+                         at line 2,836
+   release 1.3  18:14    running, at deck line 2,275 after 2 h 4 min
+   ===========  =======  =========================================================================

@@ -1,6 +1,39 @@
 Release runs
 ============
 
+Whole sign-off run 28: release 1.3
+----------------------------------
+
+Run 28 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit 5a4b4d4, the release 1.3 commit, which holds runs/signoff.csv from run 27. Every stage was
+rebuilt with eight threads, the hand-off views with the spare table were built and read back
+(``SPARES PASS``, ``HANDOFF PASS``), the floorplan check, the scan shift simulation (``SCAN PASS: 9
+chains, 2838 shift cycles``), the four-state reset check (``XCHECK PASS``) and the port comparison
+with release 1.1's RTL on all nine bench runs passed. The rebuilt 6_final.def has the same sha256 as
+in run 27 (d478ba3c9ec2f5df...), and this is the base database of a later metal-only change.
+
+The verdict, with the release bars::
+
+    PASS  drc          3 of 3 items passed, 2338 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 124 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of report.json
+is equal to run 27's (setup +0.711 ns, hold +0.116 ns, drop 0.289%, power 69.4 mW at the peak,
+54,044 placed cells), except those that a release counts on the locked bench alone: coverage 99.3%
+of lines and 99.2% of branches, and 75% of the control mutants (15 of 20, against a bar of 70%). The
+sign-off verdict came 60 minutes after the start. The standby and BCH power windows met their goals (7.12 mW against 8.0 mW, 12.30 mW
+against 30.8 mW). As in run 27, ``make signoff`` then ends
+with the port latency goal's FAIL on the symbol registers at the slow corner (1.562 ns against
+1.588 ns, runs/spares.rst), the item that release 1.3 leaves open.
+
+Release 1.2 (commit 21d0164) is rebuilt by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of that commit, as run 19 did. Beside run 28 its layout was rebuilt from a clean checkout of
+21d0164 with ``make final NUM_CORES=4`` to the same 6_final.def (sha256 4997a689...).
+
 Whole sign-off run 19: release 1.2
 ----------------------------------
 

@@ -14,23 +14,27 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: «STATUS».** Release 1.3 is the base layout for functional changes made in Metal1 to Metal5
+**Status: signed off, release 1.3 is commit 5a4b4d4.** Release 1.3 is the base layout for functional changes made in Metal1 to Metal5
 alone. It keeps release 1.2's RTL, function and outline, and adds 89 clusters of spare cells (1,252
 spare cells and 447 tie cells), so that every flop has a cluster of its own clock within 150 um
 (doc/specification.rst, Spare cells). It also takes back the margins that release 1.2 gave away: hold
 at the fast corner is back above release 1.1's, and the clock tree's mean and the symbol port
 registers are set on the routed tree against the front end's edge. The whole sign-off run 27 (`make
 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8807aa6, every stage rebuilt with
-eight threads) gave «VERDICT27» with nothing pending. The project's own checks passed in the same run,
+eight threads) gave SIGNOFF PASS with nothing pending. The project's own checks passed in the same run,
 the port comparison with release 1.1's RTL on all nine bench runs included, except the symbol
 registers' latency at the slow corner (below). Its figures are recorded in runs/signoff.csv, and
-runs/signoff_6.rst has the report's lines. «RELEASE»
+runs/signoff_6.rst has the report's lines. Run 28 (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of 5a4b4d4) gave SIGNOFF PASS under the release bars with the same layout and figures
+(runs/release.rst). Its 6_final.def (sha256 d478ba3c9ec2f5df...) is the base database of a later
+metal-only change.
 
 Release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312
 (runs/release.rst). Each stays buildable from its commit: check it out in a fresh clone, link build/
 to a cache folder, and run `make signoff SIGNOFF_FLAGS=--release`. Release 1.2's run 19 did exactly
-that from 21d0164, and release 1.1's layout was rebuilt from bfd9ef4 to the same 6_final.def (sha256
-e21a7c63...) with the tools of run 18.
+that from 21d0164, and its layout was rebuilt from 21d0164 once more beside run 28 (`make final
+NUM_CORES=4`) to the same 6_final.def (sha256 4997a689...). Release 1.1's layout was rebuilt from
+bfd9ef4 to the same 6_final.def (sha256 e21a7c63...) with the tools of run 18.
 
 ## Targets and results
 
