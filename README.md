@@ -14,8 +14,10 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: signed off, release 1.3 is commit 5a4b4d4.** Release 1.3 is the base layout for functional changes made in Metal1 to Metal5
-alone. It keeps release 1.2's RTL, function and outline, and adds 89 clusters of spare cells (1,252
+**Status: release 1.3 is commit 5a4b4d4, with SIGNOFF PASS under the release bars, but not signed
+off: one of the project's own goals is missed.** The symbol port registers sit 0.026 ns before the
+front end's edge at the slow corner, against a tolerance of 0.010 ns (signoff/pending, and Closed and
+open below). Release 1.3 is the base layout for functional changes made in Metal1 to Metal5 alone. It keeps release 1.2's RTL, function and outline, and adds 89 clusters of spare cells (1,252
 spare cells and 447 tie cells), so that every flop has a cluster of its own clock within 150 um
 (doc/specification.rst, Spare cells). It also takes back the margins that release 1.2 gave away: hold
 at the fast corner is back above release 1.1's, and the clock tree's mean and the symbol port
@@ -89,8 +91,9 @@ GDS of releases 1.2 and 1.3 the same set is open (runs/extra_rules.rst).
 Open and known weaknesses:
 
 - The symbol port registers sit at 1.562 ns at the slow corner, 0.026 ns before the front end's edge,
-  against a tolerance of 0.010 ns. The fast corner (0.686 ns) and the tree's mean there (0.685 ns) are
-  met. Their branch scales between the corners as the gated tree near its leaves does (fast-to-slow
+  against a tolerance of 0.010 ns, after three approaches (one build-ahead in the tree, none, and
+  the clock balance on the routed tree). The row `port_latency` of signoff/pending lists it. The
+  fast corner (0.686 ns) and the tree's mean there (0.685 ns) are met. Their branch scales between the corners as the gated tree near its leaves does (fast-to-slow
   ratio about 0.44), and the edge as release 1.1's ungated tree did (0.435), so the clock balance's
   rounds move the error between the corners (runs/spares.rst). The early edge at the slow corner
   takes 0.026 ns from the front end's setup and none from its hold. `make signoff` ends with this
