@@ -102,15 +102,18 @@ two threads, on release 1.2's GDS (the same file as above, GDS sha256 63f32fec..
 1.3's GDS got the same run from 18:14, on the layout of its record run 27 (6_final.def sha256
 d478ba3c9ec2f5df..., GDS sha256 cb66b26f...), which the release run 28 rebuilt to the same DEF. A
 first start at 17:25 on the layout of run 23 was stopped, since the clock balance changed that
-layout. Neither run had ended when this record was written, so for releases 1.2 and 1.3 the extra
-rules are open. A run that the end of the session stops is lost with it.
+layout. The whole set, latch-up rules included, found no marker on release 1.2's GDS, as on release 1.1's.
+The run on release 1.3's GDS had not ended when this record was written, so for release 1.3 the
+extra rules are open. A run that the end of the session stops is lost with it.
 
 .. table:: Runs of the extra rule set with latch-up rules, releases 1.2 and 1.3
 
    ===========  =======  =========================================================================
-   GDS          started  state at 20:18
+   GDS          started  state at 20:56
    ===========  =======  =========================================================================
-   release 1.2  16:30    running, at deck line 2,788 after 3 h 47 min, ahead of the latch-up rules
+   release 1.2  16:30    ended at 20:53 (4 h 22 min, 5.8 GB): 292 rules with the latch-up rules
+                         LU.a to LU.d1, no marker (``Number of DRC errors for maximum rule set:
+                         0``, an empty report)
+   release 1.3  18:14    running, at deck line 2,788 after 2 h 42 min, ahead of the latch-up rules
                          at line 2,836
-   release 1.3  18:14    running, at deck line 2,275 after 2 h 4 min
    ===========  =======  =========================================================================

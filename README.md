@@ -85,8 +85,9 @@ shift through all nine chains, four-state reset check, the port comparison with 
 the spare table and its read-back, and the standby and BCH power goals) and the read-back of the
 hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
 ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own
-in deep mode on release 1.1's GDS, found no marker in its 292 rules, latch-up rules included. On the
-GDS of releases 1.2 and 1.3 the same set is open (runs/extra_rules.rst).
+in deep mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1
+and 1.2 (4 h 22 min for release 1.2). On release 1.3's GDS the same set had not ended when this page
+was written, so there it is open (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
