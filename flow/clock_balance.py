@@ -3,6 +3,7 @@
 
 Usage: clock_balance.py plan   SLOW FAST SLOW_LIB FAST_LIB EDGE_SLOW EDGE_FAST OUT.tcl
        clock_balance.py adjust SLOW FAST SLOW_LIB FAST_LIB EDGE_SLOW EDGE_FAST OUT.tcl ROOT PADS
+       clock_balance.py trim   SLOW FAST SLOW_LIB FAST_LIB EDGE_SLOW EDGE_FAST OUT.tcl PADS SPACING_UM
 
 SLOW and FAST are flow/clock_arrivals.tcl's files. The chip balances the front end's tree to the
 block's clk pin with release 1.1's mean insertion delay (EDGE_SLOW, EDGE_FAST). A root delay takes
@@ -10,6 +11,9 @@ the mean of the core clock's registers to the edge at the fast corner, and the s
 get a branch of their own: a tap on the tree, a chain of buffers and delay cells, and leaf buffers,
 chosen so that their mean meets the edge at both corners. 'adjust' chooses the tap and the cells
 again from the measured result, taking the measured error of the present branch as the model's.
+'trim' keeps the routed branch where it stands and only chooses other cells of the same footprint
+class for its pads: the measured arrival of the symbol port registers (the spare flops left out, as
+in the goal) plus the change of the pads' Liberty delay gives the new arrival at each corner.
 """
 import bisect
 import itertools
@@ -110,7 +114,8 @@ def read_arrivals(path):
             if fields[0] == "register" and len(fields) == 4:
                 registers.append((float(fields[2]) + float(fields[3])) / 2)
             elif fields[0] == "symbol" and len(fields) == 6:
-                symbols.append(((float(fields[2]) + float(fields[3])) / 2, float(fields[4]), float(fields[5])))
+                symbols.append(((float(fields[2]) + float(fields[3])) / 2, float(fields[4]), float(fields[5]),
+                                fields[1].startswith("spare_")))
             elif fields[0] == "node" and len(fields) == 9:
                 nodes.append({"inst": fields[1], "pin": fields[2], "net": fields[3],
                               "arrival": (float(fields[4]) + float(fields[5])) / 2,
@@ -138,6 +143,41 @@ def chain_delay(libraries, corner, cells, last_load, spacing_um=30.0):
     return total
 
 
+def trim(arrivals, libraries, edge, tree, out_path, leaf_load):
+    corners = ("slow", "fast")
+    if len(sys.argv) != 11:
+        fail("trim needs the present pads and their spacing")
+    current = tuple(cell for cell in sys.argv[9].split(",") if cell)
+    spacing = float(sys.argv[10])
+    if not current:
+        fail("trim needs at least one pad")
+    goal = {}
+    for c in corners:
+        registers = [a for a, _, _, spare in arrivals[c][1] if not spare]
+        if not registers:
+            fail("no symbol port register among the symbol lines")
+        goal[c] = sum(registers) / len(registers)
+    now = {c: chain_delay(libraries, c, list(current), leaf_load[c], spacing) for c in corners}
+    measured = max(abs(goal[c] - edge[c]) for c in corners)
+    print(f"trim: symbol port registers {goal['slow']:.3f} / {goal['fast']:.3f} ns, tree mean "
+          f"{tree['slow']:.3f} / {tree['fast']:.3f} ns, pads {' '.join(current)}, symbols' error {measured:.3f} ns")
+    best = None
+    for combo in itertools.product([unit[0] for unit in PAD_UNITS], repeat=len(current)):
+        delays = {c: chain_delay(libraries, c, list(combo), leaf_load[c], spacing) for c in corners}
+        result = {c: goal[c] + delays[c] - now[c] for c in corners}
+        error = max(abs(result[c] - edge[c]) for c in corners)
+        changes = sum(1 for old, new in zip(current, combo) if old != new)
+        key = (math.floor(error / 0.002), changes, error)
+        if best is None or key < best[0]:
+            best = (key, combo, result)
+    key, combo, result = best
+    print(f"trim: pads {' '.join(combo)}: {result['slow']:.3f} / {result['fast']:.3f} ns, error {key[2]:.3f} ns")
+    with open(out_path, "w") as out:
+        out.write(f"set balance_measured_error {measured:.4f}\n")
+        out.write(f"set balance_predicted_error {key[2]:.4f}\n")
+        out.write(f"set symbol_pads {{{' '.join(combo)}}}\n")
+
+
 def main():
     if len(sys.argv) < 9:
         fail("usage: clock_balance.py plan|adjust SLOW FAST SLOW_LIB FAST_LIB EDGE_SLOW EDGE_FAST OUT.tcl [ROOT PADS]")
@@ -149,7 +189,7 @@ def main():
     out_path = sys.argv[8]
 
     tree = {c: sum(arrivals[c][0]) / len(arrivals[c][0]) for c in corners}
-    symbols = {c: sum(a for a, _, _ in arrivals[c][1]) / len(arrivals[c][1]) for c in corners}
+    symbols = {c: sum(a for a, _, _, _ in arrivals[c][1]) / len(arrivals[c][1]) for c in corners}
     pins = len(arrivals["slow"][1])
     leaves = math.ceil(pins / LEAF_PINS)
     leaf_load = {c: libraries[c].capacitance(LEAF_CELL) * leaves + WIRE_PF_PER_UM * 60 for c in corners}
@@ -164,6 +204,9 @@ def main():
             return {c: 0.0 for c in corners}
         return {c: chain_delay(libraries, c, cells, ROOT_LOAD_PF) for c in corners}
 
+    if mode == "trim":
+        trim(arrivals, libraries, edge, tree, out_path, leaf_load)
+        return
     if mode == "adjust":
         if len(sys.argv) != 11:
             fail("adjust needs the current root cells and pads")
@@ -195,8 +238,8 @@ def main():
             pad_cache[key] = {c: chain_delay(libraries, c, list(combo), leaf_load[c], spacing) for c in corners}
         return pad_cache[key]
 
-    center_x = sum(x for _, x, _ in arrivals["slow"][1]) / pins
-    center_y = sum(y for _, _, y in arrivals["slow"][1]) / pins
+    center_x = sum(x for _, x, _, _ in arrivals["slow"][1]) / pins
+    center_y = sum(y for _, _, y, _ in arrivals["slow"][1]) / pins
     fast_nodes = {node["inst"]: node for node in arrivals["fast"][2]}
     candidates = []
     for node in arrivals["slow"][2]:

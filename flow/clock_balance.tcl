@@ -4,7 +4,8 @@
 # registers' branch does not scale between corners as that edge does. So the routed tree is measured
 # at both corners, a root delay takes its mean to the edge at the fast corner, and the symbol port
 # registers get a branch of their own from a tap on the tree, whose cells are chosen from the measured
-# arrivals and chosen again once it is routed.
+# arrivals and chosen again once it is routed. Its pads then take other cells where they stand until
+# the measured symbol registers lie within 0.004 ns of the edge at both corners.
 set ::balance_dir $::env(RESULTS_DIR)/clock_balance
 file mkdir $::balance_dir
 set ::balance_script_dir [file dirname [info script]]
@@ -208,9 +209,10 @@ proc balance_build {tag} {
     utl::info FLW 816 "clock balance: root [llength $clock_root_cells] cells, symbol branch from $tap_name, [llength $symbol_pads] pads, $leaf leaves, $pruned tree buffers left without loads removed"
 }
 
-proc balance_route {} {
+proc balance_route {{edit {}}} {
     remove_fillers
     global_route -start_incremental
+    if {$edit ne ""} { uplevel #0 $edit }
     detailed_placement
     global_route -end_incremental
     detailed_route {*}$::env(ECO_ROUTE_ARGS)
@@ -223,6 +225,63 @@ proc balance_route {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/6_1_fill.spef
     read_spef $::env(RESULTS_DIR)/6_1_fill.spef
+}
+
+# the pads of the symbol branch given the masters in symbol_pads where they stand; the nets on their
+# pins lose their wires, so that the router joins the new pins
+proc balance_trim_apply {} {
+    set block [ord::get_db_block]
+    set nets {}
+    set number 0
+    foreach master $::symbol_pads {
+        set inst [$block findInst symbol_clock_pad_$number]
+        if {$inst eq "NULL"} { utl::error FLW 818 "no pad symbol_clock_pad_$number" }
+        if {[[$inst getMaster] getName] ne $master} {
+            if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+                utl::error FLW 819 "symbol_clock_pad_$number cannot take $master"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+            }
+        }
+        incr number
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 820 "clock balance trim: pads [join $::symbol_pads { }], [llength [lsort -unique $nets]] nets routed again"
+}
+
+# the present pads' masters and the spacing between tap, pads and leaves
+proc balance_present_pads {} {
+    set block [ord::get_db_block]
+    set masters {}
+    for {set number 0} {[set inst [$block findInst symbol_clock_pad_$number]] ne "NULL"} {incr number} {
+        lappend masters [[$inst getMaster] getName]
+    }
+    if {[llength $masters] == 0} { utl::error FLW 821 "the symbol branch has no pads" }
+    set tap [$block findInst [lindex $::symbol_tap 0]]
+    set first [$block findInst symbol_clock_pad_0]
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$first getLocation] pad_x pad_y
+    set spacing [expr {hypot($pad_x - $tap_x, $pad_y - $tap_y) / [$block getDbUnitsPerMicron]}]
+    return [list $masters $spacing]
+}
+
+proc balance_trim_plan {tag} {
+    global balance_dir balance_script_dir
+    lassign [balance_present_pads] masters spacing
+    set libs {}
+    foreach corner_libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+        lappend libs [lindex $corner_libs 0]
+    }
+    set report [exec python3 $balance_script_dir/clock_balance.py trim $balance_dir/${tag}_slow.txt \
+        $balance_dir/${tag}_fast.txt {*}$libs $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
+        $balance_dir/${tag}_plan.tcl [join $masters ,] [format %.1f $spacing]]
+    puts $report
+    uplevel #0 [list source $balance_dir/${tag}_plan.tcl]
+    return $masters
 }
 
 # first balance from the routed tree, then the cells chosen once more from the routed branch. More
@@ -241,6 +300,34 @@ if {$::balance_measured_error > 0.004
     balance_remove
     balance_build balanced
     balance_route
+}
+
+# trim rounds: the routed branch stays where it is and its pads take other cells, chosen from the
+# measured arrival of the symbol port registers. A rebuilt branch moved them by up to 0.06 ns from the
+# model (runs 24 to 27); a pad's cell changed in place moves them by its Liberty delay. The best
+# measured pads are kept.
+set ::balance_trim_rounds 3
+set ::balance_trim_tolerance 0.004
+set best_error {}
+set best_pads {}
+for {set round 1} {1} {incr round} {
+    balance_measure trim$round
+    set present [balance_trim_plan trim$round]
+    utl::info FLW 822 "clock balance trim round $round: measured error [format %.4f $::balance_measured_error] ns with pads [join $present { }]"
+    if {$best_error eq "" || $::balance_measured_error < $best_error} {
+        set best_error $::balance_measured_error
+        set best_pads $present
+    }
+    if {$::balance_measured_error <= $::balance_trim_tolerance || $::symbol_pads eq $present
+        || $round > $::balance_trim_rounds} {
+        break
+    }
+    balance_route balance_trim_apply
+}
+if {$present ne $best_pads} {
+    set ::symbol_pads $best_pads
+    balance_route balance_trim_apply
+    utl::info FLW 823 "clock balance trim: pads of the best round restored, measured error [format %.4f $best_error] ns"
 }
 
 # port budgets count from the balanced tree
