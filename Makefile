@@ -10,7 +10,7 @@ SIGNOFF_CORES ?= 8
 # --record for a run whose figures are committed to runs/signoff.csv, --release at a release
 SIGNOFF_FLAGS ?=
 
-.PHONY: all cases model-check test ci ci-flow signoff power-windows picture
+.PHONY: all cases model-check test ci ci-flow signoff power-windows picture hold-classes
 
 # reference model and test cases
 cases:
@@ -49,6 +49,19 @@ power-windows:
 		python3 flow/power_goal.py signoff/tmcc_top_$$window.toml build/signoff/tmcc_top_$$window/report.json \
 			|| status=1; \
 	done; exit $$status
+
+# worst hold at the fast corner by endpoint class, on the layout and parasitics of the last whole
+# sign-off run, for the run records (flow/hold_classes.tcl)
+HOLD_SIGNOFF := build/signoff/tmcc_top
+
+hold-classes:
+	@test -s $(HOLD_SIGNOFF)/layout/final.odb || { echo "no sign-off layout in $(HOLD_SIGNOFF)"; exit 1; }
+	HOLD_ODB=$(abspath $(HOLD_SIGNOFF))/layout/final.odb \
+	HOLD_LIBS="$(firstword $(HANDOFF_FAST_LIBS)) $(sort $(abspath $(shell find $(HOLD_SIGNOFF)/liberty -name "*fast*.lib" 2>/dev/null)))" \
+	HOLD_SPEF=$(abspath $(HOLD_SIGNOFF))/parasitics/fast_1p32V_m40C.spef HOLD_SDC=$(abspath constraints/func.sdc) \
+	HOLD_HELPER=/opt/signoff/sdc.tcl HOLD_CORNER=fast_1p32V_m40C HOLD_ROLE=fast HOLD_OUT=$(abspath build/signoff/hold_classes.txt) \
+		$(OPEN_SCRIPT) flow/hold_classes.tcl > build/signoff/hold_classes.log 2>&1 || { tail -3 build/signoff/hold_classes.log; exit 1; }
+	cat build/signoff/hold_classes.txt
 
 # pictures of the routed layout, committed as doc/layout.png and doc/layout_spares.png
 picture: $(FLOW_DIR)/layout_final.png $(FLOW_DIR)/layout_spares.png
