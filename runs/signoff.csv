@@ -13,7 +13,7 @@ tmcc_top,bench_standby_start_ns,1.78576e+06
 tmcc_top,bench_symbol_period_cycles,2.647
 tmcc_top,bench_window_end_ns,1.56639e+06
 tmcc_top,bench_window_start_ns,977228
-tmcc_top,cell_area_um2,942398
+tmcc_top,cell_area_um2,942425
 tmcc_top,core_area_um2,7.98347e+06
 tmcc_top,decode_slack_cycles,2.66706e+06
 tmcc_top,die_area_um2,8.10142e+06
@@ -23,8 +23,8 @@ tmcc_top,exceptions,16
 tmcc_top,hold_slack_ns,0.116202
 tmcc_top,max_delays_ns,11.111
 tmcc_top,period_ns,11.111
-tmcc_top,power_mw,69.3588
+tmcc_top,power_mw,69.3608
 tmcc_top,setup_slack_ns,0.710539
 tmcc_top,synth_cells,42766
 tmcc_top,timed_endpoints,34991
-tmcc_top,wire_length_um,3.26058e+06
+tmcc_top,wire_length_um,3.2606e+06
