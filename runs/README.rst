@@ -262,8 +262,8 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,398
      - signoff_6.rst, spares.rst, power.rst
-   * - 28 release 1.3, whole sign-off
-     - GDS, hand-off views with the spare table, own checks, whole sign-off with --release: SIGNOFF PASS
+   * - 28 release 1.3 candidate, whole sign-off
+     - GDS, hand-off views with the spare table, own checks, whole sign-off with --release from 5a4b4d4: SIGNOFF PASS; superseded by run 31, since the port latency goal failed
      - +0.711
      - 0
      - +0.116 (fast)
@@ -271,3 +271,21 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,398
      - release.rst
+   * - 29 clock balance with a trim round
+     - GDS from run 27's route; sign-off slack, clocks and constraints (``--only timing``); symbol registers 1.590 / 0.696 ns, port latency goal met
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router)
+     - 942,425
+     - spares.rst
+   * - 30 release 1.3, whole sign-off
+     - GDS, hand-off views with the spare table, own checks, whole sign-off with --record: SIGNOFF PASS, standby 7.12 mW, port latency goal met
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - signoff_7.rst, power.rst

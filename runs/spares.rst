@@ -147,3 +147,45 @@ on the free ``clk`` tree within 300 um. The root delay met the fast corner's edg
 symbol registers did not converge at both corners. Their branch's fast-to-slow ratio follows the
 tree near its leaves, about 0.44, while the edge's is 0.435, release 1.1's ungated tree, so a round
 that meets one corner misses the other by about 0.03 ns. The final stage keeps two rounds.
+
+Run 29: trim rounds
+-------------------
+
+The reading above was wrong. With a tolerance of 0.010 ns at each corner, a branch whose
+fast-to-slow ratio is 0.44 can meet both edges: 0.026 ns more at the slow corner costs about 0.011 ns
+at the fast one. What kept the rounds off was the rebuild. Each round removed the branch and built
+it again from a new tap or with new pads at new places, and the new wires and the tap's new load
+moved the arrival by up to 0.06 ns from the model, whose correction came from the old branch.
+
+The final stage now ends with trim rounds (flow/clock_balance.tcl, mode ``trim`` of
+flow/clock_balance.py). The routed branch stays where it is. From the measured arrival of the 21
+symbol port registers (the spare flops left out, as in the goal), the script chooses other cells for
+the branch's pads from the same list of buffers and delay cells, with the change of their Liberty
+delay as the only model term, and swaps them in place. The nets on the changed pads' pins are routed
+again and the design is extracted and measured once more. Rounds stop when the symbol registers lie
+within 0.004 ns of the edge at both corners, when the script finds no better cells, or after three
+rounds, and the pads of the best measured round are kept.
+
+Run 29 ran the final stage with the trim rounds on run 27's routed database (the layout of
+commit 5a4b4d4, rebuilt on this machine with eight threads to the same 6_final.def as run 27,
+sha256 d478ba3c9ec2f5df...). The two rounds before the trim came out as in run 27.
+
+.. table:: Clock balance with a trim round, run 29 (ns, flow's extraction)
+
+   ==============================================  ===============  ===============  ===============
+   round                                           tree mean, fast  symbols, slow    symbols, fast
+   ==============================================  ===============  ===============  ===============
+   second round, pads buf_1 buf_2 buf_2 buf_8      0.685            1.561            0.686
+   trim, model for buf_1 buf_1 buf_4 buf_8         \-               1.586            0.696
+   trim, measured with buf_1 buf_1 buf_4 buf_8     0.685            1.590            0.696
+   ==============================================  ===============  ===============  ===============
+
+The trim round met its model within 0.004 ns at the slow corner and exactly at the fast one. Its
+error, 0.005 ns at the fast corner, lies above the trim's stop of 0.004 ns, but the script found no
+cells that do better, so the stage kept one trim round. The timing repair that follows added 339 hold
+buffers and resized 223 cells, as before. On the final database the port clock tables read 1.590 ns
+(min 1.580, max 1.626) at the slow corner and 0.696 ns (0.692 to 0.712) at the fast corner for the
+symbol registers, and a tree mean of 0.685 ns at the fast corner: ``port latency PASS``, +0.002 ns,
++0.005 ns and -0.006 ns from the edges. Sign-off's timing group (``--only timing``) read setup
++0.711 ns and hold +0.116 ns, as in run 27, and passed its clock checks. The whole sign-off of this
+layout from a clean checkout is run 30 (runs/signoff_7.rst).
