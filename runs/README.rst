@@ -289,3 +289,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,425
      - signoff_7.rst, power.rst
+   * - 31 release 1.3, whole sign-off
+     - GDS, hand-off views with the spare table, own checks, whole sign-off with --release from afd2bf0: SIGNOFF PASS, port latency goal met
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - release.rst

@@ -117,3 +117,28 @@ extra rules are open. A run that the end of the session stops is lost with it.
    release 1.3  18:14    running, at deck line 2,788 after 2 h 42 min, ahead of the latch-up rules
                          at line 2,836
    ===========  =======  =========================================================================
+
+Release 1.3 after the trim round
+--------------------------------
+
+Release 1.3 is now the layout of runs 29 to 31, whose clock balance ends with a trim round
+(runs/spares.rst), so the run above on the layout of run 27 no longer applies to it, and it died
+with its session in any case. The next session rebuilt run 27's layout from commit 5a4b4d4 on a new
+machine (6_final.def sha256 d478ba3c9ec2f5df..., as in run 27) and started the whole set on its GDS
+at 21:04, then stopped it at 21:48 once run 30 had passed, to give its threads to the release run. The
+same whole set, latch-up rules on as the deck's default, deep mode and two threads, runs on release
+1.3's GDS from the clean checkout of run 30 (6_final.def sha256 34107b4fd3fd58fc..., GDS sha256
+c9856959...), started at 21:13.
+
+.. table:: Runs of the extra rule set with latch-up rules, release 1.3
+
+   ======================  =======  =========================================================================
+   GDS                     started  state at 22:29
+   ======================  =======  =========================================================================
+   run 27's layout         21:04    stopped at 21:48, superseded by the layout of run 30
+   release 1.3 (run 30)    21:13    running, at deck line 1,275 (the contact growth loop) after 1 h 16 min,
+                                    4.9 GB
+   ======================  =======  =========================================================================
+
+A run that the end of the session stops is lost with it, and the result for release 1.3 stays open
+until a run ends.

@@ -1,16 +1,57 @@
 Release runs
 ============
 
-Whole sign-off run 28: release 1.3
+Whole sign-off run 31: release 1.3
 ----------------------------------
 
+Run 31 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit afd2bf0, the release 1.3 commit, which holds runs/signoff.csv from run 30 and an empty
+signoff/pending. Every stage was rebuilt with eight threads, the hand-off views with the spare table
+were built and read back (``SPARES PASS``, ``HANDOFF PASS``), the floorplan check, the scan shift
+simulation (``SCAN PASS: 9 chains, 2838 shift cycles``), the four-state reset check (``XCHECK PASS``)
+and the port comparison with release 1.1's RTL on all nine bench runs passed. The rebuilt
+6_final.def has the same sha256 as in runs 29 and 30 (34107b4fd3fd58fc...), and ``strmcmp`` found its
+GDS equal to run 30's, on which the kit's extra rule set runs (runs/extra_rules.rst). This DEF is
+the base database of a later metal-only change.
+
+The verdict, with the release bars::
+
+    PASS  drc          3 of 3 items passed, 1325 s
+    PASS  lvs          11 of 11 items passed, 1348 s
+    PASS  rtl          7 of 7 items passed, 1372 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 90 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of report.json
+is equal to run 30's (setup +0.711 ns, hold +0.116 ns, drop 0.289%, power 69.36 mW at the peak,
+54,047 placed cells), except those that a release counts on the locked bench alone: coverage 99.3%
+of lines and 99.2% of branches, and 75% of the control mutants (15 of 20, against a bar of 70%). The
+standby and BCH power windows met their goals (7.12 mW against 8.0 mW, 12.30 mW against 30.8 mW),
+and the port latency goal passed at both corners::
+
+    PASS slow_1p08V_125C symbols  mean 1.590 ns, +0.002 ns from 1.588 (at most 0.010)
+    PASS fast_1p32V_m40C symbols  mean 0.696 ns, +0.005 ns from 0.691 (at most 0.010)
+    PASS fast_1p32V_m40C tree     mean 0.685 ns, -0.006 ns from 0.691 (at most 0.010)
+    port latency PASS
+
+``make signoff`` ended with exit 0 after 40.3 minutes. Release 1.2 (commit 21d0164) stays buildable
+by the same command from a clean checkout of that commit, as run 19 did.
+
+Whole sign-off run 28: release 1.3 candidate
+--------------------------------------------
+
 Run 28 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
-of commit 5a4b4d4, the release 1.3 commit, which holds runs/signoff.csv from run 27. Every stage was
+of commit 5a4b4d4, then named release 1.3, which holds runs/signoff.csv from run 27. It passed
+sign-off as below, but the symbol port registers missed the project's port latency goal at the slow
+corner, so run 31's layout replaced it and commit 5a4b4d4 is not a release. Every stage was
 rebuilt with eight threads, the hand-off views with the spare table were built and read back
 (``SPARES PASS``, ``HANDOFF PASS``), the floorplan check, the scan shift simulation (``SCAN PASS: 9
 chains, 2838 shift cycles``), the four-state reset check (``XCHECK PASS``) and the port comparison
 with release 1.1's RTL on all nine bench runs passed. The rebuilt 6_final.def has the same sha256 as
-in run 27 (d478ba3c9ec2f5df...), and this is the base database of a later metal-only change.
+in run 27 (d478ba3c9ec2f5df...).
 
 The verdict, with the release bars::
 
@@ -28,7 +69,7 @@ of lines and 99.2% of branches, and 75% of the control mutants (15 of 20, agains
 sign-off verdict came 60 minutes after the start. The standby and BCH power windows met their goals (7.12 mW against 8.0 mW, 12.30 mW
 against 30.8 mW). As in run 27, ``make signoff`` then ends
 with the port latency goal's FAIL on the symbol registers at the slow corner (1.562 ns against
-1.588 ns, runs/spares.rst), the item that release 1.3 leaves open.
+1.588 ns, runs/spares.rst), the item that run 31's layout closed.
 
 Release 1.2 (commit 21d0164) is rebuilt by ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of that commit, as run 19 did. Beside run 28 its layout was rebuilt from a clean checkout of

@@ -14,22 +14,24 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: release 1.3 is commit 5a4b4d4, with SIGNOFF PASS under the release bars, but not signed
-off: one of the project's own goals is missed.** The symbol port registers sit 0.026 ns before the
-front end's edge at the slow corner, against a tolerance of 0.010 ns (signoff/pending, and Closed and
-open below). Release 1.3 is the base layout for functional changes made in Metal1 to Metal5 alone. It keeps release 1.2's RTL, function and outline, and adds 89 clusters of spare cells (1,252
-spare cells and 447 tie cells), so that every flop has a cluster of its own clock within 150 um
-(doc/specification.rst, Spare cells). It also takes back the margins that release 1.2 gave away: hold
-at the fast corner is back above release 1.1's, and the clock tree's mean and the symbol port
-registers are set on the routed tree against the front end's edge. The whole sign-off run 27 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 8807aa6, every stage rebuilt with
-eight threads) gave SIGNOFF PASS with nothing pending. The project's own checks passed in the same run,
-the port comparison with release 1.1's RTL on all nine bench runs included, except the symbol
-registers' latency at the slow corner (below). Its figures are recorded in runs/signoff.csv, and
-runs/signoff_6.rst has the report's lines. Run 28 (`make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of 5a4b4d4) gave SIGNOFF PASS under the release bars with the same layout and figures
-(runs/release.rst). Its 6_final.def (sha256 d478ba3c9ec2f5df...) is the base database of a later
-metal-only change.
+**Status: release 1.3 is commit afd2bf0, signed off: SIGNOFF PASS under the release bars, and every
+one of the project's own checks and goals passes.** Open beside it: the spare cells' share lies above
+the 2% aimed at, and the kit's extra DRC rule set had not ended on release 1.3's GDS when this page
+was written (Closed and open below). Release 1.3 is the base layout for functional
+changes made in Metal1 to Metal5 alone. It keeps release 1.2's RTL, function and outline, and adds 89
+clusters of spare cells (1,252 spare cells and 447 tie cells), so that every flop has a cluster of its
+own clock within 150 um (doc/specification.rst, Spare cells). It also takes back the margins that
+release 1.2 gave away: hold at the fast corner is back above release 1.1's, and the clock tree's mean
+and the symbol port registers are set on the routed tree against the front end's edge at both
+corners. The whole sign-off run 30 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+commit b255abf, every stage rebuilt with eight threads) gave SIGNOFF PASS with nothing pending, and
+the project's own checks passed in the same run, the port comparison with release 1.1's RTL on all
+nine bench runs and the port latency goal included. Its figures are recorded in runs/signoff.csv,
+and runs/signoff_7.rst has the report's lines. Run 31 (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of afd2bf0) gave SIGNOFF PASS under the release bars with the same layout and figures
+(runs/release.rst). Its 6_final.def (sha256 34107b4fd3fd58fc...) is the base database of a later
+metal-only change. Commit 5a4b4d4, whose runs 27 and 28 passed sign-off with the symbol registers
+0.026 ns early at the slow corner, was a candidate and is not a release.
 
 Release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312
 (runs/release.rst). Each stays buildable from its commit: check it out in a fresh clone, link build/
@@ -40,22 +42,22 @@ bfd9ef4 to the same 6_final.def (sha256 e21a7c63...) with the tools of run 18.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs 18 (release 1.2, commit 0c0469d) and 27 (release 1.3
-candidate, commit 8807aa6), as recorded in runs/signoff.csv at each, and from the project's own
+Figures are from the whole sign-off runs 18 (release 1.2, commit 0c0469d) and 30 (release 1.3,
+commit b255abf), as recorded in runs/signoff.csv at each, and from the project's own
 checks in the same runs. Slack is signoff's, on extracted parasitics with 5% OCV. The integration
 notes are in doc/integration.rst, and the runs table in runs/README.rst.
 
-| target | requirement | run 18 (release 1.2) | run 27 (release 1.3) |
+| target | requirement | run 18 (release 1.2) | run 30 (release 1.3) |
 |---|---|---|---|
 | core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; release 1.3: at least +0.6 ns | +0.663 ns | +0.711 ns (typical +1.220, fast +1.516) |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; release 1.3: at least release 1.1's +0.088 ns | +0.044 ns | +0.116 ns fast, +0.382 ns slow |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; release 1.3: at least release 1.1's +0.088 ns | +0.044 ns | +0.116 ns fast, +0.358 ns slow |
 | fabric clock and scan shift | 20 ns, 40 ns | met | met in both modes at every corner (scan shift setup +9.772 ns) |
-| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.789 ns | 1.656 ns (flow/clock_report.tcl), reference arrival 1.652 ns (signoff) |
-| clock skew | at most 0.6 ns | 0.258 ns | 0.268 ns over flops, spare flops and SRAM pins, 0.200 ns over registers (signoff) |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port skew 0.100 ns | met, port registers within 0.063 ns of the mean arrival |
-| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.712 ns | 1.562 ns (0.026 ns early, open), 0.686 ns (flow/port_latency_goal.py) |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.789 ns | 1.663 ns (flow/clock_report.tcl), reference arrival 1.652 ns (signoff) |
+| clock skew | at most 0.6 ns | 0.258 ns | 0.276 ns over flops, spare flops and SRAM pins, 0.214 ns over registers (signoff) |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port skew 0.100 ns | met, port registers within 0.081 ns of the mean arrival |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.712 ns | 1.590 ns, 0.696 ns (flow/port_latency_goal.py) |
 | tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.741 ns | 0.685 ns |
-| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | none | 89 clusters, 142.93 um on clk and 139.00 um on hclk, 1,252 cells (2.3%) |
+| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | none | 89 clusters, 142.93 um on clk and 139.00 um on hclk, 1,252 cells (2.3%, above the aim) |
 | stall share | at most 10% of decoder cycles | 1.081% | 1.081% (bench workload) |
 | cycles an iteration | 13,158 plus stall | 13,322 | 13,322 (bench workload) |
 | 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles | 279,430 cycles, 2,667,064 to spare |
@@ -64,26 +66,26 @@ notes are in doc/integration.rst, and the runs table in runs/README.rst.
 | outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um | unchanged, 1.017 |
 | utilisation | 54% at the start | 56.5% routed | 56.4% placed, 56.8% routed |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean | 0, 0, no marker, clean |
-| cells | at most 1.5 x 62,000 from synthesis | 42,766, 52,134 placed | 42,766 from synthesis, 54,044 placed with scan, tree, repair and spares |
+| cells | at most 1.5 x 62,000 from synthesis | 42,766, 52,134 placed | 42,766 from synthesis, 54,047 placed with scan, tree, repair and spares |
 | standby power | at most 8.0 mW at the typical corner | 6.60 mW | 7.12 mW, 5.9 mA (bench run operation's standby window) |
 | peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.9 mW, 11.8 mW | 69.4 mW (57.8 mA) and 12.3 mW |
 | average power | none set | 12.3 mW at 20 iterations, 7.5 mW at 3 | 12.8 mW (10.6 mA) over a codeword period at 20 iterations, 8.0 mW at 3 (runs/power.rst) |
 | function | no port or register shows a difference from release 1.1 | passed | the port comparison with release 1.1's RTL passed on all nine bench runs; equivalence proved with the spares in |
 | coverage | 90% of lines and branches | 99.4%, 99.3% | 99.4% lines, 99.3% branches |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| bench time | all runs under 40 s | 14.9 s | 23.2 s for the six runs of the locked bench in Verilator (signoff's figure, loaded machine) |
+| bench time | all runs under 40 s | 14.9 s | 15.8 s for the six runs of the locked bench in Verilator (signoff's figure) |
 
 ## Closed and open
 
-Closed in run 27: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
+Closed in runs 30 and 31: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
 simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
 to the RTL with the spares in, structure, crossings, placement, macros, grid, routing, antennas,
 power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions,
 the nine goals and the thirteen planted faults), the project's own checks (floorplan, constraints,
 clock insertion and skew with the spare flops listed apart and a table of every gated branch, scan
 shift through all nine chains, four-state reset check, the port comparison with release 1.1's RTL,
-the spare table and its read-back, and the standby and BCH power goals) and the read-back of the
-hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
+the spare table and its read-back, the standby and BCH power goals, and the symbol port latency
+at both corners) and the read-back of the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
 ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own
 in deep mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1
 and 1.2 (4 h 22 min for release 1.2). On release 1.3's GDS the same set had not ended when this page
@@ -91,21 +93,19 @@ was written, so there it is open (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
-- The symbol port registers sit at 1.562 ns at the slow corner, 0.026 ns before the front end's edge,
-  against a tolerance of 0.010 ns, after three approaches (one build-ahead in the tree, none, and
-  the clock balance on the routed tree). The row `port_latency` of signoff/pending lists it. The
-  fast corner (0.686 ns) and the tree's mean there (0.685 ns) are met. Their branch scales between the corners as the gated tree near its leaves does (fast-to-slow
-  ratio about 0.44), and the edge as release 1.1's ungated tree did (0.435), so the clock balance's
-  rounds move the error between the corners (runs/spares.rst). The early edge at the slow corner
-  takes 0.026 ns from the front end's setup and none from its hold. `make signoff` ends with this
-  goal's FAIL.
+- The kit's extra rule set (sg13g2_maximal.drc with its latch-up rules) on release 1.3's GDS was
+  still running when this page was written (runs/extra_rules.rst); on releases 1.1 and 1.2 it took
+  about 4.5 hours and found no marker.
 - The spare cells are 2.3% of the placed cells, above the 1.5 to 2% aimed at, because clusters are
   placed at a reach of 140 um to keep the 150 um limit after legalisation (a reach of 145 um gave
   149.65 um and 84 clusters). Each cluster has one MUX2, so a fix that needs a multiplexer next to
   gated logic takes a second one from the NAND2 pair and the AOI21 or from the next cluster.
-- The clock balance adds two inverters at the root of ``clk`` and a branch of nine cells for the
-  symbol registers, chosen by flow/clock_balance.py from Liberty delays and the measured arrivals. Its
-  model misses by up to 0.03 ns a round, so it keeps two rounds.
+- The clock balance adds two inverters at the root of ``clk`` and a branch of eight cells for the
+  symbol registers, chosen by flow/clock_balance.py from Liberty delays and the measured arrivals. A
+  rebuilt branch missed its model by up to 0.06 ns, so the stage ends with trim rounds that change
+  the routed branch's cells in place, which met their model within 0.004 ns in runs 29 and 30. The
+  symbol registers' mean is measured, not held by a constraint: a later change of the tree must run
+  the balance again, and `make port-latency` judges it.
 - Standby is 7.12 mW, against 6.60 mW in release 1.2: the spare flops' clock pins (0.36 mW), their
   leaf buffers, and the balance's cells. The older clock gates of the decoder lanes and the BCH decoder
   run on the free clock, so that no register lies behind two gates (runs/clock_gating.rst). The SRAM
@@ -185,6 +185,7 @@ its verdict SIGNOFF PASS signs the design off.
 | `make tables` | the pin, scan chain and port clock tables of doc/integration.rst, from the final database |
 | `make spare-table` | the spare table's summary (clusters, cells, free cells and the largest flop distance of each clock) from the final database, with the same checks as the hand-off view |
 | `make port-latency` | the symbol port registers at both corners and the tree's mean at the fast corner against the front end's edge, from `make tables` (flow/port_latency_goal.py) |
+| `make hold-classes` | the worst fast-corner hold of each endpoint class (SRAM data, address and control pins, flop data, resets, outputs) on the layout and parasitics of the last whole sign-off run, for the run records (flow/hold_classes.tcl) |
 | `make picture` | doc/layout.png and doc/layout_spares.png from the final DEF |
 
 The project's own checks stand where the sign-off command does not measure: `flow/check_floorplan.tcl`
@@ -201,9 +202,10 @@ input: the first five and the spare table through the thirteen faults entries of
 configuration (runs/faults.rst), the hand-off check as runs/handoff.rst records, the port comparison
 on a copy of the RTL whose emergency flag resets to 1, the power goal on release 1.1's standby
 (26.54 mW), and the port latency goal on release 1.2's tables (0.021 ns and 0.050 ns off at the fast
-corner). The spare table also failed on a moved cluster (187.62 um), an edited view and a tie net
-with nine loads. The
-requirement-3 figures come from the testbench's workload run and are judged by the goals in the
+corner) and on run 27's (0.026 ns off at the slow corner). The spare table also failed on a moved
+cluster (187.62 um), an edited view and a tie net with nine loads. `flow/hold_classes.tcl`, which
+only writes the run records' hold table, stops with a failure on a missing setting, file or class.
+The requirement-3 figures come from the testbench's workload run and are judged by the goals in the
 locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
 ## Repository
