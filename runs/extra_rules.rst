@@ -123,9 +123,9 @@ Release 1.3 after the trim round
 
 Release 1.3 is now the layout of runs 29 to 31, whose clock balance ends with a trim round
 (runs/spares.rst), so the run above on the layout of run 27 no longer applies to it, and it died
-with its session in any case. The next session rebuilt run 27's layout from commit 5a4b4d4 on a new
-machine (6_final.def sha256 d478ba3c9ec2f5df..., as in run 27) and started the whole set on its GDS
-at 21:04, then stopped it at 21:48 once run 30 had passed, to give its threads to the release run. The
+with its session in any case. Run 27's layout was then rebuilt from commit 5a4b4d4 on a new machine
+(6_final.def sha256 d478ba3c9ec2f5df..., as in run 27), and the whole set started on its GDS at
+21:04. It was stopped at 21:48, once run 30 had passed, to give its threads to the release run. The
 same whole set, latch-up rules on as the deck's default, deep mode and two threads, runs on release
 1.3's GDS from the clean checkout of run 30 (6_final.def sha256 34107b4fd3fd58fc..., GDS sha256
 c9856959...), started at 21:13.

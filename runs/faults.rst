@@ -99,7 +99,8 @@ flow/clock_report.tcl``. The tied scan pins are written into a copy of the route
 ``make scan-check`` writes its netlist as usual.
 
 The spare table's fault was added with release 1.3 and planted by hand on the database of run 21,
-then by the faults check of run 27 (13 of 13 items), whose time for it is not broken out. The second
+then by the faults checks of runs 27, 30 and 31 (13 of 13 items each), whose time for it is not
+broken out. The second
 line also names the tie net that lost its ``dont_touch`` when the cell was taken out.
 
 A tied scan input is found by the chain trace before the simulation starts. A tied scan enable leaves
