@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) CTS_ARGS="$(CTS_ARGS)"
 
 # settings of the flow's configuration, read once a run; spaces inside a value travel as ~
-ORFS_NAMES = SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS MAX_ROUTING_LAYER PLATFORM_DIR RCX_RULES
+ORFS_NAMES = SLOW_LIB_FILES FAST_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS MAX_ROUTING_LAYER PLATFORM_DIR RCX_RULES \
+	DETAILED_ROUTE_ARGS
 orfs_values := $(shell $(ORFS) $(addprefix print-,$(ORFS_NAMES)) 2>/dev/null | sed 's/: /:~/; s/ /~/g')
 orfs_value = $(strip $(subst ~, ,$(patsubst $(1):~%,%,$(filter $(1):~%,$(orfs_values)))))
 
