@@ -332,3 +332,31 @@ port-latency:
 	python3 flow/port_latency_goal.py $(PORT_LATENCY_TOLERANCE) \
 		slow_1p08V_125C=$(TABLES)/port_clocks_slow_1p08V_125C.rpt:$(FRONT_END_EDGE_SLOW) \
 		fast_1p32V_m40C=$(TABLES)/port_clocks_fast_1p32V_m40C.rpt:$(FRONT_END_EDGE_FAST):tree
+
+# metal-only trial on the final database (flow/eco_trial.tcl): two spare inverters of cluster
+# spare_c87 go in series into the fabric-clock net of a configuration hold register beside it, so
+# that the function stays as it was. The result is the flow's variant eco_trial, whose final
+# reports and GDS the flow writes as for the base, and which sign-off judges against the base's
+# final DEF with signoff/tmcc_top_eco_trial.toml.
+ECO_VARIANT := eco_trial
+ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
+ECO_NET := u_regfile.u_config.hold_slot_length\[14\]
+ECO_SPARES := spare_c87_inv_0 spare_c87_inv_1
+ECO_CHECKS := frozen,equiv,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,drc,lvs
+
+.PHONY: eco-trial eco-trial-signoff
+eco-trial: $(RESULTS)/6_final.def
+	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT) \
+		$(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT) $(FLOW_DIR)/objects/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS)
+	ECO_START_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_NET='$(ECO_NET)' ECO_SPARES="$(ECO_SPARES)" \
+	ECO_OUT_ODB=$(abspath $(ECO_RESULTS)/6_1_fill.odb) ECO_FASTROUTE=$(abspath flow/fastroute.tcl) \
+	ECO_ROUTE_ARGS="$(call orfs_value,DETAILED_ROUTE_ARGS)" \
+		$(PNR_SCRIPT) flow/eco_trial.tcl > $(ECO_RESULTS)/eco_trial.log 2>&1 || { tail -5 $(ECO_RESULTS)/eco_trial.log; exit 1; }
+	grep '^ECO TRIAL PASS' $(ECO_RESULTS)/eco_trial.log
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_RESULTS)/final.log 2>&1 || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
+
+eco-trial-signoff:
+	signoff run signoff/tmcc_top_eco_trial.toml -D variant=$(ECO_VARIANT) --only $(ECO_CHECKS) -j $(SIGNOFF_CORES) \
+		--out build/signoff/tmcc_top_eco_trial

@@ -2,10 +2,14 @@ include = "signoff/tmcc_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout of the flow's variant: base, or eco_trial for the metal-only trial (make eco-trial)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/synth/tmcc_top.v"
-def = "build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.gds"
 
 # the kit's extra rules are left out as at a release, since on a 2.87 x 2.82 mm die they run on
 # one core for over an hour
