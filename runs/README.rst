@@ -298,3 +298,21 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,425
      - release.rst
+   * - 32a metal-only trial
+     - two spare inverters into a functional net of release 1.3's database; sign-off of the change: frozen FAILED on a configuration that held Metal1 to Metal5, 17 other checks passed
+     - +0.710
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - eco_trial.rst
+   * - 32 metal-only trial
+     - the same change; sign-off of the change with the layers above Metal5 held: 18 of 18 checks passed, frozen with 0 cells changed and 4 nets routed again (not a release)
+     - +0.710
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - eco_trial.rst

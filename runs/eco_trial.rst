@@ -1,0 +1,91 @@
+Metal-only trial on release 1.3
+===============================
+
+Release 1.3 is the base layout for functional changes made in Metal1 to Metal5 alone. Run 32 tried
+the rules of doc/specification.rst (Spare cells, Metal-only changes) on its routed database with a
+change that keeps the function, so that the spares' use is exercised before a real change needs it.
+
+The change
+----------
+
+``make eco-trial`` (flow/eco_trial.tcl, target in flow/stages.mk) reads the final database of the
+base layout, whose 6_final.def is release 1.3's (sha256 34107b4fd3fd58fc..., rebuilt from commit
+b255abf's flow), and cuts the net ``u_regfile.u_config.hold_slot_length[14]``. That net runs from the
+fabric clock's hold register of bit 14 of ``SLOT_LENGTH`` to the core clock's ``cfg_slot_length[14]``
+across the configuration crossing, and to the scan input of the next flop on its chain. The two
+inverters of cluster ``spare_c87``, 5 um from the hold register, go into it in series: the register's
+``Q`` drives the new net ``eco_trial_head`` into ``spare_c87_inv_0``, whose output drives the new net
+``eco_trial_middle`` into ``spare_c87_inv_1``, and that drives the old net and its two loads.
+
+As the specification asks, both inverters came off their tie net ``spare_c87_low_1``, which keeps its
+other inputs and its ``dont_touch``, ``dont_touch`` was lifted from the two inverters only, and no
+cell was added, moved, resized or removed, fillers included. The script compares every instance's
+master, place and orientation before and after and stops on any difference. The cut net and the tie
+net lost their wires, and the router wired them and the two new nets again on Metal1 to Metal5 with
+no violation and no antenna fault::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c87_inv_0 and spare_c87_inv_1, 2 nets routed again, 296179 instances in place
+
+The flow then wrote the final reports, netlist, DEF and GDS of the variant ``eco_trial`` as it does
+for the base. The spare table on that database (``make spare-table`` with the variant's results) gives
+1,250 free spare cells of 1,252 and two used in ``spare_c87``, and keeps the largest distances
+(142.93 um on ``clk``, 139.00 um on ``hclk``) and ``SPARES PASS``. The script failed, as it should, on
+the trial's own result (``spare_c87_inv_0 is in use``) and on a register named as a spare (``is not a
+spare inverter``).
+
+Sign-off of the change
+----------------------
+
+``make eco-trial-signoff`` runs sign-off with signoff/tmcc_top_eco_trial.toml and ``-D
+variant=eco_trial``: the block's configuration and limits, and a ``[frozen]`` table whose start is the
+base's final DEF. It keeps the ports, the placement, the base layers (the same cells in the same
+places, fill too), the pins, their order and the outline, and holds the wires and vias above Metal5.
+The checks are those that a metal-only change can move: frozen, equivalence with the synthesized
+netlist, structure, placement, macros, grid, routing, antennas, parasitics, corners, slack, clocks,
+electrical, SDC, constraints, exceptions, DRC and LVS.
+
+The first run (run 32a) listed Metal1 to Metal5 and Via1 to Via4 under ``[frozen] layers``, read as
+the layers that the change may touch. Sign-off reads that list as the layers whose wires and vias
+must stay, and failed frozen on the nine of them with the trial's new vias and wires, as it should;
+its other 17 checks passed. The configuration now holds TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+The second run (run 32) gave every check that it ran a pass, from ``make eco-trial-signoff`` with
+eight threads in 20.8 minutes::
+
+    PASS  structure    7 of 7 items passed, 33 s
+    PASS  antenna      1 of 1 items passed, 91 s
+    PASS  grid         7 of 7 items passed, 98 s
+    PASS  placement    3 of 3 items passed, 115 s
+    PASS  parasitics   3 of 3 items passed, 141 s
+    PASS  electrical   19 of 19 items passed, 143 s
+    PASS  slack        36 of 36 items passed, 145 s
+    PASS  equiv        6 of 6 items passed, 146 s
+    PASS  corners      12 of 12 items passed, 147 s
+    PASS  macros       11 of 11 items passed, 164 s
+    PASS  constrained  19 of 19 items passed, 227 s
+    PASS  clocks       16 of 16 items passed, 230 s
+    PASS  exceptions   3 of 3 items passed, 232 s
+    PASS  sdc          21 of 21 items passed, 232 s
+    PASS  frozen       10 of 10 items passed, 275 s
+    PASS  routing      6 of 6 items passed, 905 s
+    PASS  drc          3 of 3 items passed, 1224 s
+    PASS  lvs          11 of 11 items passed, 1244 s
+    SIGNOFF PARTIAL tmcc_top_eco_trial (not signed off): 18 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, crossings, power, ir, rebuilt, levels, goals, faults, record
+
+Frozen found no change in the ports, the placement, the base layers, the pins, their order, the
+outline and the layers above Metal5, and counted 0 cells added, removed, resized or moved and 4 nets
+routed again (the cut net, the tie net and the two new nets). Equivalence with the synthesized
+netlist holds with the two inverters in the net. Setup is +0.710 ns and hold +0.116 ns, as in the
+base. The checks left out need the bench, the activity or the planted faults, which a change with a
+new function would run again with its own RTL; as ``PARTIAL`` says, the trial is not signed off and
+is no release.
+
+What the trial shows and leaves open
+------------------------------------
+
+A spare gate of release 1.3 can be taken off its tie net, driven from a functional net and made to
+drive that net's loads on Metal1 to Metal5 alone, and sign-off's frozen check then confirms that no
+base layer changed. The trial used two inverters of one fabric-clock cluster. It did not use a spare
+flop, whose reset, scan enable and chain splice (doc/specification.rst, Metal-only changes) stay
+untried, nor a cluster on the core clock, nor a change that alters the function and with it the RTL,
+the bench and the equivalence reference.

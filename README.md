@@ -110,8 +110,12 @@ Open and known weaknesses:
   leaf buffers, and the balance's cells. The older clock gates of the decoder lanes and the BCH decoder
   run on the free clock, so that no register lies behind two gates (runs/clock_gating.rst). The SRAM
   clock pins are not gated (0.2 mW estimated).
-- No metal-only change has been made on release 1.3's database yet, so the spares' use rests on the
-  specification's rules and the spare table's checks, not on a change that was signed off.
+- No functional metal-only change has been made on release 1.3's database yet. A trial that keeps
+  the function (`make eco-trial`, run 32, runs/eco_trial.rst) put two spare inverters of one
+  fabric-clock cluster in series into a functional net on Metal1 to Metal5 alone, and sign-off of the
+  change (`make eco-trial-signoff`: frozen against release 1.3's DEF, equivalence, routing, slack,
+  DRC, LVS and 12 more) passed all 18 checks that it ran. A spare flop's reset, scan enable and chain
+  splice, a core-clock cluster and a change of function remain untried.
 - Sign-off builds the bench without assertions, so the RTL's assertions (including a_closed_idle and
   a_closed_fine, which state that the decoder's fine gates stay shut while its root gate is closed)
   are evaluated only in the simulator runs of the port comparison and the four-state reset check.
@@ -186,6 +190,7 @@ its verdict SIGNOFF PASS signs the design off.
 | `make spare-table` | the spare table's summary (clusters, cells, free cells and the largest flop distance of each clock) from the final database, with the same checks as the hand-off view |
 | `make port-latency` | the symbol port registers at both corners and the tree's mean at the fast corner against the front end's edge, from `make tables` (flow/port_latency_goal.py) |
 | `make hold-classes` | the worst fast-corner hold of each endpoint class (SRAM data, address and control pins, flop data, resets, outputs) on the layout and parasitics of the last whole sign-off run, for the run records (flow/hold_classes.tcl) |
+| `make eco-trial`, `make eco-trial-signoff` | the metal-only trial on the final database as the flow's variant eco_trial (flow/eco_trial.tcl), and sign-off of it against the base's final DEF with signoff/tmcc_top_eco_trial.toml (runs/eco_trial.rst) |
 | `make picture` | doc/layout.png and doc/layout_spares.png from the final DEF |
 
 The project's own checks stand where the sign-off command does not measure: `flow/check_floorplan.tcl`
@@ -204,7 +209,8 @@ on a copy of the RTL whose emergency flag resets to 1, the power goal on release
 (26.54 mW), and the port latency goal on release 1.2's tables (0.021 ns and 0.050 ns off at the fast
 corner) and on run 27's (0.026 ns off at the slow corner). The spare table also failed on a moved
 cluster (187.62 um), an edited view and a tie net with nine loads. `flow/hold_classes.tcl`, which
-only writes the run records' hold table, stops with a failure on a missing setting, file or class.
+only writes the run records' hold table, stops with a failure on a missing setting, file or class. `flow/eco_trial.tcl` stopped on its own result (a spare already in use) and on a register named
+as a spare.
 The requirement-3 figures come from the testbench's workload run and are judged by the goals in the
 locked limits, beside the die area, the aspect ratio and the block's 1% share of the static drop.
 
