@@ -126,19 +126,23 @@ Release 1.3 is now the layout of runs 29 to 31, whose clock balance ends with a 
 with its session in any case. Run 27's layout was then rebuilt from commit 5a4b4d4 on a new machine
 (6_final.def sha256 d478ba3c9ec2f5df..., as in run 27), and the whole set started on its GDS at
 21:04. It was stopped at 21:48, once run 30 had passed, to give its threads to the release run. The
-same whole set, latch-up rules on as the deck's default, deep mode and two threads, runs on release
+same whole set, latch-up rules on as the deck's default, deep mode and two threads, ran on release
 1.3's GDS from the clean checkout of run 30 (6_final.def sha256 34107b4fd3fd58fc..., GDS sha256
 c9856959...), started at 21:13.
 
 .. table:: Runs of the extra rule set with latch-up rules, release 1.3
 
    ======================  =======  =========================================================================
-   GDS                     started  state at 22:29
+   GDS                     started  state
    ======================  =======  =========================================================================
    run 27's layout         21:04    stopped at 21:48, superseded by the layout of run 30
-   release 1.3 (run 30)    21:13    running, at deck line 1,275 (the contact growth loop) after 1 h 16 min,
-                                    4.9 GB
+   release 1.3 (run 30)    21:13    ended at 23:33 (2 h 20 min, 6.1 GB): 292 rules with the latch-up
+                                    rules LU.a to LU.d1, no marker (``Number of DRC errors for maximum
+                                    rule set: 0``, a report without items)
    ======================  =======  =========================================================================
 
-A run that the end of the session stops is lost with it, and the result for release 1.3 stays open
-until a run ends.
+The whole set, latch-up rules included, found no marker on release 1.3's GDS, as on the GDS of
+releases 1.1 and 1.2. Sign-off's drc check, which runs the kit's main rule tables with the SRAM
+macros as black boxes, passed in runs 30 and 31. The run took 2 h 20 min on this machine, against 4 h 22 min for release
+1.2's GDS on the machine before. The GDS of the release run 31 is equal to the one checked here
+(``strmcmp``, runs/release.rst).

@@ -16,8 +16,7 @@ left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare
 
 **Status: release 1.3 is commit afd2bf0, signed off: SIGNOFF PASS under the release bars, and every
 one of the project's own checks and goals passes.** Open beside it: the spare cells' share lies above
-the 2% aimed at, and the kit's extra DRC rule set had not ended on release 1.3's GDS when this page
-was written (Closed and open below). Release 1.3 is the base layout for functional
+the 2% aimed at (Closed and open below). Release 1.3 is the base layout for functional
 changes made in Metal1 to Metal5 alone. It keeps release 1.2's RTL, function and outline, and adds 89
 clusters of spare cells (1,252 spare cells and 447 tie cells), so that every flop has a cluster of its
 own clock within 150 um (doc/specification.rst, Spare cells). It also takes back the margins that
@@ -87,15 +86,11 @@ shift through all nine chains, four-state reset check, the port comparison with 
 the spare table and its read-back, the standby and BCH power goals, and the symbol port latency
 at both corners) and the read-back of the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
 ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own
-in deep mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1
-and 1.2 (4 h 22 min for release 1.2). On release 1.3's GDS the same set had not ended when this page
-was written, so there it is open (runs/extra_rules.rst).
+in deep mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1,
+1.2 and 1.3 (2 h 20 min for release 1.3's, runs/extra_rules.rst).
 
 Open and known weaknesses:
 
-- The kit's extra rule set (sg13g2_maximal.drc with its latch-up rules) on release 1.3's GDS was
-  still running when this page was written (runs/extra_rules.rst); on releases 1.1 and 1.2 it took
-  about 4.5 hours and found no marker.
 - The spare cells are 2.3% of the placed cells, above the 1.5 to 2% aimed at, because clusters are
   placed at a reach of 140 um to keep the 150 um limit after legalisation (a reach of 145 um gave
   149.65 um and 84 clusters). Each cluster has one MUX2, so a fix that needs a multiplexer next to
