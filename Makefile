@@ -20,16 +20,16 @@ model-check:
 	$(MAKE) -C model check
 
 # the landing check: model, sources and bench, then the flow through placement
-test: model-check
+test: model-check change-rtl
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/test
 
 ci-flow: floorplan place equivalence early floorplan-check scan-check xcheck port-compare
 
 ci: test ci-flow
 
-# whole sign-off from a clean checkout: every stage to GDS, the hand-off views, the project's own
-# checks, then the sign-off command
-signoff: model-check final handoff handoff-check floorplan-check scan-check xcheck port-compare tables
+# whole sign-off from a clean checkout: every stage of the base to GDS, release 1.4's change on it,
+# the hand-off views, the project's own checks, then the sign-off command
+signoff: model-check final change handoff handoff-check floorplan-check scan-check xcheck port-compare tables mask-list
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
 	status=0; $(MAKE) power-windows || status=1; $(MAKE) port-latency || status=1; exit $$status
 
@@ -66,10 +66,10 @@ hold-classes:
 # pictures of the routed layout, committed as doc/layout.png and doc/layout_spares.png
 picture: $(FLOW_DIR)/layout_final.png $(FLOW_DIR)/layout_spares.png
 
-$(FLOW_DIR)/layout_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/layout_spares.png: $(CHANGE_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
 		PICTURE_SPARES=1 $(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_spares.log 2>&1 || { tail -5 $(LOGS)/picture_spares.log; exit 1; }
 
-$(FLOW_DIR)/layout_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/layout_final.png: $(CHANGE_RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
 		$(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -5 $(LOGS)/picture_final.log; exit 1; }

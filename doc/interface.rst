@@ -232,7 +232,10 @@ keeps ``COMMIT_BUSY`` set from the reset until the core has taken it, so after a
 core locked, ``STATUS`` reads 0x3 until the first status snapshot has arrived. It then shows
 ``COMMIT_BUSY`` and ``LOCKED`` with the core's other fields (0x46 with hypothesis 4 and an empty
 buffer) until the next frame boundary. A load while not locked restarts the frame
-search. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
+search. A load at a frame boundary takes effect from the next symbol, which is index 0 of the next
+frame's first slot at the loaded ``SLOT_LENGTH``, so the slot map of a stream may change from one
+frame to the next while the core stays locked. The new frame must start right after the boundary at
+the new length, and a stream that keeps the old length loses the lock. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
 never reaches a codeword that has already started to arrive.
 
 Resets

@@ -9,6 +9,17 @@ RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
 REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/base
 
+# release 1.4 is a metal-only change on the base's final database: the RTL of eco/slot_restart.patch
+# on a copy of rtl/, and the flow's variant slot_restart, whose final database the hand-off views,
+# tables and sign-off take
+CHANGE_VARIANT := slot_restart
+CHANGE_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(CHANGE_VARIANT)
+CHANGE_REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/$(CHANGE_VARIANT)
+CHANGE_RTL_DIR := build/eco/rtl
+CHANGE_RTL_FILES := $(addprefix $(CHANGE_RTL_DIR)/,$(notdir $(RTL_FILES)))
+CHANGE_SYNTH_DIR := build/eco/synth
+CHANGE_SYNTH_NETLIST := $(CHANGE_SYNTH_DIR)/$(DESIGN_NAME).v
+
 include tools/flow.mk
 
 # the front end's edge: release 1.1's mean clock arrival over the core clock's registers at each
@@ -174,7 +185,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 # hand-off views of the final database
 HANDOFF := build/handoff
-HANDOFF_RESULTS := $(RESULTS)
+HANDOFF_RESULTS := $(CHANGE_RESULTS)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
 	_func.sdc _scan_shift.sdc _spares.csv)
 HANDOFF_FAST_LIBS = $(call orfs_value,FAST_LIB_FILES)
@@ -289,7 +300,7 @@ handoff-check:
 # ports at each corner. they are read from the final DEF and SPEF as they stand, and no stage is
 # rebuilt for them, so a missing DEF or SPEF fails.
 TABLES := build/tables
-TABLES_RESULTS := $(RESULTS)
+TABLES_RESULTS := $(CHANGE_RESULTS)
 TABLES_CHAINS := 9
 
 define port_clock_table
@@ -358,5 +369,56 @@ eco-trial: $(RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_RESULTS)/final.log 2>&1 || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
 
 eco-trial-signoff:
-	signoff run signoff/tmcc_top_eco_trial.toml -D variant=$(ECO_VARIANT) --only $(ECO_CHECKS) -j $(SIGNOFF_CORES) \
+	signoff run signoff/tmcc_top_eco_trial.toml -D variant=$(ECO_VARIANT) -D synth=build/synth --only $(ECO_CHECKS) -j $(SIGNOFF_CORES) \
 		--out build/signoff/tmcc_top_eco_trial
+
+# release 1.4: the patched RTL, its synthesis for sign-off's equivalence, and the change on the
+# base's final database, which must be release 1.3's (flow/eco_slot_restart.tcl)
+CHANGE_BASE_DEF_SHA256 := 34107b4fd3fd58fcee0eeeb5f028eb9c0f11354ee62733f1f5e1025ffb3552b0
+CHANGE_CHECKS := frozen,equiv,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+
+.PHONY: change-rtl change-synth change
+
+change-rtl: $(CHANGE_RTL_FILES)
+
+build/eco/rtl.sha256: FORCE
+	$(call write_checksum,$(RTL_FILES) eco/slot_restart.patch,)
+
+$(CHANGE_RTL_FILES) &: build/eco/rtl.sha256
+	rm -rf $(CHANGE_RTL_DIR)
+	mkdir -p $(CHANGE_RTL_DIR)
+	cp $(RTL_FILES) $(CHANGE_RTL_DIR)/
+	patch -p1 -s -d build/eco --no-backup-if-mismatch < eco/slot_restart.patch
+
+change-synth: $(CHANGE_SYNTH_NETLIST)
+
+$(CHANGE_SYNTH_DIR)/inputs.sha256: $(CHANGE_RTL_FILES) FORCE
+	$(call write_checksum,$(CHANGE_RTL_FILES) tools/synth.tcl tools/flow.mk constraints/func.sdc $(SYNTH_LIBS),$(SYNTH_LEFS) $(SYNTH_DONT_USE))
+
+$(CHANGE_SYNTH_NETLIST): private SYNTH_DIR := $(CHANGE_SYNTH_DIR)
+$(CHANGE_SYNTH_NETLIST): private SYNTH_NETLIST := $(CHANGE_SYNTH_NETLIST)
+$(CHANGE_SYNTH_NETLIST): private RTL_FILES := $(CHANGE_RTL_FILES)
+$(CHANGE_SYNTH_NETLIST): $(CHANGE_SYNTH_DIR)/inputs.sha256
+	$(run_synthesis)
+
+change: $(CHANGE_RESULTS)/6_final.def $(CHANGE_RESULTS)/6_final.gds $(CHANGE_SYNTH_NETLIST) $(CHANGE_REPORTS)/6_final_clock.rpt
+
+$(FLOW_DIR)/change.sha256: FORCE
+	$(call write_checksum,$(RESULTS)/6_final.def flow/eco_slot_restart.tcl flow/fastroute.tcl,$(call orfs_value,DETAILED_ROUTE_ARGS))
+
+$(CHANGE_RESULTS)/6_final.def $(CHANGE_RESULTS)/6_final.gds &: $(FLOW_DIR)/change.sha256 $(RESULTS)/6_final.def
+	echo "$(CHANGE_BASE_DEF_SHA256)  $(RESULTS)/6_final.def" | sha256sum --check --status \
+		|| { echo "$(RESULTS)/6_final.def is not release 1.3's final DEF"; exit 1; }
+	rm -rf $(CHANGE_RESULTS) $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/$(CHANGE_VARIANT) \
+		$(CHANGE_REPORTS) $(FLOW_DIR)/objects/ihp-sg13g2/$(DESIGN_NAME)/$(CHANGE_VARIANT)
+	mkdir -p $(CHANGE_RESULTS)
+	CHANGE_START_ODB=$(abspath $(RESULTS)/6_final.odb) CHANGE_OUT_ODB=$(abspath $(CHANGE_RESULTS)/6_1_fill.odb) \
+	CHANGE_FASTROUTE=$(abspath flow/fastroute.tcl) CHANGE_ROUTE_ARGS="$(call orfs_value,DETAILED_ROUTE_ARGS)" \
+	CHANGE_REPORT=$(abspath $(CHANGE_RESULTS)/change.txt) \
+		$(PNR_SCRIPT) flow/eco_slot_restart.tcl > $(CHANGE_RESULTS)/change.log 2>&1 || { tail -5 $(CHANGE_RESULTS)/change.log; exit 1; }
+	grep '^CHANGE PASS' $(CHANGE_RESULTS)/change.log
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc $(CHANGE_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(CHANGE_VARIANT) do-6_report do-gds > $(CHANGE_RESULTS)/final.log 2>&1 || { tail -20 $(CHANGE_RESULTS)/final.log; exit 1; }
+
+$(CHANGE_REPORTS)/6_final_clock.rpt: $(CHANGE_RESULTS)/6_final.def flow/clock_report.tcl
+	$(call clock_report,$<,$@,$(call orfs_value,RCX_RULES))

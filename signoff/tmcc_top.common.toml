@@ -2,12 +2,14 @@ include = "signoff/tmcc_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout of the flow's variant: base, or eco_trial for the metal-only trial (make eco-trial)
+# the layout of the flow's variant and the synthesis that equivalence takes: release 1.4's change
+# (slot_restart) with its patched RTL's synthesis, or eco_trial with the base's (make eco-trial)
 [vars]
-variant = "base"
+variant = "slot_restart"
+synth = "build/eco/synth"
 
 [files]
-synth = "build/synth/tmcc_top.v"
+synth = "$synth/tmcc_top.v"
 def = "build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.gds"
 
@@ -151,21 +153,21 @@ name = "scan_input_tied"
 build = "make -f tests/faults/faults.mk scan-input-tied NUM_CORES=1"
 command = "make scan-check CHECK_THREADS=1"
 says = "stops at net"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/slot_restart/6_final.odb"]
 
 [[fault]]
 name = "scan_enable_tied"
 build = "make -f tests/faults/faults.mk scan-enable-tied NUM_CORES=1"
 command = "make scan-check CHECK_THREADS=1"
 says = "SCAN FAIL"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/slot_restart/6_final.odb"]
 
 [[fault]]
 name = "spare_cell_removed"
 build = "make -f tests/faults/faults.mk spare-cell-removed NUM_CORES=1"
 command = "make spare-table NUM_CORES=1"
 says = "SPARES FAIL"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/slot_restart/6_final.odb"]
 
 [[fault]]
 name = "xcheck_flag_unreset"
