@@ -91,6 +91,10 @@ proc has_load {iterm} {
     expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)}
 }
 
+proc named_count {names} {
+    expr {[llength $names] > 0 ? "[llength $names] ([join $names { }])" : 0}
+}
+
 proc drives_load {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [has_load $iterm]} { return 1 }
@@ -209,19 +213,25 @@ foreach cluster [lsort [dict keys $clusters]] {
         lappend failures "$cluster has [llength [dict get $kinds $kind]] cells of no spare kind $kind"
     }
 
-    # tie nets of the cluster by value
+    # tie nets of the cluster by value, and tie cells that drive nothing
     set tie_nets [dict create]
+    set unloaded_ties {}
     foreach tie $ties {
         lassign $tie inst value
         set output ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal]} { set output $iterm }
         }
-        if {$output eq "" || [$output getNet] eq "NULL"} {
-            lappend failures "[$inst getName] drives no net"
+        if {$output eq ""} {
+            lappend failures "[$inst getName] has no output"
             continue
         }
-        dict set tie_nets [[$output getNet] getName] [list $value [$output getNet] $output]
+        if {[$output getNet] ne "NULL"} {
+            dict set tie_nets [[$output getNet] getName] [list $value [$output getNet] $output]
+        }
+        if {![has_load $output]} {
+            lappend unloaded_ties [$inst getName]
+        }
     }
 
     # flops on the free branch of one clock
@@ -242,11 +252,13 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
     set clock [lindex $clocks 0]
 
-    # a free cell has every input on a tie of its value or on the clock, and no load. any other cell
-    # is used, and a change may tie its inputs either way.
+    # a free cell has every input on a tie of its value (a flop's clock pin aside) and drives nothing.
+    # a used cell drives a load and has no input left on a tie.
     set used {}
+    set spare_free 0
     foreach inst $spares {
-        set in_use [drives_load $inst]
+        set tied {}
+        set functional 0
         set mistied {}
         foreach iterm [signal_inputs $inst] {
             set pin [[$iterm getMTerm] getName]
@@ -256,17 +268,24 @@ foreach cluster [lsort [dict keys $clusters]] {
             } elseif {$inst in $spare_flops && $pin eq "CLK"} {
                 continue
             } elseif {[dict exists $tie_nets [$net getName]]} {
+                lappend tied "$pin on [$net getName]"
                 set value [expr {$inst in $spare_flops && $pin eq "RESET_B" ? "high" : "low"}]
                 if {[lindex [dict get $tie_nets [$net getName]] 0] ne $value} {
                     lappend mistied "[$inst getName]/$pin is tied [lindex [dict get $tie_nets [$net getName]] 0], not $value"
                 }
             } else {
-                set in_use 1
+                set functional 1
             }
         }
-        if {$in_use} {
+        if {[drives_load $inst]} {
             lappend used [$inst getName]
+            foreach pin $tied {
+                lappend failures "used cell [$inst getName] has $pin"
+            }
+        } elseif {$functional} {
+            lappend failures "[$inst getName] takes a functional input and drives nothing"
         } else {
+            incr spare_free
             lappend failures {*}$mistied
             if {[$inst isDoNotTouch] == 0} {
                 lappend loose [$inst getName]
@@ -275,7 +294,9 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
 
     # a tie net takes at most eight loads and no functional input. a cell that a change disconnected
-    # and parked on a tie is allowed, and so is a tie net without dont_touch in a cluster in use.
+    # and parked on a tie is allowed and has no function left, and so is a tie net without dont_touch
+    # in a cluster in use.
+    set parked {}
     foreach tie $ties {
         lassign $tie inst value
         if {[$inst isDoNotTouch] == 0} {
@@ -298,6 +319,8 @@ foreach cluster [lsort [dict keys $clusters]] {
                 lappend failures "tie net $name has a second driver [$load getName]"
             } elseif {[string match {spare_*} [$load getName]] ? $load ni $spares : [drives_load $load]} {
                 lappend failures "tie net $name reaches [$load getName]/[[$iterm getMTerm] getName]"
+            } elseif {![string match {spare_*} [$load getName]]} {
+                lappend parked [$load getName]
             }
             incr loads
         }
@@ -321,8 +344,15 @@ foreach cluster [lsort [dict keys $clusters]] {
     }
     set x [expr {$x / [llength $all_cells] / $dbu}]
     set y [expr {$y / [llength $all_cells] / $dbu}]
-    lappend rows [list $cluster $clock [format %.3f $x] [format %.3f $y] [llength $spares] \
-        [expr {[llength $spares] - [llength $used]}] [lsort $used]]
+
+    # a tie whose loads a change has all taken keeps its place with an open output
+    if {[llength $used] == 0} {
+        foreach name $unloaded_ties {
+            lappend failures "$name drives nothing, and no cell of $cluster is used"
+        }
+    }
+    set idle [lsort -unique [concat $unloaded_ties $parked]]
+    lappend rows [list $cluster $clock [format %.3f $x] [format %.3f $y] [llength $spares] $spare_free [lsort $used] $idle]
 }
 if {[llength $rows] == 0} {
     finish [concat $failures [list "no cluster holds a spare cell"]]
@@ -333,10 +363,14 @@ set by_clock [dict create]
 set total 0
 set free 0
 set tie_total 0
+set all_used {}
+set all_idle {}
 foreach row $rows {
-    lassign $row cluster clock x y cells spare_free
+    lassign $row cluster clock x y cells spare_free used idle
     incr total $cells
     incr free $spare_free
+    lappend all_used {*}$used
+    lappend all_idle {*}$idle
     if {$clock ne ""} {
         dict lappend by_clock $clock $row
     }
@@ -346,7 +380,7 @@ foreach entry [dict values $clusters] {
 }
 set counts [lmap clock [lsort [dict keys $by_clock]] { format "%s %d" $clock [llength [dict get $by_clock $clock]] }]
 puts "clusters [llength $rows]: [join $counts {, }]"
-puts "spare cells $total, free $free, used [expr {$total - $free}]"
+puts "spare cells $total, free $free, used [named_count $all_used], cells without function [named_count $all_idle]"
 puts "tie cells $tie_total, at most $largest_load loads on a tie"
 puts "cells not [join $fixed_states { or }] [llength $movable]"
 if {[llength $movable] > 0} {
@@ -360,6 +394,20 @@ if {$from_def} {
         lappend failures "[llength $loose] spare cells, tie cells and tie nets are not dont_touch, such as [lindex $loose 0]"
     }
 }
+
+# cells outside the clusters that drive nothing are counted and not failed, because the base layout
+# already holds one, a repair buffer without a load
+set other_idle {}
+foreach inst [$block getInsts] {
+    if {[string match {spare_*} [$inst getName]] || [$inst getName] in $all_idle} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {![drives_load $inst]} { lappend other_idle [$inst getName] }
+            break
+        }
+    }
+}
+puts "other cells that drive nothing [llength $other_idle][expr {[llength $other_idle] > 0 ? ", such as [lrange $other_idle 0 4]" : ""}]"
 
 # every other flop to the nearest cluster of its clock
 set logic_flops [dict create]
@@ -415,12 +463,12 @@ foreach clock [lsort [dict keys $logic_flops]] {
 }
 
 # the view, written or read back
-set header {cluster clock x_um y_um cells free used}
+set header {cluster clock x_um y_um cells free used without_function}
 if {$mode eq "write" && $view ne ""} {
     set channel [open $view w]
     puts $channel [join $header ,]
     foreach row $rows {
-        puts $channel [join [lreplace $row end end [join [lindex $row end] " "]] ,]
+        puts $channel [join [list {*}[lrange $row 0 5] [join [lindex $row 6] " "] [join [lindex $row 7] " "]] ,]
     }
     close $channel
     puts "view [file tail $view], [llength $rows] clusters"
@@ -440,7 +488,7 @@ if {$mode eq "check"} {
     foreach line [lrange $lines 1 end] {
         incr number
         set fields [split $line ,]
-        if {[llength $fields] != 7 || ![regexp {^spare_c\d+$} [lindex $fields 0]]
+        if {[llength $fields] != 8 || ![regexp {^spare_c\d+$} [lindex $fields 0]]
             || ![string is double -strict [lindex $fields 2]] || ![string is double -strict [lindex $fields 3]]
             || ![string is integer -strict [lindex $fields 4]] || ![string is integer -strict [lindex $fields 5]]} {
             lappend failures "view line $number is not read: $line"
@@ -449,20 +497,22 @@ if {$mode eq "check"} {
         if {[dict exists $listed [lindex $fields 0]]} {
             lappend failures "view lists [lindex $fields 0] twice"
         }
-        dict set listed [lindex $fields 0] [lreplace $fields end end [split [lindex $fields end] " "]]
+        dict set listed [lindex $fields 0] [list {*}[lrange $fields 0 5] [split [lindex $fields 6] " "] \
+            [split [lindex $fields 7] " "]]
     }
     if {[dict size $listed] == 0} {
         lappend failures "view [file tail $view] lists no cluster"
     }
     set differences 0
     foreach row $rows {
-        lassign $row cluster clock x y cells spare_free used
+        lassign $row cluster clock x y cells spare_free used idle
         if {![dict exists $listed $cluster]} {
             lappend failures "view: $cluster is missing"
             incr differences
             continue
         }
-        lassign [lrange [dict get $listed $cluster] 1 end] view_clock view_x view_y view_cells view_free view_used
+        lassign [lrange [dict get $listed $cluster] 1 end] view_clock view_x view_y view_cells view_free view_used \
+            view_idle
         set before [llength $failures]
         if {$view_clock ne $clock} {
             lappend failures "view: $cluster is on $view_clock, the database's on $clock"
@@ -475,6 +525,9 @@ if {$mode eq "check"} {
         }
         if {[lsort $view_used] ne $used} {
             lappend failures "view: $cluster uses {$view_used}, the database's {$used}"
+        }
+        if {[lsort $view_idle] ne $idle} {
+            lappend failures "view: $cluster leaves {$view_idle} without function, the database {$idle}"
         }
         if {[llength $failures] > $before} { incr differences }
         dict unset listed $cluster
@@ -492,9 +545,13 @@ if {$summary ne ""} {
     foreach clock [lsort [dict keys $by_clock]] {
         set cells 0
         set spare_free 0
+        set used 0
+        set idle 0
         foreach row [dict get $by_clock $clock] {
             incr cells [lindex $row 4]
             incr spare_free [lindex $row 5]
+            incr used [llength [lindex $row 6]]
+            incr idle [llength [lindex $row 7]]
         }
         set distance none
         set flop none
@@ -503,9 +560,10 @@ if {$summary ne ""} {
             set distance [format %.1f $largest]
             set flop "``[string map {\\ {}} $flop]``"
         }
-        lappend table_rows [list "``$clock``" [llength [dict get $by_clock $clock]] $cells $spare_free $distance $flop]
+        lappend table_rows [list "``$clock``" [llength [dict get $by_clock $clock]] $cells $spare_free $used $idle \
+            $distance $flop]
     }
-    set table_header {clock clusters "spare cells" free "largest distance (um)" "farthest flop"}
+    set table_header {clock clusters "spare cells" free used "without function" "largest distance (um)" "farthest flop"}
     set widths [lmap cell $table_header { string length $cell }]
     foreach row $table_rows {
         set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
@@ -516,7 +574,8 @@ if {$summary ne ""} {
     }
     set digest [lindex [exec sha256sum $source] 0]
     set lines [list ".. generated by flow/spare_table.tcl from [file tail $source], sha256 $digest" "" \
-        ".. table:: Spare clusters ($total spare cells, $free free)" "" "   $rule" "   [rst_line $table_header $widths]" \
+        ".. table:: Spare clusters ($total spare cells, $free free, [llength $all_used] used,\
+            [llength $all_idle] cells without function)" "" "   $rule" "   [rst_line $table_header $widths]" \
         "   $rule"]
     foreach row $table_rows {
         lappend lines "   [rst_line $row $widths]"

@@ -422,3 +422,19 @@ $(CHANGE_RESULTS)/6_final.def $(CHANGE_RESULTS)/6_final.gds &: $(FLOW_DIR)/chang
 
 $(CHANGE_REPORTS)/6_final_clock.rpt: $(CHANGE_RESULTS)/6_final.def flow/clock_report.tcl
 	$(call clock_report,$<,$@,$(call orfs_value,RCX_RULES))
+
+# masks of release 1.4 that differ from release 1.3's GDS. a metal-only change may differ on Metal1 to
+# Metal5 and Via1 to Via4 alone, and must differ on at least one of them.
+MASKS := build/masks
+MASKS_BASE_GDS := $(RESULTS)/6_final.gds
+MASKS_CHANGE_GDS := $(CHANGE_RESULTS)/6_final.gds
+MASKS_VIEW := $(HANDOFF)/$(DESIGN_NAME)_masks.txt
+MASKS_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+.PHONY: mask-list
+mask-list: flow/mask_diff.py
+	mkdir -p $(MASKS) $(dir $(MASKS_VIEW))
+	klayout -zz -r flow/mask_diff.py -rd base=$(abspath $(MASKS_BASE_GDS)) -rd change=$(abspath $(MASKS_CHANGE_GDS)) \
+		-rd cell=$(DESIGN_NAME) -rd allowed="$(MASKS_ALLOWED)" -rd require_change=1 -rd out=$(abspath $(MASKS_VIEW)) \
+		> $(MASKS)/mask_diff.log 2>&1 || { grep -E '^(FAIL|MASKS) ' $(MASKS)/mask_diff.log || tail -5 $(MASKS)/mask_diff.log; exit 1; }
+	grep -E '^(mask|MASKS) ' $(MASKS)/mask_diff.log
