@@ -29,7 +29,7 @@ ci: test ci-flow
 
 # whole sign-off from a clean checkout: every stage of the base to GDS, release 1.4's change on it,
 # the hand-off views, the project's own checks, then the sign-off command
-signoff: model-check final change handoff handoff-check floorplan-check scan-check xcheck port-compare tables mask-list
+signoff: model-check final change handoff handoff-check floorplan-check scan-check xcheck port-compare tables
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top
 	status=0; $(MAKE) power-windows || status=1; $(MAKE) port-latency || status=1; exit $$status
 

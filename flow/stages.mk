@@ -187,7 +187,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 HANDOFF := build/handoff
 HANDOFF_RESULTS := $(CHANGE_RESULTS)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
-	_func.sdc _scan_shift.sdc _spares.csv)
+	_func.sdc _scan_shift.sdc _spares.csv _masks.txt)
 HANDOFF_FAST_LIBS = $(call orfs_value,FAST_LIB_FILES)
 
 # the extraction rules are nominal only. the slow views take the maximum RC and the fast views the
@@ -217,8 +217,8 @@ define spare_table
 	grep -E '^(clusters|spare cells|largest distance|view|SPARES) ' $(5)
 endef
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds flow/handoff.tcl constraints/func.sdc \
-	constraints/scan_shift.sdc flow/spare_table.tcl
+$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gds $(RESULTS)/6_final.gds flow/handoff.tcl \
+	constraints/func.sdc constraints/scan_shift.sdc flow/spare_table.tcl flow/mask_diff.py
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
@@ -233,6 +233,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_RESULTS)/6_final.gd
 	$(call handoff_view,timing,$(HANDOFF_FAST_LIBS),$(HANDOFF)/views.sdc,$(HANDOFF)/$(DESIGN_NAME)_fast.spef,,$(HANDOFF)/$(DESIGN_NAME)_fast.lib)
 	rm $(HANDOFF)/views.sdc
 	$(call spare_table,$(HANDOFF_RESULTS)/6_final.odb,write,$(HANDOFF)/$(DESIGN_NAME)_spares.csv,,$(HANDOFF)/$(DESIGN_NAME)_spares.csv.log)
+	$(call mask_list,$(HANDOFF)/$(DESIGN_NAME)_masks.txt,$(HANDOFF)/$(DESIGN_NAME)_masks.txt.log)
 	ls -l $(HANDOFF_VIEWS)
 
 # read-back of the views, each in a session of its own, against the timing of the database with
@@ -291,6 +292,8 @@ handoff-check:
 		-rd free_layer=$(HANDOFF_FREE_LAYER_GDS) -rd out=$(CHECK_DIR)/gds.tsv > $(HANDOFF_CHECK)/gds.log 2>&1 \
 		|| { tail -5 $(HANDOFF_CHECK)/gds.log; exit 1; }
 	$(call spare_table,$(HANDOFF_RESULTS)/6_final.odb,check,$(HANDOFF)/$(DESIGN_NAME)_spares.csv,,$(HANDOFF_CHECK)/spares.log)
+	$(call mask_list,$(HANDOFF_CHECK)/masks.txt,$(HANDOFF_CHECK)/masks.log)
+	cmp $(HANDOFF_CHECK)/masks.txt $(HANDOFF)/$(DESIGN_NAME)_masks.txt || { echo "the mask list differs from the layouts"; exit 1; }
 	$(call handoff_check,compare,all,,,,)
 	grep -E '^(setup|clock_to_output_max) +(slow|fast) +(sym_valid|tmcc_valid)|^largest|^(netlist|liberty) ' \
 		$(HANDOFF_CHECK)/handoff_check.rpt
@@ -431,10 +434,14 @@ MASKS_CHANGE_GDS := $(CHANGE_RESULTS)/6_final.gds
 MASKS_VIEW := $(HANDOFF)/$(DESIGN_NAME)_masks.txt
 MASKS_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
+define mask_list
+	mkdir -p $(dir $(1)) $(dir $(2))
+	klayout -zz -r flow/mask_diff.py -rd base=$(abspath $(MASKS_BASE_GDS)) -rd change=$(abspath $(MASKS_CHANGE_GDS)) \
+		-rd cell=$(DESIGN_NAME) -rd allowed="$(MASKS_ALLOWED)" -rd require_change=1 -rd out=$(abspath $(1)) \
+		> $(2) 2>&1 || { grep -E '^(FAIL|MASKS) ' $(2) || tail -5 $(2); exit 1; }
+	grep -E '^(mask|MASKS) ' $(2)
+endef
+
 .PHONY: mask-list
 mask-list: flow/mask_diff.py
-	mkdir -p $(MASKS) $(dir $(MASKS_VIEW))
-	klayout -zz -r flow/mask_diff.py -rd base=$(abspath $(MASKS_BASE_GDS)) -rd change=$(abspath $(MASKS_CHANGE_GDS)) \
-		-rd cell=$(DESIGN_NAME) -rd allowed="$(MASKS_ALLOWED)" -rd require_change=1 -rd out=$(abspath $(MASKS_VIEW)) \
-		> $(MASKS)/mask_diff.log 2>&1 || { grep -E '^(FAIL|MASKS) ' $(MASKS)/mask_diff.log || tail -5 $(MASKS)/mask_diff.log; exit 1; }
-	grep -E '^(mask|MASKS) ' $(MASKS)/mask_diff.log
+	$(call mask_list,$(MASKS_VIEW),$(MASKS)/mask_diff.log)
