@@ -13,7 +13,7 @@ CHECK_SIM = timeout 600 $(POPPY) sim --timescale 1ns/1ps --threads $(CHECK_THREA
 
 # scan shift through every chain of the routed netlist, or of the placed one before routing
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb) $(RESULTS)/3_place.odb)
+SCAN_DB ?= $(firstword $(wildcard $(CHANGE_RESULTS)/6_final.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb) $(RESULTS)/3_place.odb)
 SCAN_NETLIST ?= $(SCAN_DIR)/$(DESIGN_NAME).v
 SCAN_CHAINS := 9
 
@@ -36,9 +36,9 @@ scan-check: $(SCAN_NETLIST)
 
 # four-state reset check of the RTL
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_RTL ?= $(CHANGE_RTL_FILES)
 
-xcheck:
+xcheck: $(CHANGE_RTL_FILES)
 	mkdir -p $(XCHECK_DIR)
 	$(CHECK_SIM) --seed 1 --top reset_x_tb tests/xcheck/reset_x_tb.sv $(XCHECK_RTL) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 		> $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
@@ -46,15 +46,17 @@ xcheck:
 		if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log; then \
 			echo "xcheck failed (exit $$status), see $(XCHECK_DIR)/sim.log"; exit 1; fi
 
-# the block's ports against the reference release's RTL in lock step, on every run of both benches
+# the block's ports against the reference release's RTL in lock step, on every run of both benches:
+# release 1.4's RTL against release 1.3's
 PORT_DIR := $(CHECKS_DIR)/ports
-PORT_REFERENCE ?= bfd9ef4
+PORT_REFERENCE ?= afd2bf0
+PORT_DESIGN_FILES ?= $(CHANGE_RTL_FILES)
 PORT_BENCHES := tmcc_tb:tb/runs.txt tmcc_gating_tb:$(PORT_DIR)/gating_runs.txt
 PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tests/gating/*.sv))
 
 .PHONY: port-compare
 
-port-compare:
+port-compare: change-rtl
 	rm -rf $(PORT_DIR)
 	mkdir -p $(PORT_DIR)/reference
 	git archive $(PORT_REFERENCE) rtl | tar -x -C $(PORT_DIR)/reference
@@ -69,10 +71,11 @@ port-compare:
 		while read -r args; do \
 			run=$$((run + 1)); log=$(PORT_DIR)/run_$$run.log; \
 			$(CHECK_SIM) --seed 1 --top port_compare_tb -DBENCH_TOP=$$top tests/ports/port_compare_tb.sv \
-				$(PORT_BENCH_FILES) $(RTL_FILES) $(PORT_DIR)/reference.sv \
+				$(PORT_BENCH_FILES) $(PORT_DESIGN_FILES) $(PORT_DIR)/reference.sv \
 				$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $$args +period_ns=11.111 > $$log 2>&1; sim=$$?; \
 			result=$$(grep -oE 'PORT COMPARE (PASS|FAIL).*' $$log | tail -1); \
-			echo "$$top $$args: $${result:-no result} (exit $$sim)"; \
+			verdict=$$(grep -oE '^BENCH (PASS|FAIL).*' $$log | tail -1); \
+			echo "$$top $$args: $${verdict:-no bench result}, $${result:-no result} (exit $$sim)"; \
 			if [ $$sim -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^PORT COMPARE PASS' $$log; then status=1; fi; \
 		done < $$list; \
 	done; \
