@@ -119,9 +119,9 @@ while unlocked, core and fabric resets in mid-decode and mid-readout, a decode t
 cycle a gate opens, scan shift with every gate closed, the first cycle after each reset, symbols at
 the full port rate and far apart, and the clock tree limits. The rows G1 to G11 were found in the
 first version of the section, which gave the gates' enables in outline, and the fixes are in the RTL
-and the section. A run of the port comparison (``make port-compare``) runs every run of both benches
-with release 1.1's RTL in lock step on the same inputs, and compares every output in mid-cycle of
-both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
+and the section. In releases 1.2 and 1.3 the port comparison (``make port-compare``) ran every run
+of both benches with release 1.1's RTL in lock step on the same inputs, and compared every output in
+mid-cycle of both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
 
 .. list-table:: Findings on clock gating
    :header-rows: 1
@@ -206,7 +206,7 @@ both clocks. The extra bench is tests/gating/tmcc_gating_tb.sv.
      - No run compared the gated design with the ungated one cycle by cycle.
      - The port comparison against release 1.1's RTL, and the extra bench with a lost frame start,
        commits in standby and core resets in mid-decode and mid-readout.
-     - ``make port-compare``, run in the release run.
+     - ``make port-compare`` with release 1.1's RTL, run in the release runs of releases 1.2 and 1.3.
    * - G11
      - low
      - The 8.0 mW target could not be checked from the plan.

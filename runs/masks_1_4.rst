@@ -148,10 +148,10 @@ Both diffs were empty, and the base's view lists no used or left cell.
    ==============================================  =================================================
    input                                           result
    ==============================================  =================================================
-   change's database, ``spare_c11_and2_0/B`` put   fails: ``used cell spare_c11_and2_0 has B on
-   back on ``spare_c11_low_0``                     spare_c11_low_0``
-   change's database, ``spare_c11_and2_0/X``       fails: ``spare_c11_and2_0 takes a functional
-   disconnected                                    input and drives nothing``
+   change's database, ``spare_c11_and2_0/B`` put   fails: used cell spare_c11_and2_0 has B on
+   back on ``spare_c11_low_0``                     spare_c11_low_0
+   change's database, ``spare_c11_and2_0/X``       fails: spare_c11_and2_0 takes a functional
+   disconnected                                    input and drives nothing
    change's view without ``spare_c11_tielow_3``    fails: ``view: spare_c11 leaves
                                                    {spare_c11_tiehigh_0} without function, the
                                                    database {spare_c11_tiehigh_0
