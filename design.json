@@ -75,7 +75,8 @@
       "+test=no_converge_hypotheses +seed=4",
       "+test=workload +seed=6",
       "+test=config +seed=7",
-      "+test=operation +seed=8"
+      "+test=operation +seed=8",
+      "+test=slot_change +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -887,25 +887,18 @@ static int hypotheses_case(const char *directory)
 
 /*
  * The operation case reaches lock and a complete codeword in a dense frame, and the host commits
- * the register reset values during it, which load at the dense frame's boundary. The slot index
- * then runs on from 359 under the new slot length of 9,276, so the stream completes that slot with
- * main signal before the full-length frame starts. Its slots carry a second codeword, which never
- * completes in the run. The dense codeword is sent noisy enough that it has not converged when
- * MAX_ITERATIONS = 3 stops it, so a commit of 20 that reached it would show, and it carries
- * emergency bit 1. The full-length part is sent at the lower noise of the clean cases.
+ * the register reset values during it, which load at the dense frame's boundary. The full-length
+ * frame starts on the next symbol, at slot index 0 of the new slot length of 9,276. Its slots
+ * carry a second codeword, which never completes in the run. The dense codeword is sent noisy
+ * enough that it has not converged when MAX_ITERATIONS = 3 stops it, so a commit of 20 that
+ * reached it would show, and it carries emergency bit 1. The full-length part is sent at the lower
+ * noise of the clean cases.
  */
 #define OPERATION_COMMIT_SLOT 60
 #define OPERATION_SIGMA 180
 #define OPERATION_FULL_SIGMA 60
-#define OPERATION_FULL_SLOTS 3
+#define OPERATION_FULL_SLOTS 4
 #define OPERATION_LAST_SYMBOLS 64
-
-static void add_slot_rest(struct stream *stream, struct channel *channel, const struct tmcc_config *config,
-                          int first)
-{
-    for (int k = first; k < config->slot_length; k++)
-        channel_symbol(stream, channel, random_bit(&channel->random), k);
-}
 
 static const char *operation_scenario(const struct tmcc_config *full, const struct tmcc_receiver *receiver,
                                       const struct sent_codeword *sent, size_t boundary, size_t full_start)
@@ -1003,9 +996,8 @@ static int operation_case(const char *directory)
         add_frame(&stream, &channel, &dense, sent[0].bits);
         boundary = stream.length - 1;
 
-        /* rest of the stretched slot, then the full-length frame's first slots */
+        /* the full-length frame's first slots, from the symbol after the boundary */
         channel.sigma = OPERATION_FULL_SIGMA;
-        add_slot_rest(&stream, &channel, &full, DENSE_SLOT_LENGTH);
         full_start = stream.length;
         make_codeword(&channel.random, full.ews_position, 0, 0, 0, &sent[1]);
         for (int slot = 0; slot <= OPERATION_FULL_SLOTS; slot++)
@@ -1049,6 +1041,135 @@ static int operation_case(const char *directory)
     return 0;
 }
 
+/*
+ * The slot change case commits a new SLOT_LENGTH twice while the receiver is locked, first longer
+ * and then shorter, and each set loads at a frame boundary. The next frame starts on the symbol
+ * after that boundary at the new length, so the three frames of the case run at 360, 376 and 356
+ * symbols a slot with the dense slot map. Each frame carries a clean codeword that decodes in one
+ * iteration, and only the middle one carries emergency bit 1, so the flag rises and falls again.
+ */
+#define SLOT_CHANGE_FRAMES 3
+#define SLOT_CHANGE_LONGER 376
+#define SLOT_CHANGE_SHORTER 356
+#define SLOT_CHANGE_COMMIT_SLOT 60
+#define SLOT_CHANGE_SIGMA 60
+
+static const char *slot_change_scenario(const struct tmcc_config *configs, const struct tmcc_receiver *receiver,
+                                        const struct sent_codeword *sent, const size_t *frame_start)
+{
+    if (receiver->lock_total != 1 || receiver->lock_losses != 0 || receiver->state != TMCC_LOCKED)
+        return "not exactly one lock, held to the end";
+    if (receiver->locks[0].symbol != DENSE_SLOT_LENGTH + TMCC_SYNC_LENGTH - 1)
+        return "lock is not on the second lead-in sync field";
+    if (receiver->load_total != SLOT_CHANGE_FRAMES - 1)
+        return "not one load for each change";
+    if (receiver->frame_starts != SLOT_CHANGE_FRAMES || receiver->first_llr_total != SLOT_CHANGE_FRAMES)
+        return "frame starts differ from the frames sent";
+    if (receiver->codeword_total != SLOT_CHANGE_FRAMES)
+        return "codewords differ from the frames sent";
+
+    for (int f = 0; f < SLOT_CHANGE_FRAMES; f++) {
+        const struct tmcc_codeword *codeword = &receiver->codewords[f];
+
+        if (f > 0 && receiver->loads[f - 1] != (long)frame_start[f] - 1)
+            return "a change is not loaded at the boundary before its frame";
+        if (receiver->first_llr_symbols[f] != (long)frame_start[f] + configs[f].tmcc_offset)
+            return "a frame does not start in its first slot";
+        if (codeword->iterations != 1 || !codeword->converged || !codeword->bch.success
+            || codeword->bch.errors != 0)
+            return "a codeword does not decode clean in one iteration";
+        if (!packet_matches(codeword, sent[f].message))
+            return "a decoded packet differs from the message";
+    }
+    return NULL;
+}
+
+static int slot_change_case(const char *directory)
+{
+    const char *name = "slot_change";
+    struct tmcc_config configs[SLOT_CHANGE_FRAMES];
+    struct sent_codeword *sent = calloc(SLOT_CHANGE_FRAMES, sizeof(*sent));
+    const char *problem = "no attempt";
+
+    if (!sent) {
+        fprintf(stderr, "tmcc_cases: out of memory\n");
+        exit(2);
+    }
+
+    dense_config(&configs[0]);
+    configs[1] = configs[0];
+    configs[1].slot_length = SLOT_CHANGE_LONGER;
+    configs[2] = configs[0];
+    configs[2].slot_length = SLOT_CHANGE_SHORTER;
+
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) {
+        struct channel channel;
+        struct stream stream;
+        struct tmcc_receiver receiver;
+        size_t frame_start[SLOT_CHANGE_FRAMES];
+        size_t commit[SLOT_CHANGE_FRAMES - 1];
+
+        memset(&channel, 0, sizeof(channel));
+        memset(&stream, 0, sizeof(stream));
+        channel.random = 0x73630000 + (uint64_t)attempt;
+        channel.phase = (uint32_t)random_next(&channel.random);
+        channel.frequency = random_range(&channel.random, -8 * (1ll << 25), 7 * (1ll << 25));
+        channel.sigma = SLOT_CHANGE_SIGMA;
+
+        /* lead-in, three frames back to back, and two slots at the last length */
+        add_filler_slots(&stream, &channel, &configs[0], 2);
+        for (int f = 0; f < SLOT_CHANGE_FRAMES; f++) {
+            make_codeword(&channel.random, configs[f].ews_position, f == 1, 0, 0, &sent[f]);
+            frame_start[f] = stream.length;
+            add_frame(&stream, &channel, &configs[f], sent[f].bits);
+        }
+        add_filler_slots(&stream, &channel, &configs[SLOT_CHANGE_FRAMES - 1], 2);
+
+        /* each change is committed in mid-frame, before the boundary at which it loads */
+        for (int b = 0; b < SLOT_CHANGE_FRAMES - 1; b++)
+            commit[b] = frame_start[b] + (size_t)SLOT_CHANGE_COMMIT_SLOT * (size_t)configs[b].slot_length;
+
+        tmcc_receiver_init(&receiver, &configs[0]);
+        for (size_t n = 0; n < stream.length; n++) {
+            tmcc_receiver_symbol(&receiver, stream.sym_i[n], stream.sym_q[n]);
+            for (int b = 0; b < SLOT_CHANGE_FRAMES - 1; b++)
+                if (n == commit[b])
+                    tmcc_receiver_commit(&receiver, &configs[b + 1]);
+        }
+
+        problem = slot_change_scenario(configs, &receiver, sent, frame_start);
+        if (!problem) {
+            write_case(directory, name, &configs[0], &stream, &receiver);
+            for (int b = 0; b < SLOT_CHANGE_FRAMES - 1; b++)
+                write_commit(directory, name, commit[b], &configs[b + 1]);
+            write_frames(directory, name, &receiver);
+            printf("%-12s seed %llx  symbols %zu  offset %+.3f/128  hypothesis %d (nearest %d)\n",
+                   name, (unsigned long long)(0x73630000 + (uint64_t)attempt), stream.length,
+                   channel.frequency / (double)(1 << 25), receiver.locks[0].hypothesis,
+                   nearest_hypothesis(channel.frequency));
+            for (int b = 0; b < SLOT_CHANGE_FRAMES - 1; b++)
+                printf("%-12s commit of slot length %d after symbol %zu, loaded at boundary symbol %ld\n",
+                       name, configs[b + 1].slot_length, commit[b], receiver.loads[b]);
+            printf("%-12s frames from symbols %zu, %zu and %zu, first TMCC symbols %ld, %ld and %ld\n",
+                   name, frame_start[0], frame_start[1], frame_start[2], receiver.first_llr_symbols[0],
+                   receiver.first_llr_symbols[1], receiver.first_llr_symbols[2]);
+            print_codewords(name, &receiver, sent);
+        }
+
+        tmcc_receiver_free(&receiver);
+        stream_free(&stream);
+        if (!problem)
+            break;
+    }
+
+    free(sent);
+    if (problem) {
+        fprintf(stderr, "%s: %s after %d attempts\n", name, problem, ATTEMPTS);
+        return 1;
+    }
+    return 0;
+}
+
 static int generate(const char *directory)
 {
     int failed = 0;
@@ -1057,6 +1178,7 @@ static int generate(const char *directory)
         failed += dense_case(directory, &dense_cases[c]);
     failed += hypotheses_case(directory);
     failed += operation_case(directory);
+    failed += slot_change_case(directory);
     return failed ? 1 : 0;
 }
 

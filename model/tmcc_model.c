@@ -767,13 +767,11 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
     if (receiver->search_count < TMCC_SYNC_LENGTH)
         receiver->search_count++;
 
-    /*
-     * The index wraps at the slot length in force, so a load that changes the slot length at a
-     * frame boundary also sets the length of the slot that follows the boundary symbol, and the
-     * index runs on from the boundary symbol's index instead of restarting at 0.
-     */
+    /* the symbol after a frame boundary is index 0, also when a load there changed the slot length */
     if (receiver->state != TMCC_SEARCH && receiver->state != TMCC_PEAK)
-        receiver->index = receiver->index == config->slot_length - 1 ? 0 : (receiver->index + 1) & 0xFFFF;
+        receiver->index = receiver->slot_restart || receiver->index == config->slot_length - 1
+                              ? 0 : (receiver->index + 1) & 0xFFFF;
+    receiver->slot_restart = 0;
 
     test = receiver->state == TMCC_SEARCH || receiver->state == TMCC_PEAK
                ? receiver->search_count >= TMCC_SYNC_LENGTH
@@ -837,6 +835,7 @@ void tmcc_receiver_symbol(struct tmcc_receiver *receiver, int sym_i, int sym_q)
             receiver->slot = receiver->slot == config->slot_count - 1 ? 0 : (receiver->slot + 1) & 0xFF;
         boundary = receiver->frame_seen && receiver->index == config->slot_length - 1
                    && receiver->slot == config->slot_count - 1;
+        receiver->slot_restart = boundary;
 
         derotator_symbol(receiver, sym_i, sym_q, receiver->index);
         if (test) {

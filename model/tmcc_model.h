@@ -86,6 +86,7 @@ struct tmcc_receiver {
     int misses;
     int slot;
     int frame_seen;
+    int slot_restart;
     int search_hits;
     int verify_failures;
     int lock_losses;
