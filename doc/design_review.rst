@@ -326,3 +326,86 @@ in the first version of the section, and the fixes are in the section and in flo
      - The runs record the count and share. The port clusters go to the free site nearest the mean of
        the port registers.
      - The spare table summary in the run record.
+
+Release 1.4 change
+------------------
+
+The plan of the release 1.4 change (doc/specification.rst, Release 1.4 change) was read against the
+requirements by working commits to a longer and a shorter ``SLOT_LENGTH`` while locked with symbols
+two and three cycles apart, a commit in the symbol of a lock loss or a restart, a core reset while a
+commit is pending or ``slot_restart`` is set, scan shift and capture through the used spare flop,
+and hold and setup on the new paths, on the changed RTL in a bench of ``frame_sync`` alone and on the
+changed layout. The rows C1 to C7 were found on the first committed version of the change, whose
+bench, case files and checks still followed release 1.3.
+
+.. list-table:: Findings on the release 1.4 change
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The C model and the operation case still ran the index on after the boundary and padded the
+       last dense slot, so the operation run failed on the changed RTL (25 errors, ``BUFFER_LEVEL``
+       and a lost lock), and its power windows came from the old stream.
+     - The model restarts the index after a boundary, the operation stream starts the full-length
+       frame right after it, and the cases are regenerated. The new run ``slot_change`` commits a
+       longer and then a shorter ``SLOT_LENGTH`` while locked.
+     - Bench runs ``operation`` and ``slot_change`` on the changed RTL and both netlists, and the
+       power windows, in the whole sign-off run (runs/slot_restart_bench.rst).
+   * - C2
+     - high
+     - ``make signoff`` named a target ``mask-list`` that no makefile defined, so the release run
+       could not start.
+     - flow/mask_diff.py and its make target. The mask list is a hand-off view that
+       ``make handoff-check`` builds again and compares.
+     - ``make handoff`` and ``make handoff-check`` in the whole sign-off run, and the failing inputs
+       of runs/masks_1_4.rst.
+   * - C3
+     - medium
+     - The scan shift check read the base's database, the four-state check release 1.3's RTL, and
+       the port comparison compared release 1.3's RTL with release 1.1's, so no check shifted
+       through the splice or simulated the change.
+     - The scan check takes the change's database, the four-state check and the port comparison the
+       changed RTL, and the comparison's reference is release 1.3.
+     - ``make scan-check`` (chain 3 at 919 flops), ``make xcheck`` and ``make port-compare`` in the
+       whole sign-off run.
+   * - C4
+     - low
+     - doc/integration.rst gave release 1.3's chain table (7,824 scan flops, 95 free spare flops).
+     - The tables are generated again from the change's DEF.
+     - ``make tables`` in the whole sign-off run.
+   * - C5
+     - low
+     - A load in the cycle of the correlator result that gains the lock is allowed as a load while
+       not locked, but ``load_done`` then finds the core locked, so the search does not restart and
+       the new settings apply in mid-slot. Release 1.3 behaves the same.
+     - None in a metal-only change. The specification states the case and asks for no commit while
+       the receiver verifies a lock.
+     - Not covered by a bench run.
+   * - C6
+     - low
+     - A load at a boundary that also changes ``SLOT_COUNT`` restarts the index but not the slot count,
+       so until the next ``frame_start`` the wrap is judged against the new count, and a missed frame
+       start can give a false boundary. Release 1.3 behaves the same.
+     - None in a metal-only change. The specification states the case.
+     - Not covered by a bench run.
+   * - C7
+     - low
+     - The plan said that the change has a sign-off configuration of its own, while the block's
+       configuration was rewritten for it.
+     - The specification says that release 1.4's configuration is the block's signoff/tmcc_top.toml,
+       and that release 1.3's stays in its commit afd2bf0.
+     - ``signoff validate`` and the whole sign-off run.
+
+The same reading found no fault in these cases: both commits traced cycle by cycle with symbols two
+and three cycles apart (``slot_restart`` holds through an empty cycle, the sync test comes at the
+32nd symbol and the next boundary at the new length's last index), a boundary without a commit (the
+index wraps as in release 1.3), a core reset (``slot_restart`` clears, removal slack 0.616 ns at the
+fast corner), a commit while not locked, scan (the chain stays on the free ``clk`` branch, so no
+lockup latch is needed) and timing (every new hold path above 0.16 ns at the fast corner, setup
+through the AND2 within 0.04 ns of the path it replaces).

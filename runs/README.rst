@@ -316,3 +316,30 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,425
      - eco_trial.rst
+   * - 33a release 1.4 change
+     - five spares of ``spare_c11`` wired into the frame sync on release 1.3's database; sign-off of eleven checks passed, but ``cells_removed`` read 2 for the two tie cells left with open outputs
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router)
+     - 942,425
+     - slot_restart.rst
+   * - 33 release 1.4 change
+     - the same change with the two emptied tie nets kept on their tie cells; frozen with 0 cells added, removed, resized or moved and 15 nets routed again
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router)
+     - 942,425
+     - slot_restart.rst
+   * - 34 release 1.4, whole sign-off
+     - base rebuilt to release 1.3's DEF, the change, hand-off views with the spare table and the mask list, own checks, whole sign-off with --record from a7f52a9: SIGNOFF PASS, frozen with 0 cells changed, power and port latency goals met
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - slot_restart.rst

@@ -180,3 +180,7 @@ Not run
 ``make handoff`` and ``make handoff-check`` were not run, so build/handoff/tmcc_top_spares.csv was
 not written by make. ``make mask-list`` on its default inputs fails until the base's 6_final.gds is
 built again with ``make gds``.
+
+In the whole sign-off run 34 (runs/slot_restart.rst) the hand-off built the mask list from the base's
+own 6_final.gds, rebuilt from a clean checkout, and listed the same seven masks, and
+``make handoff-check`` built it a second time and found it equal.

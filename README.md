@@ -14,80 +14,86 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: release 1.3 is commit afd2bf0, signed off: SIGNOFF PASS under the release bars, and every
-one of the project's own checks and goals passes.** Open beside it: the spare cells' share lies above
-the 2% aimed at (Closed and open below). Release 1.3 is the base layout for functional
-changes made in Metal1 to Metal5 alone. It keeps release 1.2's RTL, function and outline, and adds 89
-clusters of spare cells (1,252 spare cells and 447 tie cells), so that every flop has a cluster of its
-own clock within 150 um (doc/specification.rst, Spare cells). It also takes back the margins that
-release 1.2 gave away: hold at the fast corner is back above release 1.1's, and the clock tree's mean
-and the symbol port registers are set on the routed tree against the front end's edge at both
-corners. The whole sign-off run 30 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-commit b255abf, every stage rebuilt with eight threads) gave SIGNOFF PASS with nothing pending, and
-the project's own checks passed in the same run, the port comparison with release 1.1's RTL on all
-nine bench runs and the port latency goal included. Its figures are recorded in runs/signoff.csv,
-and runs/signoff_7.rst has the report's lines. Run 31 (`make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout of afd2bf0) gave SIGNOFF PASS under the release bars with the same layout and figures
-(runs/release.rst). Its 6_final.def (sha256 34107b4fd3fd58fc...) is the base database of a later
-metal-only change. Commit 5a4b4d4, whose runs 27 and 28 passed sign-off with the symbol registers
-0.026 ns early at the slow corner, was a candidate and is not a release.
+**Status: release 1.4 is signed off by the whole sign-off run 34 (SIGNOFF PASS), and every one of
+the project's own checks and goals passes. This commit holds run 34's records and is release 1.4's
+commit, whose release run is run 35.** Open beside it: the spare cells' share lies above
+the 2% aimed at, and two edge cases of a commit that release 1.3 shares are stated but not changed
+(Closed and open below). Release 1.4 is release 1.3's layout with one functional change made in
+Metal1 to Metal4 and Via1 to Via3 alone: while the core is locked, the symbol after a frame boundary
+takes slot index 0, so a commit that changes `SLOT_LENGTH` at that boundary no longer loses the lock
+(doc/specification.rst, Release 1.4 change). The RTL change is eco/slot_restart.patch, which make
+applies to a copy of rtl/, and flow/eco_slot_restart.tcl wires it from five spare cells of cluster
+`spare_c11` on release 1.3's routed database, which make rebuilds from rtl/ and checks against release
+1.3's 6_final.def (sha256 34107b4fd3fd58fc...). No cell is added, removed, moved or resized, and 15
+nets are routed again. The whole sign-off run 34 (`make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout of commit a7f52a9) gave SIGNOFF PASS with nothing pending, and the project's own
+checks passed in the same run, the port comparison with release 1.3's RTL and the port latency goal
+included. Its figures are recorded in runs/signoff.csv, and runs/slot_restart.rst has the report's
+lines. Run 35 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of this commit
+(runs/release.rst).
 
-Release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312
-(runs/release.rst). Each stays buildable from its commit: check it out in a fresh clone, link build/
-to a cache folder, and run `make signoff SIGNOFF_FLAGS=--release`. Release 1.2's run 19 did exactly
-that from 21d0164, and its layout was rebuilt from 21d0164 once more beside run 28 (`make final
-NUM_CORES=4`) to the same 6_final.def (sha256 4997a689...). Release 1.1's layout was rebuilt from
-bfd9ef4 to the same 6_final.def (sha256 e21a7c63...) with the tools of run 18.
+Release 1.3 is commit afd2bf0, release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and
+release 1.0 is commit 80af312 (runs/release.rst). Each stays buildable from its commit: check it out
+in a fresh clone, link build/ to a cache folder, and run `make signoff SIGNOFF_FLAGS=--release`.
+Release 1.3's run 31 did exactly that from afd2bf0, and release 1.4's build rebuilds its layout from
+rtl/ and the flow's scripts, which are release 1.3's, to the same 6_final.def (run 34). Release 1.2's run 19 rebuilt it from 21d0164, and its layout was rebuilt
+from 21d0164 once more beside run 28 (`make final NUM_CORES=4`) to the same 6_final.def (sha256
+4997a689...). Release 1.1's layout was rebuilt from bfd9ef4 to the same 6_final.def (sha256
+e21a7c63...) with the tools of run 18.
 
 ## Targets and results
 
-Figures are from the whole sign-off runs 18 (release 1.2, commit 0c0469d) and 30 (release 1.3,
-commit b255abf), as recorded in runs/signoff.csv at each, and from the project's own
-checks in the same runs. Slack is signoff's, on extracted parasitics with 5% OCV. The integration
-notes are in doc/integration.rst, and the runs table in runs/README.rst.
+Figures are from the whole sign-off runs 30 (release 1.3, commit b255abf) and 34 (release 1.4,
+commit a7f52a9), as recorded in runs/signoff.csv at each, and from the project's own checks in the
+same runs. Slack is signoff's, on extracted parasitics with 5% OCV. The integration notes are in
+doc/integration.rst, the run record of release 1.4 in runs/slot_restart.rst, and the runs table in
+runs/README.rst.
 
-| target | requirement | run 18 (release 1.2) | run 30 (release 1.3) |
+| target | requirement | run 30 (release 1.3) | run 34 (release 1.4) |
 |---|---|---|---|
-| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; release 1.3: at least +0.6 ns | +0.663 ns | +0.711 ns (typical +1.220, fast +1.516) |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; release 1.3: at least release 1.1's +0.088 ns | +0.044 ns | +0.116 ns fast, +0.358 ns slow |
-| fabric clock and scan shift | 20 ns, 40 ns | met | met in both modes at every corner (scan shift setup +9.772 ns) |
-| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.789 ns | 1.663 ns (flow/clock_report.tcl), reference arrival 1.652 ns (signoff) |
-| clock skew | at most 0.6 ns | 0.258 ns | 0.276 ns over flops, spare flops and SRAM pins, 0.214 ns over registers (signoff) |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port skew 0.100 ns | met, port registers within 0.081 ns of the mean arrival |
-| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.712 ns | 1.590 ns, 0.696 ns (flow/port_latency_goal.py) |
-| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.741 ns | 0.685 ns |
-| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | none | 89 clusters, 142.93 um on clk and 139.00 um on hclk, 1,252 cells (2.3%, above the aim) |
-| stall share | at most 10% of decoder cycles | 1.081% | 1.081% (bench workload) |
-| cycles an iteration | 13,158 plus stall | 13,322 | 13,322 (bench workload) |
-| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles | 279,430 cycles, 2,667,064 to spare |
-| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.42 mV) | 0.29% (3.47 mV) at the peak of operation, fed at the strap ends |
+| function of release 1.4 | a locked commit of a new `SLOT_LENGTH` keeps the lock and the next frame decodes; nothing else changes | the lock is lost | bench run `slot_change` (a longer and a shorter length while locked) and `operation` pass on the RTL and both netlists, and fail on release 1.3's RTL; the port comparison with release 1.3's RTL passed whole on six runs and up to the changed boundary on four |
+| metal-only change | Metal1 to Metal5 only, no cell added, removed, moved or resized, TopMetal1 and TopMetal2 unchanged | \- | frozen against release 1.3's DEF with 0 changes in all eleven items, 0 cells added, removed, resized or moved, 15 nets routed again, 7 masks differ (Metal1 to Metal4, Via1 to Via3), 5 spares of `spare_c11` used |
+| core clock, setup | 11.111 ns at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.6 ns | +0.711 ns (typical +1.220, fast +1.516) | +0.711 ns (typical +1.220, fast +1.516) |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least release 1.1's +0.088 ns | +0.116 ns fast, +0.358 ns slow | +0.116 ns fast, +0.358 ns slow; the new paths +0.164 ns and more |
+| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +9.772 ns) | the same |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.663 ns (flow/clock_report.tcl), reference arrival 1.652 ns (signoff) | the same |
+| clock skew | at most 0.6 ns | 0.276 ns over flops, spare flops and SRAM pins, 0.214 ns over registers (signoff) | the same |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.081 ns of the mean arrival | the same |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.696 ns (flow/port_latency_goal.py) | 1.590 ns, 0.696 ns |
+| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.685 ns | 0.685 ns |
+| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 142.93 um on clk and 139.00 um on hclk, 1,252 cells (2.3%, above the aim) | the same, 1,247 free and 5 used |
+| stall share | at most 10% of decoder cycles | 1.081% (bench workload) | 1.081% |
+| cycles an iteration | 13,158 plus stall | 13,322 (bench workload) | 13,322 |
+| 20-iteration decode and BCH | before the next codeword arrives (2,946,494 cycles) | 279,430 cycles, 2,667,064 to spare | the same |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.47 mV) at the peak of operation, fed at the strap ends | 0.29% (3.47 mV) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required |
-| outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um | unchanged, 1.017 |
-| utilisation | 54% at the start | 56.5% routed | 56.4% placed, 56.8% routed |
+| outline | die at most 8,101,417 um2, aspect 1.0 to 1.3 | 2,870.40 x 2,822.40 um, 1.017 | unchanged |
+| utilisation | 54% at the start | 56.4% placed, 56.8% routed | unchanged |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean | 0, 0, no marker, clean |
-| cells | at most 1.5 x 62,000 from synthesis | 42,766, 52,134 placed | 42,766 from synthesis, 54,047 placed with scan, tree, repair and spares |
-| standby power | at most 8.0 mW at the typical corner | 6.60 mW | 7.12 mW, 5.9 mA (bench run operation's standby window) |
-| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.9 mW, 11.8 mW | 69.4 mW (57.8 mA) and 12.3 mW |
-| average power | none set | 12.3 mW at 20 iterations, 7.5 mW at 3 | 12.8 mW (10.6 mA) over a codeword period at 20 iterations, 8.0 mW at 3 (runs/power.rst) |
-| function | no port or register shows a difference from release 1.1 | passed | the port comparison with release 1.1's RTL passed on all nine bench runs; equivalence proved with the spares in |
-| coverage | 90% of lines and branches | 99.4%, 99.3% | 99.4% lines, 99.3% branches |
+| cells | at most 1.5 x 62,000 from synthesis | 42,766 from synthesis, 54,047 placed with scan, tree, repair and spares | 42,935 from synthesis of the patched RTL (equivalence's reference), 54,047 placed |
+| standby power | at most 8.0 mW at the typical corner | 7.12 mW, 5.9 mA (bench run operation's standby window) | 7.08 mW, 5.9 mA |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 69.4 mW (57.8 mA) and 12.3 mW | 69.5 mW (57.9 mA) and 12.3 mW |
+| average power | none set | 12.8 mW (10.6 mA) over a codeword period at 20 iterations, 8.0 mW at 3 (runs/power.rst) | 12.8 mW (10.6 mA) at 20 iterations, 8.0 mW at 3 |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| bench time | all runs under 40 s | 14.9 s | 15.8 s for the six runs of the locked bench in Verilator (signoff's figure) |
+| bench time | all runs under 40 s | 15.8 s for six runs in Verilator (signoff's figure) | 19.6 s for seven runs |
 
 ## Closed and open
 
-Closed in runs 30 and 31: every check of the sign-off command (lock, design, bench, coverage, mutants, gate-level
-simulation of the synthesized and final netlists, size, equivalence to the synthesized netlist and
-to the RTL with the spares in, structure, crossings, placement, macros, grid, routing, antennas,
-power, IR drop, DRC, LVS, corners, parasitics, slack, clocks, electrical, SDC, constraints, exceptions,
-the nine goals and the thirteen planted faults), the project's own checks (floorplan, constraints,
-clock insertion and skew with the spare flops listed apart and a table of every gated branch, scan
-shift through all nine chains, four-state reset check, the port comparison with release 1.1's RTL,
-the spare table and its read-back, the standby and BCH power goals, and the symbol port latency
-at both corners) and the read-back of the hand-off views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an
-ordinary run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own
-in deep mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1,
-1.2 and 1.3 (2 h 20 min for release 1.3's, runs/extra_rules.rst).
+Closed in run 34: every check of the sign-off command (lock, design, bench, coverage, mutants,
+gate-level simulation of the synthesized and final netlists, size, equivalence to the patched RTL's
+synthesis and to the patched RTL, structure, crossings, frozen against release 1.3's DEF, placement,
+macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
+electrical, SDC, constraints, exceptions, the thirteen goals with the four cell goals of the change,
+and the thirteen planted faults), the project's own checks (floorplan, constraints, clock insertion
+and skew with the spare flops listed apart and a table of every gated branch, scan shift through all
+nine chains with the used spare flop on chain 3, four-state reset check, the port comparison with
+release 1.3's RTL, the spare table and its read-back, the mask list and its read-back, the standby and
+BCH power goals, and the symbol port latency at both corners) and the read-back of the hand-off
+views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an ordinary
+run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in deep
+mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1, 1.2 and
+1.3 (2 h 20 min for release 1.3's, runs/extra_rules.rst). The same set runs on release 1.4's GDS (runs/extra_rules.rst).
 
 Open and known weaknesses:
 
@@ -101,16 +107,14 @@ Open and known weaknesses:
   the routed branch's cells in place, which met their model within 0.004 ns in runs 29 and 30. The
   symbol registers' mean is measured, not held by a constraint: a later change of the tree must run
   the balance again, and `make port-latency` judges it.
-- Standby is 7.12 mW, against 6.60 mW in release 1.2: the spare flops' clock pins (0.36 mW), their
+- Standby is 7.08 mW (7.12 mW in release 1.3), against 6.60 mW in release 1.2: the spare flops' clock pins (0.36 mW), their
   leaf buffers, and the balance's cells. The older clock gates of the decoder lanes and the BCH decoder
   run on the free clock, so that no register lies behind two gates (runs/clock_gating.rst). The SRAM
   clock pins are not gated (0.2 mW estimated).
-- No functional metal-only change has been made on release 1.3's database yet. A trial that keeps
-  the function (`make eco-trial`, run 32, runs/eco_trial.rst) put two spare inverters of one
-  fabric-clock cluster in series into a functional net on Metal1 to Metal5 alone, and sign-off of the
-  change (`make eco-trial-signoff`: frozen against release 1.3's DEF, equivalence, routing, slack,
-  DRC, LVS and 12 more) passed all 18 checks that it ran. A spare flop's reset, scan enable and chain
-  splice, a core-clock cluster and a change of function remain untried.
+- Release 1.4 used one core-clock cluster, `spare_c11`, with its spare flop's reset, scan enable and
+  chain splice. Its buffer and delay cell were not needed, so no hold fix with spare cells has been
+  made yet. A metal-only trial that keeps the function (`make eco-trial`,
+  run 32, runs/eco_trial.rst) remains as it was run on release 1.3.
 - Sign-off builds the bench without assertions, so the RTL's assertions (including a_closed_idle and
   a_closed_fine, which state that the decoder's fine gates stay shut while its root gate is closed)
   are evaluated only in the simulator runs of the port comparison and the four-state reset check.
@@ -149,11 +153,12 @@ Open and known weaknesses:
 - The bench's aim at word 379 in the cycle of a cut is a measured cycle (the specification gives no
   latency from a symbol to the high-water decision), and the window in which a cut gives the closing
   word alone (about 67 cycles) is not specified.
-- A commit that changes `SLOT_LENGTH` while the core is locked loads at the frame boundary but does
-  not restart the slot index, so a stream whose next frame starts right after the boundary loses the
-  lock within four slots and that frame's codeword is lost. The specification states this and asks
-  for slot length changes while the core is not locked. The bench run operation pads the last dense
-  slot to the new length to keep the lock.
+- Two cases of a commit are left as release 1.3 has them, and the specification states both
+  (Configuration and status). A load in the cycle of the correlator result that gains the lock finds
+  the core locked, so the search does not restart and the new settings apply in mid-slot. A load at a
+  frame boundary that changes `SLOT_COUNT` restarts the slot index but not the slot count, which the
+  next frame start sets, so a missed frame start can give a false boundary. No bench run covers
+  either case (doc/design_review.rst, C5 and C6).
 - After a core reset the first frame can be missed, because a window over data can pass the detection
   threshold and cost a slot in verify. The bench starts 20 data symbols ahead of a sync field.
 - The block is delivered without metal fill, so the kit's density rules are left to the filled chip
@@ -175,14 +180,17 @@ its verdict SIGNOFF PASS signs the design off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation, four-state reset check and port comparison |
-| `make port-compare` | every run of both benches with release 1.1's RTL (commit bfd9ef4, from git) in lock step on the same inputs, comparing every output in mid-cycle of both clocks |
-| `make signoff` | every stage to GDS, the hand-off views and their read-back, the project's own checks and tables, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` and `make port-latency` |
+| `make port-compare` | every run of both benches with release 1.4's RTL (`make change-rtl`) and release 1.3's (commit afd2bf0, from git) in lock step on the same inputs, comparing every output in mid-cycle of both clocks until a commit that changes `SLOT_LENGTH` loads at a locked frame boundary (runs/port_compare_1_4.rst) |
+| `make signoff` | every stage of release 1.3's layout to GDS, release 1.4's change on it, the hand-off views and their read-back, the project's own checks and tables, then the whole sign-off of release 1.4 into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` and `make port-latency` |
 | `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, their breakdown by unit and class in build/signoff/power_breakdown.rst, and their power goals (flow/power_goal.py) |
 | `make cases` | regenerates tests/cases/ from the C model |
-| `make place`, `make final` | the flow to placement, and to the final routed database and GDS |
-| `make handoff`, `make handoff-check` | the hand-off views in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes, the spare table), and each view read back against the database |
+| `make place`, `make final` | the flow to placement, and to the final routed database and GDS of release 1.3's layout, the base of release 1.4 |
+| `make change-rtl`, `make change-synth` | release 1.4's RTL (eco/slot_restart.patch on a copy of rtl/ in build/eco/rtl), and its synthesis, which sign-off's equivalence takes |
+| `make change` | release 1.4's layout: flow/eco_slot_restart.tcl on the base's final database, checked against release 1.3's 6_final.def, as the flow's variant slot_restart, with its GDS and clock report |
+| `make mask-list` | the GDS layers of release 1.4 that differ from release 1.3's (flow/mask_diff.py), which must be Metal1 to Metal5 and Via1 to Via4 alone |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.4 in build/handoff/ (GDS, LEF, Liberty at slow_1p08V_125C and fast_1p32V_m40C, scan-inserted netlist, SPEF at maximum and minimum RC, SDC of both modes, the spare table, the mask list), and each view read back against the database |
 | `make tables` | the pin, scan chain and port clock tables of doc/integration.rst, from the final database |
-| `make spare-table` | the spare table's summary (clusters, cells, free cells and the largest flop distance of each clock) from the final database, with the same checks as the hand-off view |
+| `make spare-table` | the spare table's summary (clusters, cells, free and used cells, cells left without function and the largest flop distance of each clock) from release 1.4's final database, with the same checks as the hand-off view |
 | `make port-latency` | the symbol port registers at both corners and the tree's mean at the fast corner against the front end's edge, from `make tables` (flow/port_latency_goal.py) |
 | `make hold-classes` | the worst fast-corner hold of each endpoint class (SRAM data, address and control pins, flop data, resets, outputs) on the layout and parasitics of the last whole sign-off run, for the run records (flow/hold_classes.tcl) |
 | `make eco-trial`, `make eco-trial-signoff` | the metal-only trial on the final database as the flow's variant eco_trial (flow/eco_trial.tcl), and sign-off of it against the base's final DEF with signoff/tmcc_top_eco_trial.toml (runs/eco_trial.rst) |
@@ -200,7 +208,8 @@ standby and BCH goals, since a run of the power check alone judges no goal), `fl
 from a flop to a cluster of its clock) and `flow/port_latency_goal.py`. Each was seen to fail on a bad
 input: the first five and the spare table through the thirteen faults entries of the sign-off
 configuration (runs/faults.rst), the hand-off check as runs/handoff.rst records, the port comparison
-on a copy of the RTL whose emergency flag resets to 1, the power goal on release 1.1's standby
+on a copy of release 1.4's RTL whose emergency flag resets to 1 and without its stop at the frame
+boundary (runs/port_compare_1_4.rst), the power goal on release 1.1's standby
 (26.54 mW), and the port latency goal on release 1.2's tables (0.021 ns and 0.050 ns off at the fast
 corner) and on run 27's (0.026 ns off at the slow corner). The spare table also failed on a moved
 cluster (187.62 um), an edited view and a tie net with nine loads. `flow/hold_classes.tcl`, which
@@ -213,7 +222,8 @@ locked limits, beside the die area, the aspect ratio and the block's 1% share of
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file, as release 1.3 has it |
+| eco/ | the RTL change of release 1.4 as a patch on rtl/ |
 | tb/ | self-checking top-level testbench, its runs in tb/runs.txt |
 | model/ | C reference model, test case generator, LDPC schedule generator |
 | tests/ | generated test cases, planted faults, scan shift simulation, four-state reset check, port comparison, the extra bench for the clock gates (tests/gating) |
