@@ -343,3 +343,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 942,425
      - slot_restart.rst
+   * - 35 release 1.4, whole sign-off
+     - base rebuilt to release 1.3's DEF, the change, hand-off views with the spare table and the mask list, own checks, whole sign-off with --release from d45af7b: SIGNOFF PASS, power and port latency goals met
+     - +0.711
+     - 0
+     - +0.116 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 942,425
+     - release.rst

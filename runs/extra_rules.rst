@@ -146,3 +146,24 @@ releases 1.1 and 1.2. Sign-off's drc check, which runs the kit's main rule table
 macros as black boxes, passed in runs 30 and 31. The run took 2 h 20 min on this machine, against 4 h 22 min for release
 1.2's GDS on the machine before. The GDS of the release run 31 is equal to the one checked here
 (``strmcmp``, runs/release.rst).
+
+Release 1.4
+-----------
+
+Release 1.4 changes Metal1 to Metal4 and Via1 to Via3 of release 1.3's layout (runs/slot_restart.rst).
+The same whole set, latch-up rules on, deep mode and two threads, was started on its GDS at 00:47,
+three minutes after the layout's final version was built (6_final.def sha256 420b04779de89ab3...,
+GDS sha256 6d60ddc2...). ``strmcmp`` found this GDS equal to the GDS of the whole sign-off run 34 and
+of the release run 35.
+
+.. table:: Runs of the extra rule set with latch-up rules, release 1.4
+
+   ======================  =======  =========================================================================
+   GDS                     started  state
+   ======================  =======  =========================================================================
+   release 1.4             00:47    running at 03:13 (2 h 26 min), in the latch-up rules (deck line 2,788),
+                                    no result yet
+   ======================  =======  =========================================================================
+
+Runs 34 and 35 ran beside it with eight threads each, so it had fewer free cores than release 1.3's
+run. Sign-off's drc check, with the kit's main rule tables, passed in both runs.

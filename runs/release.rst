@@ -1,6 +1,41 @@
 Release runs
 ============
 
+Whole sign-off run 35: release 1.4
+----------------------------------
+
+Run 35 is ``make signoff SIGNOFF_FLAGS=--release NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of commit d45af7b, the release 1.4 commit, which holds runs/signoff.csv from run 34 and an empty
+signoff/pending. It rebuilt release 1.3's layout with eight threads to the 6_final.def of release 1.3
+(34107b4fd3fd58fc..., checked by the build), made the change on it (``CHANGE PASS``), built and read
+back the hand-off views with the spare table and the mask list (``SPARES PASS``, ``MASKS PASS`` with
+the seven masks of run 34, ``HANDOFF PASS``), and passed the floorplan check, the scan shift
+simulation (``SCAN PASS: 9 chains, 2838 shift cycles``), the four-state reset check (``XCHECK PASS``)
+and the port comparison with release 1.3's RTL (six runs whole, four up to the changed boundary). The
+changed 6_final.def has the same sha256 as in run 34 (420b04779de89ab3...), and ``strmcmp`` found its
+GDS equal to run 34's and to the one on which the kit's extra rule set runs (runs/extra_rules.rst).
+
+The verdict, with the release bars::
+
+    PASS  rtl          7 of 7 items passed, 1535 s
+    PASS  drc          3 of 3 items passed, 1615 s
+    PASS  lvs          11 of 11 items passed, 1650 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 42 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 32 passed; not applicable: rebuilt, levels
+
+The record check held the run's figures within 2% of runs/signoff.csv. Every figure of report.json
+is equal to run 34's (setup +0.711 ns, hold +0.116 ns, drop 0.289%, power 69.53 mW at the peak,
+54,047 placed cells, 0 cells added, removed, resized or moved, 15 nets routed again), except those
+that a release counts on the locked bench alone, coverage 99.3% of lines and 99.2% of branches and
+75% of the control mutants (15 of 20, against a bar of 70%), and the bench's time in Verilator,
+21.5 s against 19.6 s. The standby and BCH power windows met their goals (7.08 mW against 8.0 mW,
+12.27 mW against 30.8 mW), and the port latency goal passed at both corners (1.590 ns and 0.696 ns,
+tree mean 0.685 ns). ``make signoff`` ended with exit 0 after 48.9 minutes. Release 1.3 (commit
+afd2bf0) stays buildable by the same command from a clean checkout of that commit, as run 31 did.
+
 Whole sign-off run 31: release 1.3
 ----------------------------------
 

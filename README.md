@@ -14,9 +14,8 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status: release 1.4 is signed off by the whole sign-off run 34 (SIGNOFF PASS), and every one of
-the project's own checks and goals passes. This commit holds run 34's records and is release 1.4's
-commit, whose release run is run 35.** Open beside it: the spare cells' share lies above
+**Status: release 1.4 is commit d45af7b, signed off: SIGNOFF PASS under the release bars, and every
+one of the project's own checks and goals passes.** Open beside it: the spare cells' share lies above
 the 2% aimed at, and two edge cases of a commit that release 1.3 shares are stated but not changed
 (Closed and open below). Release 1.4 is release 1.3's layout with one functional change made in
 Metal1 to Metal4 and Via1 to Via3 alone: while the core is locked, the symbol after a frame boundary
@@ -29,14 +28,14 @@ nets are routed again. The whole sign-off run 34 (`make signoff SIGNOFF_FLAGS=--
 clean checkout of commit a7f52a9) gave SIGNOFF PASS with nothing pending, and the project's own
 checks passed in the same run, the port comparison with release 1.3's RTL and the port latency goal
 included. Its figures are recorded in runs/signoff.csv, and runs/slot_restart.rst has the report's
-lines. Run 35 is `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of this commit
-(runs/release.rst).
+lines. Run 35 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of d45af7b) gave
+SIGNOFF PASS under the release bars with the same layout and figures (runs/release.rst).
 
 Release 1.3 is commit afd2bf0, release 1.2 is commit 21d0164, release 1.1 is commit bfd9ef4 and
 release 1.0 is commit 80af312 (runs/release.rst). Each stays buildable from its commit: check it out
 in a fresh clone, link build/ to a cache folder, and run `make signoff SIGNOFF_FLAGS=--release`.
 Release 1.3's run 31 did exactly that from afd2bf0, and release 1.4's build rebuilds its layout from
-rtl/ and the flow's scripts, which are release 1.3's, to the same 6_final.def (run 34). Release 1.2's run 19 rebuilt it from 21d0164, and its layout was rebuilt
+rtl/ and the flow's scripts, which are release 1.3's, to the same 6_final.def (runs 34 and 35). Release 1.2's run 19 rebuilt it from 21d0164, and its layout was rebuilt
 from 21d0164 once more beside run 28 (`make final NUM_CORES=4`) to the same 6_final.def (sha256
 4997a689...). Release 1.1's layout was rebuilt from bfd9ef4 to the same 6_final.def (sha256
 e21a7c63...) with the tools of run 18.
@@ -80,7 +79,7 @@ runs/README.rst.
 
 ## Closed and open
 
-Closed in run 34: every check of the sign-off command (lock, design, bench, coverage, mutants,
+Closed in runs 34 and 35: every check of the sign-off command (lock, design, bench, coverage, mutants,
 gate-level simulation of the synthesized and final netlists, size, equivalence to the patched RTL's
 synthesis and to the patched RTL, structure, crossings, frozen against release 1.3's DEF, placement,
 macros, grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics, slack, clocks,
