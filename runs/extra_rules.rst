@@ -161,9 +161,12 @@ of the release run 35.
    ======================  =======  =========================================================================
    GDS                     started  state
    ======================  =======  =========================================================================
-   release 1.4             00:47    running at 03:13 (2 h 26 min), in the latch-up rules (deck line 2,788),
-                                    no result yet
+   release 1.4             00:47    ended at 03:28 (2 h 41 min, 6.2 GB): 292 rules with the latch-up
+                                    rules LU.a to LU.d1, no marker (``Number of DRC errors for maximum
+                                    rule set: 0``, a report without items)
    ======================  =======  =========================================================================
 
-Runs 34 and 35 ran beside it with eight threads each, so it had fewer free cores than release 1.3's
-run. Sign-off's drc check, with the kit's main rule tables, passed in both runs.
+The whole set, latch-up rules included, found no marker on release 1.4's GDS, as on the GDS of
+releases 1.1 to 1.3. It took 21 minutes longer than release 1.3's run, with runs 34 and 35 beside it
+on eight threads each. Sign-off's drc check, with the kit's main rule tables, passed
+in both runs.

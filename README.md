@@ -91,8 +91,8 @@ release 1.3's RTL, the spare table and its read-back, the mask list and its read
 BCH power goals, and the symbol port latency at both corners) and the read-back of the hand-off
 views. The extra bench tests/gating/tmcc_gating_tb.sv counts for coverage and mutants at an ordinary
 run and not at a release. The kit's extra DRC rule set (sg13g2_maximal.drc), run on its own in deep
-mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1, 1.2 and
-1.3 (2 h 20 min for release 1.3's, runs/extra_rules.rst). The same set runs on release 1.4's GDS (runs/extra_rules.rst).
+mode, found no marker in its 292 rules, latch-up rules included, on the GDS of releases 1.1, 1.2, 1.3
+and 1.4 (2 h 41 min for release 1.4's, started as soon as its GDS existed, runs/extra_rules.rst).
 
 Open and known weaknesses:
 
