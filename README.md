@@ -118,7 +118,9 @@ Open and known weaknesses:
   a_closed_fine, which state that the decoder's fine gates stay shut while its root gate is closed)
   are evaluated only in the simulator runs of the port comparison and the four-state reset check.
 - Six mutants of signoff's draw survive both benches (28 of 30 and 16 of 20 are caught, against
-  bars of 26 and 14). By the reasoning below, which is not a proof, five of them cannot be reached by a
+  bars of 26 and 14). None of the draw falls in release 1.4's new logic, which the bench run
+  `slot_change` checks instead: with `slot_restart` stuck at 0 (release 1.3's RTL) or without its
+  hold term it fails (runs/slot_restart_bench.rst). By the reasoning below, which is not a proof, five of them cannot be reached by a
   valid input, and the second only by a core reset in one exact cycle:
   - `u_regfile.u_status.result_bch_cycles[11]` stuck at 0: every count that the specification allows
     lies between 12,983 and 13,049, where bit 11 is 0. The bench checks the exact count.
