@@ -11,7 +11,7 @@ OPENROAD_OPEN ?= openroad
 # for the 50 to 70 ps that routing adds; at 0.5 ns the tree spread its sinks over 0.52 ns.
 CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_VARIANT=$(VARIANT) WORK_HOME=$(abspath $(FLOW_DIR)) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) CTS_ARGS="$(CTS_ARGS)"
 
 # settings of the flow's configuration, read once a run; spaces inside a value travel as ~
