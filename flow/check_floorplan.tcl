@@ -23,13 +23,22 @@ proc um {value} {
 }
 
 # outline and aspect ratio
+set variant [expr {[info exists ::env(CHECK_VARIANT)] ? $::env(CHECK_VARIANT) : "base"}]
+if {$variant eq "compact"} {
+    set planned_core {2479.68 2475.90}
+    set planned_utilisation {65.0 80.0 "planned 73 %"}
+} else {
+    set planned_core {2850.24 2800.98}
+    set planned_utilisation {48.0 60.0 "planned 54 % start"}
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-result outline [expr {abs($core_width - 2850.24) < 1.0 && abs($core_height - 2800.98) < 1.0}] \
-    [format "core %.2f x %.2f um, planned 2850.24 x 2800.98" $core_width $core_height]
+lassign $planned_core planned_width planned_height
+result outline [expr {abs($core_width - $planned_width) < 1.0 && abs($core_height - $planned_height) < 1.0}] \
+    [format "core %.2f x %.2f um, planned %.2f x %.2f" $core_width $core_height $planned_width $planned_height]
 result aspect_ratio [expr {$aspect >= 1.0 && $aspect <= 1.3}] [format "%.3f, allowed 1 to 1.3" $aspect]
 
 # utilisation
@@ -45,11 +54,18 @@ foreach inst [$block getInsts] {
     }
 }
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilisation [expr {$utilisation >= 48.0 && $utilisation <= 60.0}] \
-    [format "%.1f %% (cells %.0f um2, macros %.0f um2), planned 54 %% start, allowed 48 to 60" $utilisation $cell_area $macro_area]
+lassign $planned_utilisation lowest highest planned
+result utilisation [expr {$utilisation >= $lowest && $utilisation <= $highest}] \
+    [format "%.1f %% (cells %.0f um2, macros %.0f um2), %s, allowed %.0f to %.0f" $utilisation $cell_area $macro_area \
+        $planned $lowest $highest]
 
 # macros by master and instance name
 set sep {[./]}
+if {$variant eq "compact"} {
+    set orientations {P0 R0 P1 R0 P2 R0 C0 R90 C1 MX C2 MX C3 R270 SB R0}
+} else {
+    set orientations {P0 R0 P1 R0 P2 R0 C0 R90 C1 R90 C2 R270 C3 R270 SB MX}
+}
 set plan [list \
     P0 RM_IHPSG13_1P_2048x64_c2_bm_bist "^u_ldpc${sep}u_post0${sep}u_macro$" R0 \
     P1 RM_IHPSG13_1P_2048x64_c2_bm_bist "^u_ldpc${sep}u_post1${sep}u_macro$" R0 \
@@ -61,6 +77,7 @@ set plan [list \
     SB RM_IHPSG13_1P_512x64_c2_bm_bist "^u_symbol_buffer${sep}u_fifo_mem${sep}u_macro$" MX]
 set macros [dict create]
 foreach {label master pattern orientation} $plan {
+    set orientation [dict get $orientations $label]
     set found [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]] ? $inst : [continue]}
     }]
@@ -101,13 +118,28 @@ if {[dict size $macros] == 8} {
     result north_row [expr {$p0y1 > $core_y1 - 4.0 && $p0y0 == $p1y0 && $p1y0 == $p2y0
                             && abs($p1x0 - $p0x1 - 40.0) < 1.0 && abs($p2x0 - $p1x1 - 40.0) < 1.0}] \
         [format "P0 P1 P2 at the core top, gaps %.2f and %.2f um, planned 40" [expr {$p1x0 - $p0x1}] [expr {$p2x0 - $p1x1}]]
-    set channel [expr {$p0y0 - max($c0y1, $c2y1)}]
-    result channel [expr {$channel >= 140.0 && $channel < 150.0}] [format "%.2f um under the north row, planned 140" $channel]
-    result columns [expr {$c0x0 == $core_x0 && $c1x0 == $core_x0 && $c2x1 == $core_x1 && $c3x1 == $core_x1
-                          && $c0y0 > $c1y1 && $c2y0 > $c3y1 && $c0y0 - $c1y1 >= 40.0 && $c2y0 - $c3y1 >= 40.0}] \
-        [format "C0 over C1 at the west edge, C2 over C3 at the east edge, gaps %.2f and %.2f um" [expr {$c0y0 - $c1y1}] [expr {$c2y0 - $c3y1}]]
-    result symbol_buffer [expr {$sbx0 == $core_x0 && $sby0 == $core_y0 && $sby1 + 40.0 < $c1y0}] \
-        [format "at (%.2f %.2f), south band under the west column" $sbx0 $sby0]
+    if {$variant eq "compact"} {
+        set channel [expr {$p0y0 - max($c0y1, $c3y1)}]
+        result channel [expr {$channel >= 140.0 && $channel < 150.0}] [format "%.2f um under the north row, planned 140" $channel]
+        result side_macros [expr {$c0x0 == $core_x0 && $c3x1 > $core_x1 - 0.5 && $c0y0 == $c3y0}] \
+            [format "C0 at the west edge, C3 at the east edge, at y %.2f and %.2f" $c0y0 $c3y0]
+        set south_channel [expr {$c3y0 - $c2y1}]
+        set gap [expr {$c2x0 - $c1x1}]
+        result south_pair [expr {$c1y0 == $c2y0 && $c2x1 > $core_x1 - 0.5 && abs($gap - 40.0) < 1.0
+                                 && $south_channel >= 100.0 && $south_channel < 110.0 && $c1x0 - $sbx1 >= 80.0}] \
+            [format "C1 and C2 at y %.2f, C2 at the east edge, %.2f um apart (planned 40), %.2f um under C3 (planned 100), %.2f um east of the symbol buffer (planned 80 at least)" \
+                $c1y0 $gap $south_channel [expr {$c1x0 - $sbx1}]]
+        result symbol_buffer [expr {$sbx0 == $core_x0 && $sby1 + 40.0 <= $c0y0 && $sby1 + 44.0 > $c0y0 && $sbx1 < $c1x0}] \
+            [format "at (%.2f %.2f), at the west edge under C0, over the front end" $sbx0 $sby0]
+    } else {
+        set channel [expr {$p0y0 - max($c0y1, $c2y1)}]
+        result channel [expr {$channel >= 140.0 && $channel < 150.0}] [format "%.2f um under the north row, planned 140" $channel]
+        result columns [expr {$c0x0 == $core_x0 && $c1x0 == $core_x0 && $c2x1 == $core_x1 && $c3x1 == $core_x1
+                              && $c0y0 > $c1y1 && $c2y0 > $c3y1 && $c0y0 - $c1y1 >= 40.0 && $c2y0 - $c3y1 >= 40.0}] \
+            [format "C0 over C1 at the west edge, C2 over C3 at the east edge, gaps %.2f and %.2f um" [expr {$c0y0 - $c1y1}] [expr {$c2y0 - $c3y1}]]
+        result symbol_buffer [expr {$sbx0 == $core_x0 && $sby0 == $core_y0 && $sby1 + 40.0 < $c1y0}] \
+            [format "at (%.2f %.2f), south band under the west column" $sbx0 $sby0]
+    }
 
     # overlaps between macros
     set overlaps 0
@@ -207,16 +239,25 @@ proc pin_side {bterm} {
                         south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
     set side west
     foreach {name distance} $distances { if {$distance < [dict get $distances $side]} { set side $name } }
-    list $side [expr {$y / $::dbu}]
+    list $side [expr {$x / $::dbu}] [expr {$y / $::dbu}]
 }
 set ::dbu $dbu
 set misplaced {}
-set lowest_column [expr {[dict size $macros] == 8 ? min($c1y0, $c3y0) - 40.0 : 0.0}]
+# the span along its edge that each group may take: the base keeps symbol and stream pins under
+# the columns; the compact puts the symbol pins under the symbol buffer and the stream pins in the
+# band under C2
+set spans {west {0 1e9} east {0 1e9} south {0 1e9}}
+if {[dict size $macros] == 8 && $variant eq "compact"} {
+    set spans [list west [list 0 [expr {$sby0 - 40.0}]] east [list 0 [expr {$c2y0 - 40.0}]] south {0 1e9}]
+} elseif {[dict size $macros] == 8} {
+    set lowest_column [expr {min($c1y0, $c3y0) - 40.0}]
+    set spans [list west [list 0 $lowest_column] east [list 0 $lowest_column] south {0 1e9}]
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] ne "SIGNAL"} continue
     if {[llength [$bterm getBPins]] == 0} { lappend misplaced "$name unplaced"; continue }
-    lassign [pin_side $bterm] side y
+    lassign [pin_side $bterm] side x y
     if {[string match sym_* $name]} {
         set wanted west
     } elseif {[string match tmcc_* $name] || [string match ews_* $name]} {
@@ -224,12 +265,16 @@ foreach bterm [$block getBTerms] {
     } else {
         set wanted south
     }
-    if {$side ne $wanted || ($wanted ne "south" && $y > $lowest_column)} {
-        lappend misplaced [format "%s on the %s edge at y %.1f" $name $side $y]
+    set position [expr {$wanted eq "south" ? $x : $y}]
+    lassign [dict get $spans $wanted] first last
+    if {$side ne $wanted || $position < $first || $position > $last} {
+        lappend misplaced [format "%s on the %s edge at (%.1f %.1f)" $name $side $x $y]
     }
 }
 result pin_sides [expr {[llength $misplaced] == 0}] \
-    [expr {[llength $misplaced] ? "[llength $misplaced] pins off their edge, such as [lrange $misplaced 0 3]" : "symbol pins low west, stream pins low east, the rest south"}]
+    [expr {[llength $misplaced] ? "[llength $misplaced] pins off their edge, such as [lrange $misplaced 0 3]" : \
+        ($variant eq "compact" ? "symbol pins low west under the symbol buffer, stream pins low east, the rest south" : \
+        "symbol pins low west, stream pins low east, the rest south")}]
 
 # layers: signals up to Metal5, supplies on TopMetal1, nothing on TopMetal2
 set top_signal $::env(CHECK_MAX_ROUTING_LAYER)

@@ -1,13 +1,23 @@
 DESIGN_NAME := tmcc_top
 export PDK_ROOT ?= /opt/pdk
+
+# the product: base (release 2.0, 2,870.40 x 2,822.40 um) or compact (release 3.0, the derivative
+# in a 2,500 x 2,500 um slot). a product other than the base has a configuration of its own,
+# flow/VARIANT.mk on top of flow/config.mk, and scripts of its own in flow/VARIANT/.
+VARIANT ?= base
+FLOW_CONFIG := flow/$(if $(filter base,$(VARIANT)),config,$(VARIANT)).mk
+VARIANT_FILES := $(if $(filter base,$(VARIANT)),,$(FLOW_CONFIG) $(sort $(wildcard flow/$(VARIANT)/*)))
+$(if $(wildcard $(FLOW_CONFIG)),,$(error no configuration $(FLOW_CONFIG) for VARIANT=$(VARIANT)))
+# folders of views, tables and sign-off runs carry the product's name, the base's none
+VARIANT_SUFFIX := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 FLOW_DIR := build/flow
-RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/base
-LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/base
-REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/base
+RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(VARIANT)
+LOGS := $(FLOW_DIR)/logs/ihp-sg13g2/$(DESIGN_NAME)/$(VARIANT)
+REPORTS := $(FLOW_DIR)/reports/ihp-sg13g2/$(DESIGN_NAME)/$(VARIANT)
 
 include tools/flow.mk
 
@@ -59,7 +69,7 @@ $(FLOW_DIR)/floorplan.sha256: $(SYNTH_NETLIST) FORCE
 	$(call write_checksum,$(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/tracks.tcl flow/fastroute.tcl \
 		flow/floorplan_post.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl flow/pdn_post.tcl \
 		flow/check_constraints.tcl constraints/scan_shift.sdc \
-		tools/flow.mk)
+		tools/flow.mk $(VARIANT_FILES))
 
 $(RESULTS)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
 	rm -f $(RESULTS)/[2-6]_*
@@ -75,7 +85,7 @@ place: $(RESULTS)/3_place.def $(FLOW_DIR)/layout_placed.png
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/floorplan.sha256 flow/config.mk flow/global_place_post.tcl flow/read_registers.tcl \
 		flow/scan_stitch.tcl flow/test_ports.tcl flow/spares.tcl flow/detail_place_post.tcl flow/check_constraints.tcl constraints/scan_shift.sdc \
-		tools/flow.mk)
+		tools/flow.mk $(VARIANT_FILES))
 
 $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256 $(RESULTS)/2_floorplan.def
 	rm -f $(RESULTS)/[3-6]_*
@@ -99,7 +109,7 @@ FLOORPLAN_CHECK_DEF ?= $(RESULTS)/3_place.def
 
 floorplan-check: $(FLOORPLAN_CHECK_DEF)
 	CHECK_DEF=$(abspath $<) CHECK_LEFS="$(SYNTH_LEFS)" CHECK_REPORT=$(abspath $(REPORTS))/floorplan_check.rpt \
-	CHECK_MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
+	CHECK_MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) CHECK_VARIANT=$(VARIANT) \
 		$(OPEN_SCRIPT) flow/check_floorplan.tcl
 
 # insertion delay and skew over every flop and SRAM clock pin at the slow corner, and at the fast one
@@ -124,7 +134,7 @@ cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clock.rpt
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/place.sha256 flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/async_inputs.tcl flow/stage_report.tcl \
-		constraints/func.sdc tools/flow.mk)
+		constraints/func.sdc tools/flow.mk $(VARIANT_FILES))
 
 $(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256 $(RESULTS)/3_place.def
 	rm -f $(RESULTS)/[4-6]_*
@@ -138,7 +148,7 @@ route: $(RESULTS)/5_route.def $(REPORTS)/5_route_clock.rpt
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/global_route_post.tcl \
-		flow/detail_route_pre.tcl flow/route_post.tcl flow/stage_report.tcl tools/flow.mk)
+		flow/detail_route_pre.tcl flow/route_post.tcl flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES))
 
 $(RESULTS)/5_route.def: $(FLOW_DIR)/route.sha256 $(RESULTS)/4_cts.def
 	rm -f $(RESULTS)/[5-6]_*
@@ -156,7 +166,7 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/4_cts_clock.rpt 
 
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl \
-		flow/clock_balance.py flow/stage_report.tcl tools/flow.mk,$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
+		flow/clock_balance.py flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES),$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/final.sha256 $(RESULTS)/5_route.def
 	rm -f $(RESULTS)/6_*
@@ -178,7 +188,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
 
 # hand-off views of the final database
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(VARIANT_SUFFIX)
 HANDOFF_RESULTS := $(RESULTS)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef \
 	_func.sdc _scan_shift.sdc _spares.csv)
@@ -291,15 +301,21 @@ handoff-check:
 	tail -1 $(HANDOFF_CHECK)/handoff_check.rpt
 
 # the abstract against release 1.4's, so that a layout built afresh drops into the chip's floorplan
-# with the same outline, pins and layers. no view is rebuilt here, so a missing LEF fails.
+# with the same outline, pins and layers. the compact's abstract is held to its pin plan, and to
+# release 1.4's (and so release 2.0's) pin names, edges, layers and order. no view is rebuilt here,
+# so a missing LEF fails.
 .PHONY: lef-compare
 lef-compare:
+ifeq ($(VARIANT),base)
 	python3 tests/lef/lef_compare.py check $(HANDOFF)/$(DESIGN_NAME).lef tests/lef/release_1_4.tsv
+else
+	python3 tests/lef/lef_compare.py plan $(HANDOFF)/$(DESIGN_NAME).lef flow/$(VARIANT)/pin_plan.tsv tests/lef/release_1_4.tsv
+endif
 
 # tables of doc/integration.rst: outline and pins, scan chains, and the clock arrival behind the
 # ports at each corner. they are read from the final DEF and SPEF as they stand, and no stage is
 # rebuilt for them, so a missing DEF or SPEF fails.
-TABLES := build/tables
+TABLES := build/tables$(VARIANT_SUFFIX)
 TABLES_RESULTS := $(RESULTS)
 TABLES_CHAINS := 9
 
@@ -349,10 +365,11 @@ port-latency:
 # that the function stays as it was. The result is the flow's variant eco_trial, whose final
 # reports and GDS the flow writes as for the base, and which sign-off judges against the base's
 # final DEF with signoff/tmcc_top_eco_trial.toml.
-ECO_VARIANT := eco_trial
+ECO_VARIANT := $(VARIANT_SUFFIX:_%=%_)eco_trial
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_NET := u_regfile.u_config.hold_slot_length\[14\]
-ECO_SPARES := spare_c86_inv_0 spare_c86_inv_1
+ECO_SPARES_base := spare_c86_inv_0 spare_c86_inv_1
+ECO_SPARES := $(ECO_SPARES_$(VARIANT))
 ECO_CHECKS := frozen,equiv,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,drc,lvs
 
 .PHONY: eco-trial eco-trial-signoff
@@ -369,12 +386,12 @@ eco-trial: $(RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds > $(ECO_RESULTS)/final.log 2>&1 || { tail -20 $(ECO_RESULTS)/final.log; exit 1; }
 
 eco-trial-signoff:
-	signoff run signoff/tmcc_top_eco_trial.toml -D variant=$(ECO_VARIANT) -D synth=build/synth --only $(ECO_CHECKS) -j $(SIGNOFF_CORES) \
-		--out build/signoff/tmcc_top_eco_trial
+	signoff run signoff/tmcc_top_eco_trial.toml -D variant=$(ECO_VARIANT) -D start=$(VARIANT) -D synth=build/synth \
+		--only $(ECO_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/tmcc_top$(VARIANT_SUFFIX)_eco_trial
 
 # masks of the metal-only trial that differ from the base's GDS. a metal-only change may differ on
 # Metal1 to Metal5 and Via1 to Via4 alone, and must differ on at least one of them.
-MASKS := build/masks
+MASKS := build/masks$(VARIANT_SUFFIX)
 MASKS_BASE_GDS := $(RESULTS)/6_final.gds
 MASKS_CHANGE_GDS := $(ECO_RESULTS)/6_final.gds
 MASKS_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4

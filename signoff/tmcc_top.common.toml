@@ -2,12 +2,8 @@ include = "signoff/tmcc_top.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout of the flow's variant and the synthesis that equivalence takes: the base, or the
-# metal-only trial eco_trial on it (make eco-trial)
-[vars]
-variant = "base"
-synth = "build/synth"
-
+# the layout of the product's flow variant and the synthesis that equivalence takes, from [vars]
+# of each product's configuration
 [files]
 synth = "$synth/tmcc_top.v"
 def = "build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def"
@@ -108,96 +104,96 @@ reason = "rst_n is sampled by the two-flop core reset synchroniser"
 # bad inputs to the project's own checks
 [[fault]]
 name = "floorplan_macro_moved"
-build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def u_ldpc.u_post1.u_macro -20 0"
-command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def u_ldpc.u_post1.u_macro -20 0"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def floorplan-check NUM_CORES=1"
 says = "FAIL north_row"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "floorplan_macro_turned"
-build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def u_ldpc.u_check2.u_macro 0 0 turn"
-command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+build = "tclsh tests/faults/move_macro.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def u_ldpc.u_check2.u_macro 0 0 turn"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def floorplan-check NUM_CORES=1"
 says = "FAIL macro_C2"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "floorplan_pin_edge"
-build = "tclsh tests/faults/move_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def ews_flag west"
-command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def floorplan-check NUM_CORES=1"
+build = "tclsh tests/faults/move_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def ews_flag west"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def floorplan-check NUM_CORES=1"
 says = "FAIL pin_sides"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "constraints_unmatched"
 patch = "tests/faults/sdc_unmatched_port.patch"
-command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+command = "make VARIANT=$variant -f tests/faults/faults.mk constraints-check NUM_CORES=1"
 says = "names what is not in the design: get_ports rst_ni"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "constraints_untimed_output"
 patch = "tests/faults/sdc_flag_unbudgeted.patch"
-command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+command = "make VARIANT=$variant -f tests/faults/faults.mk constraints-check NUM_CORES=1"
 says = "untimed, such as ews_flag"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "clock_pin_off_tree"
-build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/5_route.def 'u_output.tmcc_valid*' clk"
-command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/5_route.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/base/5_route_clock.rpt NUM_CORES=1"
+build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def 'u_output.tmcc_valid*' clk"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/$variant/5_route_clock.rpt NUM_CORES=1"
 says = "FAIL clk"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/5_route.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def"]
 
 [[fault]]
 name = "scan_input_tied"
-build = "make -f tests/faults/faults.mk scan-input-tied NUM_CORES=1"
-command = "make scan-check CHECK_THREADS=1"
+build = "make VARIANT=$variant -f tests/faults/faults.mk scan-input-tied NUM_CORES=1"
+command = "make VARIANT=$variant scan-check CHECK_THREADS=1"
 says = "stops at net"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.odb"]
 
 [[fault]]
 name = "scan_enable_tied"
-build = "make -f tests/faults/faults.mk scan-enable-tied NUM_CORES=1"
-command = "make scan-check CHECK_THREADS=1"
+build = "make VARIANT=$variant -f tests/faults/faults.mk scan-enable-tied NUM_CORES=1"
+command = "make VARIANT=$variant scan-check CHECK_THREADS=1"
 says = "SCAN FAIL"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.odb"]
 
 [[fault]]
 name = "spare_cell_removed"
-build = "make -f tests/faults/faults.mk spare-cell-removed NUM_CORES=1"
-command = "make spare-table NUM_CORES=1"
+build = "make VARIANT=$variant -f tests/faults/faults.mk spare-cell-removed NUM_CORES=1"
+command = "make VARIANT=$variant spare-table NUM_CORES=1"
 says = "SPARES FAIL"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/6_final.odb"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.odb"]
 
 [[fault]]
 name = "lef_pin_moved"
-build = "python3 tests/lef/move_pin.py build/handoff/tmcc_top.lef build/handoff/tmcc_top.lef ews_flag 0.001 0"
-command = "make lef-compare"
+build = "python3 tests/lef/move_pin.py $handoff/tmcc_top.lef $handoff/tmcc_top.lef ews_flag 0.001 0"
+command = "make VARIANT=$variant lef-compare"
 says = "signal ports: FAIL"
-needs = ["build/handoff/tmcc_top.lef"]
+needs = ["$handoff/tmcc_top.lef"]
 
 [[fault]]
 name = "xcheck_flag_unreset"
 patch = "tests/faults/ews_flag_unreset.patch"
-command = "make xcheck CHECK_THREADS=1"
+command = "make VARIANT=$variant xcheck CHECK_THREADS=1"
 says = "XCHECK FAIL"
 
 [[fault]]
 name = "constraints_setup_false_path"
 patch = "tests/faults/sdc_flag_false_path.patch"
-command = "make -f tests/faults/faults.mk constraints-check NUM_CORES=1"
+command = "make VARIANT=$variant -f tests/faults/faults.mk constraints-check NUM_CORES=1"
 says = "false paths without -hold"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/3_place.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "clock_pin_open"
-build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def 'u_output.tmcc_valid*'"
-command = "make -o build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/base/4_cts_clock.rpt NUM_CORES=1"
+build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/4_cts.def 'u_output.tmcc_valid*'"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/4_cts.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/$variant/4_cts_clock.rpt NUM_CORES=1"
 says = "FAIL clock pins"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/base/4_cts.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/4_cts.def"]
 
 [[fault]]
 name = "xcheck_enable_unreset"
 patch = "tests/faults/irq_enable_unreset.patch"
-command = "make xcheck CHECK_THREADS=1"
+command = "make VARIANT=$variant xcheck CHECK_THREADS=1"
 says = "hrdata of a read at 0x010"

@@ -1,5 +1,11 @@
 include = "signoff/tmcc_top.common.toml"
 
+# the layout of the flow's variant, the synthesis that equivalence takes and the hand-off views
+[vars]
+variant = "base"
+synth = "build/synth"
+handoff = "build/handoff"
+
 # release 2.0 is the 100 MHz grade of the block: clk at 10.000 ns, implemented from rtl/ on
 # release 1.4's outline, pins and function
 

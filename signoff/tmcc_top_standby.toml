@@ -1,5 +1,11 @@
 include = "signoff/tmcc_top.common.toml"
 
+# the layout of the flow's variant, the synthesis that equivalence takes and the hand-off views
+[vars]
+variant = "base"
+synth = "build/synth"
+handoff = "build/handoff"
+
 # the operation run's standby: locked, one full-length slot at the bench's pace (37.8 Mbaud at
 # 10.000 ns, above the 34 Mbaud of operation), decoder and BCH idle
 [power]
