@@ -34,6 +34,42 @@ scan-check: $(SCAN_NETLIST)
 		if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/sim.log; then \
 			echo "scan-check failed (exit $$status), see $(SCAN_DIR)/sim.log"; exit 1; fi
 
+# power in scan shift on the routed netlist, chains loaded with pseudo-random data, typical corner
+SCAN_POWER_DIR := $(CHECKS_DIR)/scan_power/$(VARIANT)
+SCAN_POWER_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_POWER_DEF ?= $(RESULTS)/6_final.def
+SCAN_POWER_SPEF ?= $(RESULTS)/6_final.spef
+SCAN_POWER_VCD ?= $(SCAN_POWER_DIR)/shift.vcd
+SCAN_POWER_WINDOW ?= 1000
+SCAN_POWER_LIBS = $(filter-out TYP_LIB_FILES:,$(shell $(ORFS) print-TYP_LIB_FILES 2>/dev/null))
+# release 2.0's functional peak at the typical corner
+SCAN_POWER_PEAK_MW ?= 68.25
+SCAN_POWER_PEAK_NAME ?= release 2.0, sign-off run 41
+
+.PHONY: scan-power
+
+scan-power:
+	$(foreach file,$(SCAN_POWER_NETLIST) $(SCAN_POWER_DEF) $(SCAN_POWER_SPEF),$(if $(wildcard $(file)),,$(error $(file) is missing, run make final first)))
+	$(if $(SCAN_POWER_LIBS),,$(error the flow's configuration gives no typical libraries))
+	rm -rf $(SCAN_POWER_DIR)
+	mkdir -p $(SCAN_POWER_DIR)
+	tclsh tests/scan/chain_lengths.tcl $(SCAN_POWER_NETLIST) $(SCAN_CHAINS) $(SCAN_POWER_DIR)/lengths.args
+	$(CHECK_SIM) -nospecify --top scan_power_tb tests/scan/scan_power_tb.sv $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+		$(SCAN_POWER_NETLIST) $$(cat $(SCAN_POWER_DIR)/lengths.args) +window=$(SCAN_POWER_WINDOW) +vcd=$(abspath $(SCAN_POWER_VCD)) \
+		> $(SCAN_POWER_DIR)/sim.log 2>&1; status=$$?; \
+		grep -E '^(window|scan_in|macro |SCAN )|ERROR|FATAL|Fatal' $(SCAN_POWER_DIR)/sim.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^SCAN POWER WORKLOAD PASS' $(SCAN_POWER_DIR)/sim.log; then \
+			echo "scan-power failed (exit $$status), see $(SCAN_POWER_DIR)/sim.log"; exit 1; fi
+	@test -s $(SCAN_POWER_VCD) || { echo "scan-power failed: no activity in $(SCAN_POWER_VCD)"; exit 1; }
+	POWER_DEF=$(abspath $(SCAN_POWER_DEF)) POWER_SPEF=$(abspath $(SCAN_POWER_SPEF)) POWER_LEFS="$(SYNTH_LEFS)" \
+	POWER_LIBS="$(SCAN_POWER_LIBS)" POWER_SDC=$(abspath constraints/scan_shift.sdc) POWER_VCD=$(abspath $(SCAN_POWER_VCD)) \
+	POWER_SCOPE=scan_power_tb/dut POWER_OUT=$(abspath $(SCAN_POWER_DIR)) \
+		$(OPEN_SCRIPT) flow/scan_power.tcl > $(SCAN_POWER_DIR)/power.log 2>&1 \
+		|| { tail -5 $(SCAN_POWER_DIR)/power.log; echo "scan-power failed, see $(SCAN_POWER_DIR)/power.log"; exit 1; }
+	set -o pipefail; python3 tests/scan/scan_power_summary.py --sim $(SCAN_POWER_DIR)/sim.log \
+		--power-log $(SCAN_POWER_DIR)/power.log --power $(SCAN_POWER_DIR)/power.json --macros $(SCAN_POWER_DIR)/macros.json \
+		--database $(SCAN_POWER_DEF) --peak-mw $(SCAN_POWER_PEAK_MW) --peak-name "$(SCAN_POWER_PEAK_NAME)" | tee $(SCAN_POWER_DIR)/summary.txt
+
 # four-state reset check of the RTL
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 XCHECK_RTL ?= $(RTL_FILES)
@@ -47,10 +83,14 @@ xcheck:
 			echo "xcheck failed (exit $$status), see $(XCHECK_DIR)/sim.log"; exit 1; fi
 
 # the block's ports against the reference release's RTL in lock step, on every run of both benches:
-# release 2.0's RTL against release 1.4's, which is release 1.3's rtl/ with the patch of its commit
+# release 2.0's RTL against release 1.4's, which is release 1.3's rtl/ with the patch of its commit,
+# and the compact product's against release 2.0's (commit 9996fbd)
 PORT_DIR := $(CHECKS_DIR)/ports
-PORT_REFERENCE ?= d45af7b
-PORT_REFERENCE_PATCH ?= eco/slot_restart.patch
+PORT_REFERENCE_base := d45af7b
+PORT_REFERENCE_PATCH_base := eco/slot_restart.patch
+PORT_REFERENCE_compact := 9996fbd
+PORT_REFERENCE ?= $(PORT_REFERENCE_$(VARIANT))
+PORT_REFERENCE_PATCH ?= $(PORT_REFERENCE_PATCH_$(VARIANT))
 PORT_DESIGN_FILES ?= $(RTL_FILES)
 PORT_PERIOD_NS ?= 10
 PORT_BENCHES := tmcc_tb:tb/runs.txt tmcc_gating_tb:$(PORT_DIR)/gating_runs.txt
@@ -61,8 +101,9 @@ PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tests/gating/*
 port-compare:
 	rm -rf $(PORT_DIR)
 	mkdir -p $(PORT_DIR)/reference
+	$(if $(PORT_REFERENCE),,$(error no port comparison reference for VARIANT=$(VARIANT)))
 	git archive $(PORT_REFERENCE) rtl $(PORT_REFERENCE_PATCH) | tar -x -C $(PORT_DIR)/reference
-	patch -p1 -s -d $(PORT_DIR)/reference --no-backup-if-mismatch < $(PORT_DIR)/reference/$(PORT_REFERENCE_PATCH)
+	$(if $(PORT_REFERENCE_PATCH),patch -p1 -s -d $(PORT_DIR)/reference --no-backup-if-mismatch < $(PORT_DIR)/reference/$(PORT_REFERENCE_PATCH))
 	python3 tests/ports/prefix_modules.py reference_ $(PORT_DIR)/reference/rtl/*.sv > $(PORT_DIR)/reference.sv
 	python3 -c 'import tomllib; config = tomllib.load(open("signoff/tmcc_top.common.toml", "rb")); \
 		print("\n".join(run for bench in config["extra_bench"] if bench["top"] == "tmcc_gating_tb" for run in bench["plusargs"]))' \
