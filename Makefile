@@ -77,13 +77,14 @@ timing-classes:
 		cat $(SIGNOFF_OUT)_timing_$$check.txt; \
 	done
 
-# pictures of the routed layout, committed as doc/layout.png and doc/layout_spares.png
-picture: $(FLOW_DIR)/layout_final.png $(FLOW_DIR)/layout_spares.png
+# pictures of the routed layout, committed as doc/layout.png and doc/layout_spares.png, and for the
+# compact product as doc/layout_compact.png and doc/layout_spares_compact.png
+picture: $(FLOW_DIR)/layout_final$(VARIANT_SUFFIX).png $(FLOW_DIR)/layout_spares$(VARIANT_SUFFIX).png
 
-$(FLOW_DIR)/layout_spares.png: $(RESULTS)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/layout_spares$(VARIANT_SUFFIX).png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
 		PICTURE_SPARES=1 $(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_spares.log 2>&1 || { tail -5 $(LOGS)/picture_spares.log; exit 1; }
 
-$(FLOW_DIR)/layout_final.png: $(RESULTS)/6_final.def flow/picture.tcl
+$(FLOW_DIR)/layout_final$(VARIANT_SUFFIX).png: $(RESULTS)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_WIDTH=640 \
 		$(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1 || { tail -5 $(LOGS)/picture_final.log; exit 1; }

@@ -14,5 +14,6 @@ export MACRO_ARRANGEMENT = posterior_north
 
 # clock tree
 # the upper levels of the tree lie further from the north-east macro's clock pin on this outline:
-# within 500 um no node of the free tree arrived early enough
-export SRAM_CLOCK_REACH = 700
+# within 500 um no node of the free tree arrived early enough, and within 700 um the best put P2's
+# pin only 0.01 ns ahead on estimated wires (+0.21 ns once extracted, +0.025 ns of setup)
+export SRAM_CLOCK_REACH = 1000

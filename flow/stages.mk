@@ -80,7 +80,7 @@ $(RESULTS)/2_floorplan.def: $(FLOW_DIR)/floorplan.sha256
 	$(call check_constraints,$(RESULTS)/2_floorplan.def,2_floorplan)
 
 # placement: global placement, read registers at the macros, scan chains, repair and legalisation
-place: $(RESULTS)/3_place.def $(FLOW_DIR)/layout_placed.png
+place: $(RESULTS)/3_place.def $(FLOW_DIR)/layout_placed$(VARIANT_SUFFIX).png
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/floorplan.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/floorplan.sha256 flow/config.mk flow/global_place_post.tcl flow/read_registers.tcl \
@@ -94,7 +94,7 @@ $(RESULTS)/3_place.def: $(FLOW_DIR)/place.sha256 $(RESULTS)/2_floorplan.def
 	grep -A2 -i "worst slack\|^tns" $(REPORTS)/3_place_timing.rpt | head -8
 
 # picture of the placed layout
-$(FLOW_DIR)/layout_placed.png: $(RESULTS)/3_place.def flow/picture.tcl
+$(FLOW_DIR)/layout_placed$(VARIANT_SUFFIX).png: $(RESULTS)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(SYNTH_LEFS)" \
 		$(OPEN_SCRIPT) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 
