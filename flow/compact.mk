@@ -2,7 +2,7 @@
 include $(dir $(DESIGN_CONFIG))config.mk
 
 # floorplan
-# 5,208 sites by 655 rows, with release 2.0's margins to the die edge
+# a core of 5,166 sites by 655 rows, with release 2.0's margins to the die edge
 export DIE_AREA = 0 0 2499.84 2497.32
 export CORE_AREA = 10.08 11.34 2489.76 2487.24
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))compact/floorplan_post.tcl
@@ -17,3 +17,14 @@ export MACRO_ARRANGEMENT = posterior_north
 # within 500 um no node of the free tree arrived early enough, and within 700 um the best put P2's
 # pin only 0.01 ns ahead on estimated wires (+0.21 ns once extracted, +0.025 ns of setup)
 export SRAM_CLOCK_REACH = 1000
+# the 2048-word macros' reads need more than release 2.0's 0.40 ns once the tree is this deep: at
+# 0.40 ns P1 and C0 came 0.31 to 0.32 ns ahead once extracted, +0.03 ns of setup at sign-off
+export SRAM_CLOCK_AHEAD = 0.44
+# the symbol buffer's macro gives its read data 6.79 ns after its clock at the slow corner, which
+# leaves 2.4 ns without a schedule, and scheduled it was the earliest clock pin of the tree
+export SRAM_CLOCK_KEEP = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# buffers of the tree that drive one buffer alone come out, up to three on every way from the pin
+# (flow/compact/clock_levels.tcl)
+export CLOCK_TREE_STEP = $(dir $(DESIGN_CONFIG))compact/clock_levels.tcl
+export CLOCK_LEVELS_REMOVE = 3

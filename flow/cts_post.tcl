@@ -1,3 +1,8 @@
+# a product's own step on the built tree, ahead of the SRAM clock schedule
+if {[info exists ::env(CLOCK_TREE_STEP)] && $::env(CLOCK_TREE_STEP) ne ""} {
+    source $::env(CLOCK_TREE_STEP)
+}
+
 # the SRAM clock pins move up the built tree, ahead of their read registers
 source [file join [file dirname $::env(POST_CTS_TCL)] sram_clock.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] async_inputs.tcl]

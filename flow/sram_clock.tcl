@@ -63,6 +63,11 @@ proc sram_clock_schedule {ahead reach buffer} {
     if {[llength $macros] != 8} {
         utl::error FLW 962 "[llength $macros] SRAM macros found, not 8"
     }
+    # macros of the masters in SRAM_CLOCK_KEEP keep their clock on their leaf
+    if {[info exists ::env(SRAM_CLOCK_KEEP)] && $::env(SRAM_CLOCK_KEEP) ne ""} {
+        set macros [lmap inst $macros { expr {[[$inst getMaster] getName] in $::env(SRAM_CLOCK_KEEP) ? [continue] : $inst} }]
+        utl::info FLW 969 "[llength $macros] SRAM macros scheduled, those of $::env(SRAM_CLOCK_KEEP) kept on their leaves"
+    }
 
     # nodes of the free clk tree that pass the rising edge as rising: name, net, arrival, place
     set nodes {}
