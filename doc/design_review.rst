@@ -550,3 +550,80 @@ construction the register nearest the mean. At 10 ns the peak window scales to 7
 83.8 mW, the BCH window to 13.63 mW against 30.8 mW and the static drop to about 0.32% against the
 block's 1%, and the idle macros' clock pins draw no internal power in the SRAM views while
 ``A_MEN``, ``A_WEN`` and ``A_REN`` are low.
+
+Release 3.0, the compact product
+--------------------------------
+
+The floorplan plan of the compact product (doc/specification.rst, Release 3.0, the compact product)
+was read against the requirements and the specification by working these cases on the candidate
+layout of the chosen arrangement (its placed, tree and final DEF with the final SPEF, the symbol
+buffer already under C0): the symbol input at 4.4 ns from the west edge with the port latency goal;
+a stall raised in a layer's last cycle reaching the SRAM enables across the new macro field; an
+SRAM read at the slow corner with the schedule that the placement allowed, and hold at the fast
+corner on the same macros' address, data and enable pins; routing demand in the channels at the
+macros' pin sides; the grid and the static drop at the peak; the scan chains in the new placement;
+and the spare clusters' reach. The rows E1 to E4 are its findings.
+
+.. list-table:: Findings on the compact product
+   :header-rows: 1
+   :widths: 5 9 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The SRAM read of P2 misses the setup goal. The schedule left P2's clock pin 0.207 ns ahead of
+       its eight read registers, against an aim of 0.40 ns and the 0.33 to 0.43 ns of release 2.0,
+       which gave +0.024 ns of setup against at least +0.10 ns. The node that flow/sram_clock.tcl took
+       was a leaf 186 um from the pin that also drove P2's read registers, since within the compact's
+       reach of 700 um no node of the free tree arrived early enough. C0, P0 and C3 also ended under
+       +0.08 ns.
+     - The reach is 1,000 um, the 2048-word macros aim 0.44 ns ahead, and the symbol buffer's
+       macro, whose read path keeps 2.4 ns without a schedule, stays on its leaf (flow/compact.mk).
+       The macros then come 0.35 to 0.42 ns ahead and setup reaches +0.068 ns. Aiming further ahead,
+       or building the read registers later, broke the 0.6 ns skew limit, so the setup goal stays
+       open (signoff/pending, runs/compact.rst).
+     - The sign-off run's setup goal (signoff/tmcc_top_compact.toml), the SRAM read class of ``make
+       VARIANT=compact timing-classes`` and the schedule table of the clock report.
+   * - E2
+     - high
+     - ``make port-latency`` fails at the fast corner: the clk tree's mean was 1.809 ns (slow) and
+       0.801 ns (fast) against the front end's edge of 0.691 ns within 0.010 ns, while the symbol
+       registers met the edge (1.592 and 0.694 ns). The final stage's balance can only add delay.
+     - The first three buffers that drive a single buffer are taken off every way from the clk pin
+       after the tree is built (flow/compact/clock_levels.tcl); the tree's mean then lies under the
+       edge and the balance's root delay takes it there (runs/compact.rst, run 45).
+     - ``make VARIANT=compact port-latency`` in the whole sign-off run, and the balance's lines in the
+       final stage's log.
+   * - E3
+     - low
+     - The specification sent the chip to the supply pins of release 2.0 (150 VDD and 152 VSS shapes
+       up to x 2,858.68 um), where the compact grid has 130 VDD and 132 VSS shapes up to x 2,480.68 um,
+       inside a die of 2,499.84 um.
+     - doc/integration.rst gives the compact's supply pins from its own LEF.
+     - ``make VARIANT=compact lef-compare`` (power ports on TopMetal1 at the north and south edges)
+       and the hand-off check.
+   * - E4
+     - low
+     - flow/compact.mk gave the core as 5,208 sites, the die's width over the site; the core has
+       5,166.
+     - The comment is corrected.
+     - The outline line of ``make VARIANT=compact floorplan-check``.
+
+The same reading found no fault in these cases. The symbol input has +4.083 ns of setup at the slow
+corner and +0.181 ns of hold at the fast corner, about +0.11 ns counted from the front end's edge on
+the candidate, whose tree was later than the edge. The stall, driven by ``u_ldpc.u_hazard.stall``,
+reaches the enables of the seven decoder macros 556 to 1,645 um away, the latest at 4.280 ns through
+11 buffered stages, +4.757 ns before the schedule takes at most about 0.45 ns of it. Hold into every
+macro's address, data, mask and enable pins is +0.230 ns or more at the fast corner. Every channel
+offers more tracks than the pins that escape through it: 272 pins of P0 over C0 against 337 tracks
+on each of Metal3 and Metal5 in the 141.6 um channel, 282 pins of C2 under C3 against 2 x 244
+tracks in the 102.8 um channel, and 105 nets between the band and the middle through the 40 um gap
+and the 85.8 um corridor beside the symbol buffer (83 and 178 tracks on each vertical layer). The
+grid's 65 VDD straps of 2,497 um measure 23.8 ohm each, about 0.27% at the middle of a strap at
+70 mA, or about 0.35% scaled from release 2.0's measured drop. The longest scan hop is 1,559 um
+(chain 5 to ``scan_out[5]``), with +0.126 ns of hold in shift. The farthest flop lies 145.95 um
+from a spare cluster of its clock, within the 150 um of release 1.3's rules.
