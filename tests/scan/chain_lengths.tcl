@@ -29,6 +29,18 @@ set instances 0
 
 foreach statement [split $body ";"] {
     set statement [string trim $statement]
+
+    # scan outputs, which a cell may drive without an assignment
+    if {[regexp {^output\s+(?:\[(\d+):(\d+)\]\s+)?(scan_out)$} $statement -> high low port]} {
+        if {$high eq ""} {
+            dict lappend loads $port [list port $port]
+        } else {
+            for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+                dict lappend loads "$port\[$bit\]" [list port "$port\[$bit\]"]
+            }
+        }
+        continue
+    }
     if {$statement eq "" || [regexp {^(module|input|output|wire)\s} $statement]} continue
 
     # port assignments
