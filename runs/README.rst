@@ -460,3 +460,39 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 938,279
      - release.rst
+   * - 43 release 3.0, floorplan study
+     - global route of both arrangements on the compact outline (2,499.84 x 2,497.32 um) with the symbol buffer in the south-west corner and under C0: posterior north chosen
+     - -0.30 placed, +0.020 global route (posterior north, symbol buffer under C0)
+     - -51.1 placed
+     - \-
+     - 1 track on 1 edge (check north: 7 on 7)
+     - \-
+     - 901,528 placed
+     - compact.rst
+   * - 44 release 3.0, first route
+     - final from the posterior-north floorplan at 0ba45a3 with an SRAM clock reach of 700 um: signed-off slack only (slack, electrical, clocks, corners, parasitics)
+     - +0.025 (P2's read, 0.207 ns of schedule)
+     - 0
+     - +0.115 (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - compact.rst
+   * - 45 release 3.0, tree trials
+     - tree stage and final of eight trials on the clock tree's depth (builder options, clock entry, single-load buffers taken off): the tree's mean at the fast corner from 0.801 to 0.686 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - compact.rst
+   * - 46 release 3.0, layout
+     - final at b10ba1a (three single-load buffers off every way, SRAM aim 0.44 ns, symbol buffer's macro unscheduled): clock report, hand-off views and check, LEF comparison, port latency and slack (6_final.def sha256 96d6486516b01688)
+     - +0.068
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - compact.rst

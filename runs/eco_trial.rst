@@ -108,3 +108,19 @@ that it runs (``SIGNOFF PARTIAL``, 18 passed, the last being lvs after 1,846 s).
 placement, the base layers, the pins, their order, the outline and the layers above Metal5. Setup is
 +0.138 ns and hold +0.117 ns at the fast corner, as in the base. ``make mask-list`` lists the nine
 masks that the trial changed, Metal1 to Metal5 and Via1 to Via4, and none other (``MASKS PASS``).
+
+Release 3.0
+-----------
+
+``make VARIANT=compact eco-trial`` ran the same change on the compact product's final database
+(6_final.def sha256 96d6486516b01688..., commit b10ba1a's flow), with the two inverters of
+``spare_c73``, the fabric clock's cluster nearest the hold register (about 90 um away), as the
+variant ``compact_eco_trial``::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c73_inv_0 and spare_c73_inv_1, 2 nets routed again, 164629 instances in place
+
+``make VARIANT=compact eco-trial-signoff`` then passed all 18 checks of the trial (frozen, equiv,
+structure, placement, macros, grid, routing, antenna, parasitics, corners, slack, clocks, electrical,
+sdc, constrained, exceptions, drc, lvs), with 0 cells added, removed, resized or moved against the
+compact's final DEF and no change above Metal5. ``make VARIANT=compact mask-list`` found 9 masks
+changed, Metal1 to Metal5 and Via1 to Via4, and no other.
