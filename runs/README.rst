@@ -496,3 +496,21 @@ that changed the design or the flow.
      - 0 (router)
      - \-
      - compact.rst
+   * - 47 release 3.0, whole sign-off
+     - the layout of run 46 rebuilt, hand-off views, LEF comparison and own checks, whole sign-off with --record from baafe0e: SIGNOFF OPEN on the setup goal alone (+0.068 against +0.10 ns, signoff/pending), power and port latency goals met
+     - +0.068
+     - 0
+     - +0.105 (fast)
+     - \-
+     - 0 (router), 0 (deck), LVS clean
+     - 944,460
+     - compact.rst
+   * - 48 release 2.0 rebuilt
+     - ``make final`` of the base configuration from clean checkouts of b10ba1a and 9ee16a4: release 2.0's 6_final.def, sha256 5cdb4cfedafc1a4c, both times
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - compact.rst

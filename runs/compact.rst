@@ -97,3 +97,93 @@ edge, but the symbol buffer's clock pin, scheduled 0.366 ns ahead of its read re
 tree's earliest sink and the skew 0.610 ns. The symbol buffer's macro gives its data 6.79 ns after
 its clock, so its read path keeps 2.4 ns without a schedule, and its clock stays on its leaf
 (SRAM_CLOCK_KEEP).
+
+Run 46: the layout of release 3.0
+---------------------------------
+
+Commit b10ba1a takes the first three single-load buffers off every way from the pin, aims the
+2048-word macros 0.44 ns ahead and keeps the symbol buffer's macro on its leaf. Trials with an aim
+of 0.48 ns, and with read registers built 0.13 ns late, broke the skew limit at the route stage
+(0.620 and 0.653 ns), and one with the read registers of the four least-ahead macros built later
+still came out as another tree, with its fast mean at 0.781 ns. The chosen layout (6_final.def
+sha256 96d6486516b01688...) gave these figures on extracted wires:
+
+.. table:: Clock of release 3.0 (flow/clock_report.tcl, final stage)
+
+   ====================  =====================  =====================
+   figure                slow_1p08V_125C        fast_1p32V_m40C
+   ====================  =====================  =====================
+   flop insertion        1.298 to 1.770 ns      0.613 to 0.829 ns
+   SRAM clock pins       1.205 to 1.392 ns      0.571 to 0.663 ns
+   skew                  0.564 ns               0.257 ns
+   tree mean             1.536 ns               0.686 ns
+   symbol registers      1.587 ns               0.691 ns
+   ====================  =====================  =====================
+
+.. table:: Schedule of release 3.0, slow corner (clock pin against the mean of its read registers)
+
+   ======================================  ========  ==================  ========
+   macro                                   pin (ns)  registers (ns)      ahead
+   ======================================  ========  ==================  ========
+   ``u_ldpc.u_check0.u_macro``             1.206     1.560 to 1.566      +0.358
+   ``u_ldpc.u_check1.u_macro``             1.294     1.658 to 1.687      +0.375
+   ``u_ldpc.u_check2.u_macro``             1.284     1.700 to 1.717      +0.423
+   ``u_ldpc.u_check3.u_macro``             1.255     1.638 to 1.659      +0.393
+   ``u_ldpc.u_post0.u_macro``              1.267     1.607 to 1.650      +0.361
+   ``u_ldpc.u_post1.u_macro``              1.393     1.741 to 1.747      +0.352
+   ``u_ldpc.u_post2.u_macro``              1.300     1.710 to 1.711      +0.410
+   ``u_symbol_buffer.u_fifo_mem.u_macro``  1.254     1.513 to 1.524      +0.264, on its leaf
+   ======================================  ========  ==================  ========
+
+The scan chain trace stopped on this layout at the last flop of chain 2, whose ``scan_out[2]`` a
+hold buffer drives without an assignment in the netlist; tests/scan/chain_lengths.tcl now takes a
+cell's output on a scan output port as the chain's end, and ``make VARIANT=compact scan-check``
+shifted all nine chains (SCAN PASS, 2,838 shift cycles).
+
+Run 47: whole sign-off of release 3.0
+-------------------------------------
+
+``make VARIANT=compact signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=8`` from a clean
+checkout of commit baafe0e, 86 minutes. The flow rebuilt the same 6_final.def (sha256
+96d6486516b01688...), whose GDS ``strmcmp`` found equal to the one of runs/extra_rules.rst. Every
+project check before the sign-off passed: floorplan check, hand-off views and their read-back
+(HANDOFF PASS), LEF comparison with the pin plan and release 2.0's pins, scan shift, four-state
+reset check and the port comparison with release 2.0's RTL. The sign-off command ended::
+
+    SIGNOFF OPEN tmcc_top_compact (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, record
+
+The open goal is ``setup_slack_ns``, +0.068 ns against +0.10 ns, which signoff/pending lists.
+Every other check passed, among them the 14 planted faults, and ``make power-windows`` and ``make
+port-latency`` passed after it (standby 7.60 mW, BCH 11.83 mW, symbol registers 1.587 and 0.691 ns,
+tree mean 0.686 ns at the fast corner). The worst path of each class, from ``make VARIANT=compact
+timing-classes`` on the run's parasitics:
+
+.. table:: Worst setup (slow corner) and hold (fast corner) by class, run 47
+
+   ============================================  ==========  =========
+   class                                         setup (ns)  hold (ns)
+   ============================================  ==========  =========
+   SRAM read data into the read registers        +0.068      +2.126
+   derotator                                     +0.133      +0.130
+   crossings between clk and hclk                +0.224      \-
+   correlator                                    +0.241      +0.140
+   input ports                                   +1.235      +0.118
+   BCH decoder                                   +1.632      +0.132
+   decoder control into the lanes                +2.139      +0.131
+   decoder control                               +2.657      +0.105
+   SRAM write data and mask, address, enables    +2.777      +0.201
+   ============================================  ==========  =========
+
+83 of the 453 read registers have under +0.10 ns of setup, those of P1, C0 and P0. The setup goal is
+the margin kept for metal-only changes; the requirement's own bar, setup met at the slow corner, is
+met. Raising it needs more schedule on those three macros, which the 0.6 ns skew limit bounds on
+this tree (run 46).
+
+Run 48: release 2.0 rebuilt from the head
+-----------------------------------------
+
+``make final NUM_CORES=4`` with the base configuration from clean checkouts of commits b10ba1a and
+9ee16a4, which hold every shared script change of the compact product (the tree stage's hook, the
+SRAM clock schedule's list of kept macros), rebuilt release 2.0's 6_final.def with its sha256
+5cdb4cfedafc1a4cabd21ecbca1a30ac751e1ca0d54af519a03e4bf63bea74d7 both times, in 12 and 13
+minutes. Release 2.0 stays buildable from 9996fbd.

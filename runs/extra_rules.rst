@@ -192,3 +192,23 @@ sign-off runs 40 and 41 rebuilt to the same DEF.
 The whole set, latch-up rules included, found no marker on release 2.0's GDS, as on the GDS of
 releases 1.1 to 1.4. ``strmcmp`` found this GDS equal to the GDS of the release run 42. Sign-off's
 drc check, with the kit's main rule tables, passed in runs 40 to 42.
+
+Release 3.0
+-----------
+
+Release 3.0 is the compact product's layout (runs/compact.rst). The same whole set, latch-up rules
+on, deep mode and two threads, was started on its GDS at 18:00, three minutes after the layout was
+built at commit b10ba1a (6_final.def sha256 96d6486516b01688..., GDS sha256 31858376f64f8dcf...).
+The whole sign-off run 47 rebuilt the same DEF from a clean checkout.
+
+.. table:: Runs of the extra rule set with latch-up rules, release 3.0
+
+   ======================  =======  =========================================================================
+   GDS                     started  state
+   ======================  =======  =========================================================================
+   release 3.0             18:00    running at 20:16 (2 h 16 min), past the pin and forbidden tables; no
+                                    result of the extra rules when this record was written
+   ======================  =======  =========================================================================
+
+Release 2.0's run on a layout of the same size took 2 h 21 min. The result for release 3.0 is open
+until a run of the whole set ends on this GDS; a run that the end of a session stops is lost with it.
