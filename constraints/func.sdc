@@ -79,8 +79,8 @@ set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 set_max_delay 10.000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # the same bound from the fabric side
 set_max_delay 10.000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# hresetn reaches the core side only at the two-flop synchroniser of the fabric reset, and it is
-# asynchronous to clk. Its budget above counts 9.0 ns from the fabric clock's arrival at the
+# hresetn reaches the core side only at the two-flop synchroniser of the fabric reset, since the
+# holding set that the core loads has no reset, and it is asynchronous to clk. Its budget above counts 9.0 ns from the fabric clock's arrival at the
 # reference register (about 0.8 ns), so one core cycle would leave no time for its wire and the
 # first stage's setup. Its own bound of 11.0 ns leaves them about 1.2 ns.
 set_max_delay 11.000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

@@ -73,8 +73,11 @@ module config_crossing (
   logic [7:0]  hold_llr_scale;
   logic [4:0]  hold_max_iterations;
   logic [13:0] hold_ews_position;
+  logic [162:0] hold_set;
 
   logic        commit;
+  logic        reset_due;
+  logic        reset_copy;
   logic        hold_clk;
   logic        load_request;
   logic        load_acknowledge;
@@ -199,47 +202,42 @@ module config_crossing (
   assign outstanding = fabric_up && (load_request != load_acknowledge);
   assign commit_busy = commit_waiting || load_wanted || outstanding;
   assign commit = write && address == COMMIT && lanes[0] && write_data[0] && !commit_busy;
-  assign issue = core_up && fabric_up && !outstanding && (load_wanted || commit_waiting);
+  // after a fabric reset the holding set takes the reset values once fabric_up reports that the
+  // core end has seen the reset, and the automatic load is issued in a later cycle
+  assign reset_copy = reset_due && fabric_up && !outstanding;
+  assign issue = core_up && fabric_up && !outstanding && !reset_due && (load_wanted || commit_waiting);
 
   clock_gate u_hold_gate (
     .clk         (hclk),
-    .enable      (commit),
+    .enable      (commit || reset_copy),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
-  // a fabric reset clears the holding set at once but reaches the core two clk cycles
-  // later, and a load in between may take a mixed set that the automatic load replaces
-  always_ff @(posedge hold_clk or negedge hresetn) begin
-    if (!hresetn) begin
-      hold_sync_word <= SYNC_WORD_RESET;
-      hold_slot_length <= SLOT_LENGTH_RESET;
-      hold_slot_count <= SLOT_COUNT_RESET;
-      hold_pilot_field <= PILOT_FIELD_RESET;
-      hold_tmcc_field <= TMCC_FIELD_RESET;
-      hold_threshold <= THRESHOLD_RESET;
-      hold_llr_scale <= LLR_SCALE_RESET;
-      hold_max_iterations <= MAX_ITERATIONS_RESET;
-      hold_ews_position <= EWS_POSITION_RESET;
-    end else begin
-      hold_sync_word <= sync_word;
-      hold_slot_length <= slot_length;
-      hold_slot_count <= slot_count;
-      hold_pilot_field <= pilot_field;
-      hold_tmcc_field <= tmcc_field;
-      hold_threshold <= threshold;
-      hold_llr_scale <= llr_scale;
-      hold_max_iterations <= max_iterations;
-      hold_ews_position <= ews_position;
-    end
+  // the holding set has no reset: the fabric reset reaches the core end two clk cycles late,
+  // and a load in between takes the set unchanged
+  always_ff @(posedge hold_clk) begin
+    hold_sync_word <= reset_due ? SYNC_WORD_RESET : sync_word;
+    hold_slot_length <= reset_due ? SLOT_LENGTH_RESET : slot_length;
+    hold_slot_count <= reset_due ? SLOT_COUNT_RESET : slot_count;
+    hold_pilot_field <= reset_due ? PILOT_FIELD_RESET : pilot_field;
+    hold_tmcc_field <= reset_due ? TMCC_FIELD_RESET : tmcc_field;
+    hold_threshold <= reset_due ? THRESHOLD_RESET : threshold;
+    hold_llr_scale <= reset_due ? LLR_SCALE_RESET : llr_scale;
+    hold_max_iterations <= reset_due ? MAX_ITERATIONS_RESET : max_iterations;
+    hold_ews_position <= reset_due ? EWS_POSITION_RESET : ews_position;
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
+      reset_due <= 1'b1;
       load_request <= 1'b0;
       load_wanted <= 1'b1;
       commit_waiting <= 1'b0;
     end else begin
+      if (reset_copy) begin
+        reset_due <= 1'b0;
+      end
       if (issue) begin
         load_request <= !load_request;
       end
@@ -282,6 +280,12 @@ module config_crossing (
       load_done <= load;
     end
   end
+
+  // the core takes the holding set only while it is unchanged since the last clk edge
+  assign hold_set = {hold_sync_word, hold_slot_length, hold_slot_count, hold_pilot_field, hold_tmcc_field,
+                     hold_threshold, hold_llr_scale, hold_max_iterations, hold_ews_position};
+
+  a_hold_stable: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> hold_set == $past(hold_set));
 
   // shadows
   clock_gate u_shadow_gate (

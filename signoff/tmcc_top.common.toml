@@ -80,12 +80,17 @@ reason = "toggles and levels of the load and status handshakes and of the reset 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.u_config.hold_*"]
-reason = "the holding set stays unchanged while a load request is outstanding, and the shadows load behind a clock gate enabled from the synchronised request"
+reason = "the holding set has no reset and changes only while no load request is outstanding, at a commit or, after a fabric reset, once fabric_up shows that the core end has seen the reset; the shadows load behind a clock gate enabled from the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.u_status.snapshot_*", "u_regfile.u_status.result*"]
-reason = "the snapshot and the last codeword's results are held while the status request is outstanding, and the fabric copies them behind clock gates enabled from the synchronised request"
+from = ["u_regfile.u_status.snapshot_*"]
+reason = "the snapshot is held while the status request is outstanding, and the fabric copies it behind clock gates enabled from the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.u_status.result*"]
+reason = "not held by the handshake: the results are loaded at every codeword_done, at least 69,564 clk cycles apart, and the fabric copies them behind a clock gate enabled from the synchronised request when it takes the snapshot that carries codeword_done, within a few hclk cycles of its launch, which holds because hclk must run while the core is out of reset"
 
 [[crossing]]
 scheme = "reset"
