@@ -105,9 +105,12 @@ Sign-off builds the bench without assertions, so they are evaluated in the simul
      - Bench run bch_core_reset (words before the reset whole), and the reset timed as a clk path.
    * - S6
      - high
-     - The core could copy a half-written or changing configuration.
+     - The core could copy a half-written or changing configuration, also where a fabric reset cleared the holding set in the cycle of a load.
      - A commit copies all settings into a holding set that stays stable until the core acknowledges.
-     - Bench runs config (commit while busy ignored) and noisy.
+       The holding set has no reset. After a fabric reset it takes the reset values only once the core
+       end has seen the reset, so a load in the two clk cycles before that takes the committed set whole.
+     - Bench runs config (commit while busy ignored) and noisy, the assertion ``a_hold_stable``, and the
+       gating bench's run fabric_reset_load, whose fabric reset falls in the cycle of a commit's load.
 
 Clock gating for standby
 ------------------------

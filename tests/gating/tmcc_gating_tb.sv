@@ -65,6 +65,10 @@ module tmcc_gating_tb;
   // cycles from the edge that samples the symbol which fills the buffer to the high-water mark to
   // the edge at which the readout cut rises, measured on this RTL with the readout held
   localparam int CUT_CYCLES = 17;
+  // cycles from the edge that samples a frame's boundary symbol to the edge at which the core loads
+  // a waiting commit, measured on this RTL
+  localparam int LOAD_CYCLES = 10;
+  localparam logic [31:0] COMMIT_THRESHOLD = 32'h17FF;
   localparam int LEAD_ZEROS = 64;
 
   localparam realtime HCLK_START = 7.3;
@@ -1049,6 +1053,16 @@ module tmcc_gating_tb;
     drive_point();
     #4.3;
     hresetn = 1'b0;
+    fabric_reset_release(status);
+    if (status !== (32'h6 | (hypothesis << 4)))
+      fail($sformatf("STATUS %h after the fabric reset, expected %h (locked, commit busy, hypothesis %0d)", status,
+                     32'h6 | (hypothesis << 4), hypothesis));
+    write_register(REG_IRQ_ENABLE, 32'hFF);
+    expect_events(8'h00, "after the fabric reset");
+  endtask
+
+  // hresetn released on hclk with the bus held, then the registers and the first status snapshot
+  task automatic fabric_reset_release(output logic [31:0] status);
     wait_hclk(3);
     drive_point();
     hresetn = 1'b1;
@@ -1075,11 +1089,6 @@ module tmcc_gating_tb;
       if (!status[CORE_IN_RESET])
         break;
     end
-    if (status !== (32'h6 | (hypothesis << 4)))
-      fail($sformatf("STATUS %h after the fabric reset, expected %h (locked, commit busy, hypothesis %0d)", status,
-                     32'h6 | (hypothesis << 4), hypothesis));
-    write_register(REG_IRQ_ENABLE, 32'hFF);
-    expect_events(8'h00, "after the fabric reset");
   endtask
 
   // bch: codeword 1 decodes while frame 2 arrives at the full rate, which overflows the buffer, and a
@@ -1454,6 +1463,115 @@ module tmcc_gating_tb;
     expect_event_totals('{1, 1, 0, 1, 0, 0, 0, 1});
   endtask
 
+  // symbol after which the case commits its second block, or -1 where that block does not hold the
+  // register reset values
+  function automatic int reset_commit_index();
+    int item;
+    item = 2 * config_pairs + 2;
+    if (config_memory[item] !== 32'h0000_0FFE || config_memory[item + 2] === 32'h0000_0FFF)
+      return -1;
+    for (int i = item + 2; i < 62 && config_memory[i] !== 32'h0000_0FFF; i += 2)
+      if (config_memory[i][11:0] != REG_COMMIT && config_memory[i + 1] !== reset_value(config_memory[i][11:0]))
+        return -1;
+    return int'(config_memory[item + 1]);
+  endfunction
+
+  // operation: in mid-frame the host commits the register reset values with THRESHOLD one below its
+  // own, and hresetn falls half a cycle before the edge at which the core loads them at the dense
+  // frame's boundary. The core must load a holding set that is not changing. Either set gives the
+  // full-length slots that follow, so the receiver stays locked and the codeword in progress decodes
+  // whichever set the core takes, and the ports match an RTL that takes the other. The reset values
+  // then wait for the next boundary, which is a full-length frame later and beyond the stream.
+  task automatic run_fabric_reset_load();
+    int boundary;
+    int commit_index;
+    int load_edge;
+    int next_boundary;
+    realtime fall_time;
+    logic [31:0] status;
+    watchdog_cycles = 170000;
+    load_case("operation");
+    boundary = frame_start_index(1) - 1;
+    next_boundary = boundary + int'(reset_value(REG_SLOT_COUNT) * reset_value(REG_SLOT_LENGTH));
+    commit_index = reset_commit_index();
+    if (commit_index <= frame_start_index(0) || commit_index >= boundary - 400)
+      fail("operation: no commit of the reset values in the dense frame");
+    if (case_codewords != 1 || case_result[0][12] != 1 || case_result[0][6] != 1)
+      fail("operation: expected one correct codeword with emergency bit 1");
+    expect_codeword(case_result[0], case_bch_cycles[0], 1'b1, 1);
+    expect_packet(0);
+    start_up();
+    check_hypothesis = 1;
+    host_on = 1;
+    start_feed(0, stream_length);
+
+    // reset values and the changed THRESHOLD, committed while locked
+    waiting_for = "the commit point";
+    wait_fed(commit_index);
+    host_pause();
+    if (!locked_expected)
+      fail("no lock before the commit");
+    for (logic [11:0] address = REG_SYNC_WORD; address <= REG_EWS_POSITION; address += 12'h4)
+      write_register(address, (address == REG_THRESHOLD) ? COMMIT_THRESHOLD : reset_value(address));
+    bus_get();
+    queue_write(REG_COMMIT, 32'h1);
+    queue_read(REG_STATUS);
+    bus_go(0);
+    bus_put();
+    if (!transfer_read[1][COMMIT_BUSY])
+      fail($sformatf("STATUS %h right after a commit, expected COMMIT_BUSY", transfer_read[1]));
+    expect_register(REG_THRESHOLD, COMMIT_THRESHOLD, "THRESHOLD before the commit loads");
+    boundary_time = -1.0;
+    busy_until_index = boundary;
+    host_on = 1;
+
+    // hresetn half a cycle ahead of the load edge, with the bus held
+    waiting_for = "the frame boundary";
+    wait_fed(boundary - 200);
+    host_pause();
+    if (busy_until_index < 0)
+      fail("the commit loaded before the frame boundary");
+    bus_get();
+    wait_fed(boundary);
+    load_edge = sample_edge(boundary) + LOAD_CYCLES;
+    if (clk_count >= load_edge - 1)
+      fail("too late for the load edge");
+    while (clk_count < load_edge - 1)
+      @(negedge clk);
+    #(0.05 * period_ns);
+    hresetn = 1'b0;
+    fall_time = $realtime;
+    @(posedge clk);
+    $display("%t: hresetn fell %.3f ns before the load edge, %0d cycles after the boundary symbol's edge",
+             $realtime, $realtime - fall_time, LOAD_CYCLES);
+    fabric_reset_release(status);
+    if ((status & 32'h0004_00FF) !== (32'h0004_0006 | (case_hypothesis << 4)))
+      fail($sformatf("STATUS %h after the fabric reset, expected locked, commit busy, decoding and hypothesis %0d",
+                     status, case_hypothesis));
+    write_register(REG_IRQ_ENABLE, 32'hFF);
+    expect_events(8'h00, "after the fabric reset");
+    boundary_time = -1.0;
+    busy_until_index = next_boundary;
+    host_on = 1;
+
+    waiting_for = "codeword 1 and its packet";
+    while (codewords_seen < 1 || packets_taken < 1)
+      @(posedge hclk);
+    check_ews_rise(codeword_end_index(0), DECODER_START_CYCLES, "decode across the fabric reset");
+    check_first_word("packet after the fabric reset");
+    close_run(1);
+    $display("symbol %0d sent, next frame boundary at symbol %0d", feed_index, next_boundary);
+    read_register(REG_STATUS, status);
+    if (!status[LOCKED] || !status[EWS_FLAG] || !status[COMMIT_BUSY] || status[DECODING])
+      fail($sformatf("STATUS %h at the end, expected locked, EWS_FLAG, COMMIT_BUSY and not decoding", status));
+    if (busy_until_index < 0)
+      fail("the reset values loaded before the next frame boundary");
+    for (logic [11:0] address = REG_SYNC_WORD; address <= REG_EWS_POSITION; address += 12'h4)
+      expect_register(address, reset_value(address), "register after the fabric reset");
+    expect_register(REG_CODEWORD_COUNT, 32'd1, "CODEWORD_COUNT");
+    expect_event_totals('{1, 1, 0, 1, 0, 0, 0, 0});
+  endtask
+
   // run selection
   string test_name;
 
@@ -1475,11 +1593,12 @@ module tmcc_gating_tb;
       host_loop();
     join_none
     case (test_name)
-      "lost_frame_start": run_lost_frame_start();
-      "core_reset":       run_core_reset();
-      "early_crossing":   run_early_crossing();
-      "cut_reset":        run_cut_reset();
-      default:            fail({"unknown test ", test_name});
+      "lost_frame_start":  run_lost_frame_start();
+      "core_reset":        run_core_reset();
+      "early_crossing":    run_early_crossing();
+      "cut_reset":         run_cut_reset();
+      "fabric_reset_load": run_fabric_reset_load();
+      default:             fail({"unknown test ", test_name});
     endcase
     finish_run(1);
   end
