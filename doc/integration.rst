@@ -408,7 +408,10 @@ hold margin at the fast corner and adds as much to its setup, and 0.006 ns at th
 Release 1.4 had 1.590 ns and 0.696 ns. The stream and AHB ports are timed from the ``clk`` mean and
 the ``hclk`` mean (0.707 ns at the slow corner and 0.307 ns at the fast corner).
 
-The two functional clocks are asynchronous, with no relation of phase or frequency. Every crossing
+The two functional clocks are asynchronous, with no relation of phase or frequency. ``hclk`` must run
+while the core is out of reset, because a commit waits for ``hclk`` edges to reach the core, and the
+results of a codeword wait on the core side only until the next codeword ends, so with ``hclk``
+stopped the registers can pair the results of one codeword with the count of another. Every crossing
 between them is inside the block: toggles and levels into two-flop synchronisers for the
 configuration load, the status snapshot, the stream-abort event and the reset crossing, with the
 words that they carry held stable (doc/specification.rst, Configuration and status). The block's constraints bound each crossing by
@@ -440,7 +443,8 @@ drivers and loads are those of signoff/tmcc_top.limits.toml and constraints/.
    ``hreadyout``, ``hresp``, ``hrdata``, ``irq``                        hclk   func                     0 / 9.0                         20 fF
    ``scan_in[7:0]``, ``scan_out[7:0]``                                  clk    func        0 / 5.5      0 / 5.5       ``sg13g2_buf_4``  20 fF
    ``scan_in[8]``, ``scan_out[8]``                                      hclk   func        0 / 9.0      0 / 9.0       ``sg13g2_buf_4``  20 fF
-   every port but the clocks                                            chain  scan_shift  0 / 10.0     0 / 10.0      ``sg13g2_buf_4``  20 fF
+   every port but the clocks, ``scan_en``, ``test_mode``,               chain  scan_shift  0 / 10.0     0 / 10.0      ``sg13g2_buf_4``  20 fF
+   ``rst_n`` and ``hresetn``
    ``rst_n``                                                            none   func        10.000 max                 ``sg13g2_buf_4``
    ``clk``, ``hclk``                                                           both                                   ``sg13g2_buf_8``
    ===================================================================  =====  ==========  ===========  ============  ================  ======
@@ -449,9 +453,11 @@ drivers and loads are those of signoff/tmcc_top.limits.toml and constraints/.
 (``set_max_delay -ignore_clock_latency``) and has no hold check, so the core reset still follows
 ``rst_n`` two cycles later.
 
-In scan shift the core ports, ``scan_en`` and ``test_mode`` are timed on ``clk`` and the fabric ports
-and chain 8 on ``hclk``. ``scan_en`` and ``test_mode`` are held at 0 in functional mode, and the
-constraints take them as constants there.
+In scan shift the core ports and chains 0 to 7 are timed on ``clk`` and the fabric ports and chain 8
+on ``hclk``. The constraints hold ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` constant in
+scan shift, and ``scan_en`` and ``test_mode`` constant in functional mode, so ``scan_en`` and
+``test_mode`` are timed in no mode, and the delay of the ``scan_en`` tree to the scan flops and clock
+gates is not verified.
 
 ``sym_valid`` may be high in at most one of any two consecutive ``clk`` cycles. The port has no
 back-pressure and does not check the rate, so a faster front end loses symbols without an error.
@@ -484,9 +490,10 @@ Either reset may be asserted alone while the other domain runs. A core reset alo
 and decoder and drops ``tmcc_valid`` at a clock edge, so the host discards the open packet on
 ``STREAM_ABORTED``, while the registers keep their values and are loaded again when the core comes
 out of reset. A fabric reset alone restores the register reset values, the codeword in progress
-finishes with its own settings, and the stream goes on. The full behaviour is given in
-doc/specification.rst (Clocks, resets and modes) and doc/interface.rst (Resets). In ``test_mode`` the
-synchronisers are bypassed and the core reset follows ``rst_n`` directly.
+finishes with its own settings, and the stream goes on. The core takes the reset values at its next
+frame boundary, once the fabric reset has reached it through its synchroniser. The full behaviour is
+given in doc/specification.rst (Clocks, resets and modes) and doc/interface.rst (Resets). In
+``test_mode`` the synchronisers are bypassed and the core reset follows ``rst_n`` directly.
 
 Test
 ----

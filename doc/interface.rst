@@ -67,8 +67,8 @@ Word 379 holds TMCC bits 12,128 to 12,149 in bits 31 to 10 and zeros in bits 9 t
 
 ``tmcc_error`` is high only together with ``tmcc_last``. It is high on word 379 of a codeword whose
 BCH decoding failed, and on the closing word of a cut packet. A packet is cut when the symbol buffer
-reaches its high-water mark while the packet is being read out. The word on offer stays until it is
-taken, and one closing word follows with data 0 and ``tmcc_last`` and ``tmcc_error`` high. A cut
+is at or above its high-water mark while the packet is being read out. The word on offer stays until
+it is taken, and one closing word follows with data 0 and ``tmcc_last`` and ``tmcc_error`` high. A cut
 while the closing word of an earlier cut is still on offer gives no closing word of its own, since
 no word of that packet has been offered. The host discards every packet whose last word has
 ``tmcc_error`` high. The next packet always starts with word
@@ -134,7 +134,7 @@ normal case, and other sizes and addresses are given below.
    1       ``COMMIT_BUSY``       a commit, or the load after a reset, waits for the core
    2       ``LOCKED``            the receiver is locked
    3       ``EWS_FLAG``          copy of ``ews_flag``
-   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock
+   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock, within one step of the offset
    17:8    ``BUFFER_LEVEL``      words in the symbol buffer
    18      ``DECODING``          the LDPC decoder is running
    ======  ====================  ===============================================================
@@ -175,7 +175,10 @@ event, and the first codeword after it sets ``CODEWORD_COUNT`` to 1. ``STATUS`` 
 the core within about ten ``hclk`` cycles.
 
 ``BCH_CYCLES`` counts from the edge that starts the BCH decoder to the edge that ends its decoding,
-as the specification gives under BCH decoder, Decoding time.
+as the specification gives under BCH decoder, Decoding time. ``DECODE_CYCLES`` counts in the same way
+from the edge that samples the LDPC decoder's ``start`` to the edge that raises its ``done``, both
+edges counted. It equals 13,178 times ``ITERATIONS`` plus ``STALL_CYCLES`` plus 1, since an iteration
+without stalls takes 13,178 cycles.
 
 Transfer sizes and addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,16 +230,23 @@ Configuration
 Writes to the configuration registers (0x020 to 0x040) take no effect until a commit. A write of 1 to
 ``COMMIT`` bit 0 copies all of them into the holding set and sets ``COMMIT_BUSY``. The core loads the
 holding set at its next frame boundary, or at once while it is not locked, and ``COMMIT_BUSY`` then
-clears. A commit while ``COMMIT_BUSY`` is set is ignored. The load that follows either reset
-keeps ``COMMIT_BUSY`` set from the reset until the core has taken it, so after a fabric reset with the
-core locked, ``STATUS`` reads 0x3 until the first status snapshot has arrived. It then shows
-``COMMIT_BUSY`` and ``LOCKED`` with the core's other fields (0x46 with hypothesis 4 and an empty
-buffer) until the next frame boundary. A load while not locked restarts the frame
-search. A load at a frame boundary takes effect from the next symbol, which is index 0 of the next
+clears. A commit while ``COMMIT_BUSY`` is set is ignored. The holding set has no reset, and it
+changes only while the core cannot load it, so the core always loads a stable set.
+The load that follows either reset keeps ``COMMIT_BUSY`` set from the reset until the core has taken
+it, so after a fabric reset with the core locked, ``STATUS`` reads 0x3 until the first status
+snapshot has arrived. It then shows ``COMMIT_BUSY`` and ``LOCKED`` with the core's other fields (0x46
+with hypothesis 4 and an empty buffer) until the next frame boundary. A load while not locked
+restarts the frame search. A load at a frame boundary takes effect from the next symbol, which is index 0 of the next
 frame's first slot at the loaded ``SLOT_LENGTH``, so the slot map of a stream may change from one
 frame to the next while the core stays locked. The new frame must start right after the boundary at
 the new length, and a stream that keeps the old length loses the lock. ``MAX_ITERATIONS`` and ``EWS_POSITION`` reach a codeword with its first symbol, so a change
 never reaches a codeword that has already started to arrive.
+
+The commit reaches the core through a synchroniser from ``hclk``, so a commit near a frame boundary
+can be loaded at that boundary or at the next one. Counted from the ``clk`` edge at which the symbol
+port takes the boundary symbol (the last symbol of slot ``SLOT_COUNT - 1``), a commit whose write
+ends up to 5 ``clk`` cycles later is loaded at that boundary, and one whose write ends 7 or more
+cycles later is loaded at the next boundary. In between the order is free.
 
 Resets
 ------
@@ -249,11 +259,15 @@ Resets
    core reset alone      receiver, decoder and shadows cleared, ``sym_valid`` ignored,
                          ``tmcc_valid`` and ``ews_flag`` low, registers keep their values,
                          ``CORE_IN_RESET`` reads 1. STREAM_ABORTED is set if a packet was open,
-                         and no other status bit is set. After the reset ends, one status snapshot
-                         arrives and the holding set is loaded at once (the core is not locked).
-   fabric reset alone    registers and status take their reset values, the holding set takes the
-                         reset values and is loaded at the core's next frame boundary. The codeword
-                         in progress finishes with its own settings, and the stream goes on.
+                         and no other status bit is set. Events of the last few cycles before the
+                         reset that have not yet crossed are lost. After the reset ends, one status
+                         snapshot arrives and the holding set is loaded at once (the core is not
+                         locked).
+   fabric reset alone    registers and status take their reset values. Once the reset has reached
+                         the core side, the holding set takes the reset values and is loaded at
+                         the core's next frame boundary. A load in the two ``clk`` cycles before
+                         the core sees the reset takes the committed set whole. The codeword in
+                         progress finishes with its own settings, and the stream goes on.
    ====================  ===================================================================
 
 The symbol port accepts a symbol in the first ``clk`` cycle after the core reset ends, which is the
@@ -273,6 +287,9 @@ Where requests meet
    configuration write while a commit is busy          written to the register, not to the holding set
    commit while a commit is busy                       ignored
    commit during a core reset                          ignored, and the holding set is loaded later
+   commit whose write ends near a frame boundary       loaded at that boundary up to 5 ``clk`` cycles
+                                                       after the boundary symbol is taken, at the
+                                                       next one from 7 cycles on, either in between
    ``tmcc_ready`` held low across a frame              packet cut at the high-water mark, overrun
    buffer full during a decode                         incoming codeword dropped, overflow
    emergency bit while the readout is held             ``ews_flag`` is set at once

@@ -83,7 +83,7 @@ runs/compact.rst. The testbench paces 17 symbols in 45 cycles, which is 37.8 Mba
 | tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.685 ns | 0.699 ns | 0.686 ns |
 | spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells (2.3%), 142.93 um and 139.00 um | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 79 clusters, 1,112 cells, 146.0 um on clk and 140.4 um on hclk, all free |
 | stall share | at most 10% of decoder cycles | 1.081% (bench workload) | 1.081% | 1.081% |
-| cycles an iteration | 13,158 plus stall | 13,322 (bench workload) | 13,322 | 13,322 |
+| cycles an iteration | 13,178 plus stall | 13,322 (bench workload) | 13,322 | 13,322 |
 | 20-iteration decode and BCH | before the next codeword arrives | 279,430 cycles against 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 |
 | static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.47 mV) at the peak of operation | 0.32% (3.86 mV) at the peak of operation | 0.28% (3.42 mV) at the peak of operation |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required | as required |
@@ -189,9 +189,8 @@ bench or the flow:
 - When a second cut meets the closing word of an earlier cut still on offer, no closing word follows
   for the second packet. No word of it has left the block, and the specification states this, but the
   host learns of that cut only from STREAM_OVERRUN.
-- The bench's aim at word 379 in the cycle of a cut is a measured cycle (the specification gives no
-  latency from a symbol to the high-water decision), and the window in which a cut gives the closing
-  word alone (about 67 cycles) is not specified.
+- The bench's aim at word 379 in the cycle of a cut is a measured cycle, since the specification
+  gives no latency from a symbol to the high-water decision.
 - Two cases of a commit are left as releases 1.3 and 1.4 have them, and the specification states both
   (Configuration and status). A load in the cycle of the correlator result that gains the lock finds
   the core locked, so the search does not restart and the new settings apply in mid-slot. A load at a
