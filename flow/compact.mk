@@ -17,6 +17,8 @@ export MACRO_ARRANGEMENT = posterior_north
 # within 500 um no node of the free tree arrived early enough, and within 700 um the best put P2's
 # pin only 0.01 ns ahead on estimated wires (+0.21 ns once extracted, +0.025 ns of setup)
 export SRAM_CLOCK_REACH = 1000
+# and no pin looks further for an earlier node, since the compact's tree has no skew to spare for it
+export SRAM_CLOCK_LATE_MAX =
 # the 2048-word macros' reads need more than release 2.0's 0.40 ns once the tree is this deep: at
 # 0.40 ns P1 and C0 came 0.31 to 0.32 ns ahead once extracted, +0.03 ns of setup at sign-off
 export SRAM_CLOCK_AHEAD = 0.44

@@ -51,8 +51,11 @@ export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_pre.tcl
 # the SRAM clock gates are moved up the built tree, each behind a buffer of its own, to nodes that
 # put the macro's clock pin this much ahead of its read registers, within the reach (um) of the
 # macro's clock pin (flow/sram_clock.tcl)
-export SRAM_CLOCK_AHEAD = 0.40
+export SRAM_CLOCK_AHEAD = 0.47
 export SRAM_CLOCK_REACH = 500
+# a pin that no node within the reach brings within 0.02 ns of its target looks twice as far, and
+# the best nodes are measured in turn: the estimate alone left two posterior macros 0.13 ns late
+export SRAM_CLOCK_LATE_MAX = 0.02
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 # and the registers that capture their read data are built this much after the tree (flow/cts_pre.tcl)
 export READ_REGISTER_LATE = 0.09

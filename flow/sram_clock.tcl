@@ -43,6 +43,31 @@ proc sram_clock_free {inst} {
     return 0
 }
 
+# the macro's clock gate on a buffer of its own at a node of the tree, and back on its leaf
+proc sram_clock_hang {block master index node iterm dbu} {
+    lassign $node node_name net arrival nx ny
+    set cell [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    $clock_net setSigType CLOCK
+    $cell setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
+    $cell setPlacementStatus PLACED
+    foreach cell_pin [$cell getITerms] {
+        if {[$cell_pin isInputSignal]} { $cell_pin connect $net }
+        if {[$cell_pin isOutputSignal]} { $cell_pin connect $clock_net }
+    }
+    $iterm disconnect
+    $iterm connect $clock_net
+    return $cell
+}
+
+proc sram_clock_unhang {cell iterm old_net} {
+    set clock_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $old_net
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $clock_net
+}
+
 proc sram_clock_schedule {ahead reach buffer} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -122,39 +147,71 @@ proc sram_clock_schedule {ahead reach buffer} {
         lassign [[$inst findITerm A_CLK] getAvgXY] found x y
         set x [expr {$x / double($dbu)}]
         set y [expr {$y / double($dbu)}]
+        # a macro with no node in reach, or where SRAM_CLOCK_LATE_MAX (ns) is set, none that brings its
+        # pin within that much of the target, looks twice and three times as far before it takes the
+        # best found
+        set late_max ""
+        if {[info exists ::env(SRAM_CLOCK_LATE_MAX)] && $::env(SRAM_CLOCK_LATE_MAX) ne ""} {
+            set late_max $::env(SRAM_CLOCK_LATE_MAX)
+        }
         set best {}
         set best_cost {}
-        foreach node $nodes {
-            lassign $node node_name net arrival nx ny
-            if {$arrival > $target || $node_name in $removed} continue
-            set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-            if {$distance > $reach} continue
-            set loads 0
-            foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
-            if {$loads >= 8} continue
-            # a wire of the tree's layers adds about 0.1 ns a millimetre at this drive
-            set cost [expr {abs($target - ($arrival + $buffer_delay + 0.0001 * $distance + $gate_delay))}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best $node
-                set best_cost $cost
+        set best_estimate {}
+        foreach search [list $reach [expr {2 * $reach}] [expr {3 * $reach}]] {
+            set candidates {}
+            foreach node $nodes {
+                lassign $node node_name net arrival nx ny
+                if {$arrival > $target || $node_name in $removed} continue
+                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$distance > $search} continue
+                set loads 0
+                foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+                if {$loads >= 8} continue
+                # a wire of the tree's layers adds about 0.1 ns a millimetre at this drive
+                set estimate [expr {$arrival + $buffer_delay + 0.0001 * $distance + $gate_delay}]
+                lappend candidates [list [expr {abs($target - $estimate)}] $estimate $node]
             }
+            set candidates [lsort -real -index 0 $candidates]
+            if {[llength $candidates] > 0} {
+                lassign [lindex $candidates 0] best_cost best_estimate best
+            }
+            if {$best ne "" && ($late_max eq "" || $best_estimate <= $target + $late_max)} break
         }
         if {$best eq ""} {
-            utl::error FLW 963 "no tree node within $reach um of $name/A_CLK arrives by [format %.3f $target] ns"
+            utl::error FLW 963 "no tree node within $search um of $name/A_CLK arrives by [format %.3f $target] ns"
         }
-        lassign $best node_name net arrival nx ny
+        if {$search > $reach} {
+            utl::info FLW 960 [format "%s/A_CLK: searched within %d um, pin estimated at %.3f ns against %.3f ns" \
+                $name $search $best_estimate $target]
+        }
+
+        # with SRAM_CLOCK_LATE_MAX set, the pin is measured on each of the eight best nodes in turn, and
+        # the first that brings it within that much of the target either way is kept, else the closest
         set index [llength $moved]
-        set cell [odb::dbInst_create $block $master sram_clock_buffer_$index]
-        set clock_net [odb::dbNet_create $block sram_clock_$index]
-        $clock_net setSigType CLOCK
-        $cell setLocation [expr {round($nx * $dbu)}] [expr {round($ny * $dbu)}]
-        $cell setPlacementStatus PLACED
-        foreach cell_pin [$cell getITerms] {
-            if {[$cell_pin isInputSignal]} { $cell_pin connect $net }
-            if {[$cell_pin isOutputSignal]} { $cell_pin connect $clock_net }
+        set tries [expr {$late_max eq "" ? 1 : min(8, [llength $candidates])}]
+        set measured {}
+        for {set try 0} {$try < $tries} {incr try} {
+            set node [lindex $candidates $try 2]
+            set cell [sram_clock_hang $block $master $index $node $iterm $dbu]
+            if {$tries == 1} break
+            estimate_parasitics -placement
+            set pin_arrival [sram_clock_rise [get_pins $name/A_CLK]]
+            lappend measured [list [expr {abs($pin_arrival - $target)}] $try $pin_arrival]
+            if {abs($pin_arrival - $target) <= $late_max} break
+            sram_clock_unhang $cell $iterm $old_net
+            set cell ""
         }
-        $iterm disconnect
-        $iterm connect $clock_net
+        if {$cell eq ""} {
+            lassign [lindex [lsort -real -index 0 $measured] 0] miss try pin_arrival
+            set node [lindex $candidates $try 2]
+            set cell [sram_clock_hang $block $master $index $node $iterm $dbu]
+        }
+        if {$tries > 1} {
+            utl::info FLW 959 [format "%s/A_CLK: %.3f ns on %s against %.3f ns, try %d of %d" $name $pin_arrival \
+                [lindex $node 0] $target [expr {$try + 1}] $tries]
+        }
+        set best $node
+        lassign $best node_name net arrival nx ny
         lappend moved [list $name $now $node_name $arrival]
         # leaf cells that drove only this pin go
         set net $old_net
