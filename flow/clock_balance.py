@@ -28,7 +28,9 @@ PAD_UNITS = [("sg13g2_buf_1",), ("sg13g2_buf_2",), ("sg13g2_buf_4",), ("sg13g2_b
 ROOT_UNITS = [("sg13g2_buf_2",), ("sg13g2_buf_4",), ("sg13g2_buf_8",), ("sg13g2_buf_16",),
               ("sg13g2_dlygate4sd1_1",)] + INVERTER_PAIRS
 LEAF_CELL = "sg13g2_buf_4"
-LEAF_OPTIONS = ["sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+# a leaf drives up to seven clock pins, where a buf_1 gave 154 ps of slew at the typical corner
+# against the 150 ps limit
+LEAF_OPTIONS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
 LEAF_PINS = 7
 MAX_PADS = 4
 TAP_REACH_UM = 300.0
