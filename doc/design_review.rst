@@ -597,7 +597,7 @@ and the spare clusters' reach. The rows E1 to E4 are its findings.
        0.801 ns (fast) against the front end's edge of 0.691 ns within 0.010 ns, while the symbol
        registers met the edge (1.592 and 0.694 ns). The final stage's balance can only add delay.
      - The first three buffers that drive a single buffer are taken off every way from the clk pin
-       after the tree is built (flow/compact/clock_levels.tcl); the tree's mean then lies under the
+       after the tree is built (flow/clock_levels.tcl); the tree's mean then lies under the
        edge and the balance's root delay takes it there (runs/compact.rst, run 45).
      - ``make VARIANT=compact port-latency`` in the whole sign-off run, and the balance's lines in the
        final stage's log.

@@ -27,6 +27,5 @@ export SRAM_CLOCK_AHEAD = 0.44
 export SRAM_CLOCK_KEEP = RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # buffers of the tree that drive one buffer alone come out, up to three on every way from the pin
-# (flow/compact/clock_levels.tcl)
-export CLOCK_TREE_STEP = $(dir $(DESIGN_CONFIG))compact/clock_levels.tcl
+# (flow/clock_levels.tcl)
 export CLOCK_LEVELS_REMOVE = 3

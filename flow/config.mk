@@ -48,6 +48,10 @@ export POST_DETAIL_PLACE_TCL = $(dir $(DESIGN_CONFIG))detail_place_post.tcl
 # 23 to 29 levels from the south pin and an insertion delay of 2.7 to 3.16 ns.
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_pre.tcl
+# the first buffer that drives one buffer alone comes out of every way from the pin, which takes the
+# tree's mean at the fast corner towards the front end's edge (flow/clock_levels.tcl)
+export CLOCK_TREE_STEP = $(dir $(DESIGN_CONFIG))clock_levels.tcl
+export CLOCK_LEVELS_REMOVE = 1
 # the SRAM clock gates are moved up the built tree, each behind a buffer of its own, to nodes that
 # put the macro's clock pin this much ahead of its read registers, within the reach (um) of the
 # macro's clock pin (flow/sram_clock.tcl)

@@ -133,7 +133,7 @@ endef
 cts: $(RESULTS)/4_cts.def $(REPORTS)/4_cts_clock.rpt
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/place.sha256 FORCE
-	$(call write_checksum,$(FLOW_DIR)/place.sha256 flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl flow/async_inputs.tcl flow/stage_report.tcl \
+	$(call write_checksum,$(FLOW_DIR)/place.sha256 flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_levels.tcl flow/sram_clock.tcl flow/async_inputs.tcl flow/stage_report.tcl \
 		constraints/func.sdc tools/flow.mk $(VARIANT_FILES))
 
 $(RESULTS)/4_cts.def: $(FLOW_DIR)/cts.sha256 $(RESULTS)/3_place.def

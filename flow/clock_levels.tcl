@@ -1,12 +1,12 @@
 # buffers of the tree that drive one buffer alone
-# The macros of the ring leave many branch regions of the tree without sinks, so the tree builder
-# keeps a buffer there that drives a single buffer further on. Every sink of the compact's first
-# tree had two to seven of them on its way from the clk pin, where release 2.0's had none to two,
-# and the tree's mean arrival at the fast corner came 0.110 ns after the front end's edge, which
-# the final stage's balance cannot take back, since it only adds delay. The first
-# CLOCK_LEVELS_REMOVE such buffers on every way from the pin are taken out, from the pin down, and a
-# way with fewer loses all it has. Three took the mean to 0.686 ns with a skew of 0.564 ns at the
-# slow corner, where two left it at 0.711 ns.
+# The macros leave branch regions of the tree without sinks, so the tree builder keeps a buffer there
+# that drives a single buffer further on, and the tree's mean arrival at the fast corner can come
+# after the front end's edge, which the final stage's balance cannot take back, since it only adds
+# delay. The first CLOCK_LEVELS_REMOVE such buffers on every way from the pin are taken out, from the
+# pin down, and a way with fewer loses all it has. In the compact product every sink had two to seven
+# of them and three took the mean from 0.801 to 0.686 ns. Release 2.0's tree met the edge without
+# this step; the tree of the base product with the holding set repaired came 0.056 ns late, and one
+# took it to 0.708 ns with a skew of 0.574 ns at the slow corner, where two broke the skew limit.
 #
 # Sourced after the tree is built and before the SRAM clock schedule.
 

@@ -135,7 +135,7 @@ Open on release 3.0:
   the fallback is a larger outline; none was built in this release, and the slot is listed as open
   with this figure.
 - Release 3.0 has no run under the release bars, which admit no open item.
-- The compact's tree relies on flow/compact/clock_levels.tcl, which takes three single-load buffers
+- The compact's tree relies on flow/clock_levels.tcl, which takes three single-load buffers
   off every way from the clk pin after the tree builder; another netlist can give the builder another
   tree, and `make VARIANT=compact port-latency` and the clock report judge the result.
 - The kit's extra DRC rule set was started on the compact GDS at 18:00 and had not ended at the last
