@@ -23,14 +23,15 @@ import sys
 
 # units of a chain: a buffer, a delay cell or a pair of inverters
 INVERTER_PAIRS = [("sg13g2_inv_%d" % a, "sg13g2_inv_%d" % b) for a, b in ((2, 2), (2, 4), (4, 4), (4, 8), (8, 8))]
-PAD_UNITS = [("sg13g2_buf_1",), ("sg13g2_buf_2",), ("sg13g2_buf_4",), ("sg13g2_buf_8",), ("sg13g2_dlygate4sd1_1",),
+# the last pad drives every leaf, where a buf_1 feeding a buf_2 leaf gave the registers 154.6 ps of
+# clock slew at the typical corner against the 150 ps limit, so no pad is a buf_1 and no leaf is
+# weaker than a buf_4
+PAD_UNITS = [("sg13g2_buf_2",), ("sg13g2_buf_4",), ("sg13g2_buf_8",), ("sg13g2_dlygate4sd1_1",),
              ("sg13g2_dlygate4sd2_1",), ("sg13g2_dlygate4sd3_1",)]
 ROOT_UNITS = [("sg13g2_buf_2",), ("sg13g2_buf_4",), ("sg13g2_buf_8",), ("sg13g2_buf_16",),
               ("sg13g2_dlygate4sd1_1",)] + INVERTER_PAIRS
 LEAF_CELL = "sg13g2_buf_4"
-# a leaf drives up to seven clock pins, where a buf_1 gave 154 ps of slew at the typical corner
-# against the 150 ps limit
-LEAF_OPTIONS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
+LEAF_OPTIONS = ["sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"]
 LEAF_PINS = 7
 MAX_PADS = 4
 TAP_REACH_UM = 300.0
