@@ -514,3 +514,93 @@ that changed the design or the flow.
      - \-
      - \-
      - compact.rst
+   * - 49 release 2.1, base
+     - tree stage at a193622: ``FLW-0963``, no node within 500 um of C3's clock pin early enough
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - holding_set.rst
+   * - 50 release 2.0, for comparison
+     - tree stage at 9996fbd: read registers at 2.03 ns on estimated wires (2.15 ns in run 49), 1,639 tree buffers (1,730)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - holding_set.rst
+   * - 51 compact, repaired RTL
+     - route at a193622: clock report skew 0.700 ns against 0.6 ns (C1's pin 0.421 ns ahead, symbol buffer's read registers latest)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 52 to 53 base
+     - route: the router left one Metal2 spacing knot at C1's pins, extraction refused the short (reach 1,000 um for every macro, then only for a macro without a node in reach)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1 (router)
+     - \-
+     - holding_set.rst
+   * - 54 compact
+     - route: the kept macro's read registers built with the tree; skew 0.739 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 55 to 57 base
+     - route stage routes the knot's nets again: two nets (1 left), tie pin handed over (1 left), every signal net within 3 um (18 nets, clean); final
+     - -0.006
+     - -0.006
+     - +0.119 (fast)
+     - 0
+     - 0 (router)
+     - 946,246
+     - holding_set.rst
+   * - 58 to 62 base
+     - final: late pins look further, measured tries (4, then 8, both ways), aim 0.45 then 0.47 ns; run 62 sign-off slack +0.146 ns, hold +0.101 ns, port latency missed (tree mean 0.747 ns at the fast corner)
+     - +0.137
+     - 0
+     - +0.126 (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 63 to 65 base
+     - final: one or two single-load buffers off every way; two broke the skew limit (0.664 ns), one gave skew 0.574 ns and tree mean 0.708 ns, and a buf_1 leaf of the balance broke the clock slew limit (154.42 ps)
+     - +0.116
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 66 release 2.1, whole sign-off
+     - clean checkout of 08f747b, --record: clocks failed on the symbol registers' slew (154.6 ps, a buf_1 pad before a buf_2 leaf); stopped in DRC
+     - +0.135
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0 (router)
+     - 944,056
+     - holding_set.rst
+   * - 67 release 2.1, whole sign-off
+     - clean checkout of e678ef2, --record: SIGNOFF PASS, power goals met, port latency failed on the tree's mean (0.708 ns at the fast corner, +0.017 ns; signoff/pending); 6_final.def sha256 77883441036f9a7f
+     - +0.135
+     - 0
+     - +0.113 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 944,080
+     - holding_set.rst

@@ -13,21 +13,21 @@ tmcc_top,bench_standby_start_ns,1.61674e+06
 tmcc_top,bench_symbol_period_cycles,2.647
 tmcc_top,bench_window_end_ns,1.40979e+06
 tmcc_top,bench_window_start_ns,879605
-tmcc_top,cell_area_um2,938279
+tmcc_top,cell_area_um2,944076
 tmcc_top,core_area_um2,7.98347e+06
 tmcc_top,decode_slack_cycles,2.66706e+06
 tmcc_top,die_area_um2,8.10142e+06
 tmcc_top,die_aspect,1.01701
 tmcc_top,excepted_endpoints,1135
 tmcc_top,exceptions,17
-tmcc_top,hold_slack_ns,0.116894
+tmcc_top,hold_slack_ns,0.113198
 tmcc_top,max_delays_ns,21
 tmcc_top,period_ns,10
-tmcc_top,power_mw,68.2512
-tmcc_top,setup_slack_ns,0.137923
-tmcc_top,synth_cells,42143
-tmcc_top,timed_endpoints,35012
-tmcc_top,wire_length_um,3.27362e+06
+tmcc_top,power_mw,68.604
+tmcc_top,setup_slack_ns,0.13451
+tmcc_top,synth_cells,42375
+tmcc_top,timed_endpoints,34854
+tmcc_top,wire_length_um,3.29989e+06
 tmcc_top_compact,bench_arrival_cycles,2.94649e+06
 tmcc_top_compact,bench_bch_end_ns,1.4094e+06
 tmcc_top_compact,bench_bch_start_ns,1.27956e+06

@@ -6,18 +6,24 @@ TMCC symbols, decodes the TMCC codeword with a 17-lane layered LDPC decoder and 
 the decoded TMCC to the host over a 32-bit valid/ready port, and raises `ews_flag` when a correctly
 decoded TMCC carries the emergency start bit. It is one flat level, `tmcc_top`, in IHP SG13G2 at
 100 MHz (90 MHz up to release 1.4), with eight SRAM macros and an AHB-Lite slave for configuration.
-The tree holds two products of the same RTL: release 2.0 on 2,870.40 x 2,822.40 um (`VARIANT=base`,
-the default) and release 3.0, the compact product for a slot of 2,500 x 2,500 um
-(`VARIANT=compact`).
+The tree holds two products of one RTL: the base product on 2,870.40 x 2,822.40 um (`VARIANT=base`,
+the default), which is release 2.1 at the head and release 2.0 at commit 9996fbd, and the compact
+product for a slot of 2,500 x 2,500 um (`VARIANT=compact`), which is release 3.0 at commit 0069d58.
+Release 2.1 differs from release 2.0 in the configuration crossing alone: the holding set has no
+reset and takes the reset values after a fabric reset through its own clock, once the core end has
+seen the reset, so a load near a fabric reset takes one whole set (doc/specification.rst, Release
+2.1). The compact product is not laid out with that RTL.
 
-| release 2.0 (base) | release 3.0 (compact) |
+| release 2.1 (base, run 67) | release 3.0 (compact, run 47) |
 |---|---|
-| ![Routed layout of release 2.0](doc/layout.png) | ![Routed layout of release 3.0](doc/layout_compact.png) |
+| ![Routed layout of release 2.1](doc/layout.png) | ![Routed layout of release 3.0](doc/layout_compact.png) |
 
 Posterior macros lie along the north edge, the check-state macros in the turned west and east
 columns, the symbol buffer in the south-west corner, and the logic in the centre and the south band.
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
+
+**Status of release 2.1, the base product at the head: SIGNOFF PASS in the whole recorded sign-off run 67 (clean checkout of e678ef2), not signed off, since the tree's mean misses the front end's edge.** Every check of the sign-off command passed (30), with setup +0.135 ns, hold +0.113 ns, standby 7.19 mW and BCH 11.47 mW, and every project check passed but `make port-latency`: the symbol registers meet the edge (1.586 and 0.696 ns) and the tree's mean at the fast corner is 0.708 ns, 0.017 ns after it against 0.010 ns (signoff/pending, runs/holding_set.rst). The layout is new (6_final.def sha256 77883441036f9a7f...), since the repaired netlist gave another tree; no run under the release bars was made. The compact product is not laid out with this RTL (below).
 
 **Status of release 3.0, the compact product: not signed off.** Its whole recorded sign-off run 47
 (from a clean checkout of commit baafe0e) gave SIGNOFF OPEN: every check of the sign-off command and
@@ -28,8 +34,9 @@ posterior macros form the north row, one turned check-state macro stands at each
 check-state macros lie mirrored over a south band and the symbol buffer under the west one
 (doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23%
 less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact
-lef-compare`), and `make final` of the base configuration from the head rebuilds release 2.0's
-6_final.def with the same sha256 (run 48).
+lef-compare`). Release 3.0 has the RTL before the holding-set repair and stays buildable from
+0069d58. The compact layout of the repaired RTL is open: its layout runs 51 and 54 stopped at the
+route stage's clock report with a skew of 0.700 and 0.739 ns against 0.6 ns (runs/holding_set.rst).
 
 **Status: release 2.0, the 100 MHz grade, is commit 9996fbd, signed off: SIGNOFF PASS in the whole
 recorded sign-off run 41 (from a clean checkout of commit 802934c) and under the release bars in run
@@ -62,44 +69,54 @@ Figures of release 2.0 are from the whole sign-off run 41 (commit 802934c), as r
 runs/signoff.csv, and from the project's own checks in the same run. Run 40 (commit c778103) built
 the same layout (6_final.def sha256 5cdb4cfedafc1a4c...) and failed only on a planted fault whose
 command's output the clock report had cut short (runs/grade_2_0.rst); the timing tables by path
-class are from its sign-off parasitics. Figures of release 1.4 are from
-run 34 (commit a7f52a9). Slack is signoff's, on extracted parasitics with 5% OCV. The integration
+class are from its sign-off parasitics. Figures of release 2.1 are from
+the whole sign-off run 67 (commit e678ef2), its records in runs/holding_set.rst. Slack is signoff's, on extracted parasitics with 5% OCV. The integration
 notes are in doc/integration.rst, the run records of release 2.0 in runs/grade_2_0.rst, and the runs
 table in runs/README.rst. Figures of release 3.0 are from the whole sign-off run 47 (commit baafe0e,
 6_final.def sha256 96d6486516b01688...) and the project's own checks in it, its records in
 runs/compact.rst. The testbench paces 17 symbols in 45 cycles, which is 37.8 Mbaud at
 10.000 ns and 34 Mbaud at 11.111 ns, and every figure from a bench run is taken at that pace.
 
-| target | requirement | run 34 (release 1.4, 11.111 ns) | run 41 (release 2.0, 10.000 ns) | run 47 (release 3.0, compact) |
+| target | requirement | run 67 (release 2.1, base, 10.000 ns) | run 41 (release 2.0, 10.000 ns) | run 47 (release 3.0, compact) |
 |---|---|---|---|---|
-| function | release 1.4's at every port in every cycle | a locked commit of a new `SLOT_LENGTH` keeps the lock | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over every run of both benches (RTL unchanged) |
-| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.711 ns (typical +1.220, fast +1.516) | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.068 ns, under the +0.10 ns margin (open, signoff/pending); an SRAM read of P1 the worst path |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.116 ns fast, +0.358 ns slow | +0.117 ns fast, +0.365 ns slow | +0.105 ns fast |
+| function | release 1.4's at every port in every cycle | the port comparison with release 1.4's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over every run of both benches (RTL unchanged) |
+| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.135 ns, an SRAM read the worst path | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.068 ns, under the +0.10 ns margin (open, signoff/pending); an SRAM read of P1 the worst path |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.113 ns fast | +0.117 ns fast, +0.365 ns slow | +0.105 ns fast |
 | fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner | met in both modes at every corner (scan shift setup +8.887 ns) | met in both modes at every corner |
-| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.663 ns (flow/clock_report.tcl) | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.770 ns slow, 0.829 ns fast |
-| clock skew | at most 0.6 ns | 0.276 ns over flops, spare flops and SRAM pins | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.564 ns slow and 0.257 ns fast, the 2048-word macros' pins 0.35 to 0.42 ns ahead of their read registers |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.081 ns of the mean arrival | met, port registers within 0.117 ns of the mean arrival | met |
-| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.590 ns, 0.696 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.587 ns, 0.691 ns |
-| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.685 ns | 0.699 ns | 0.686 ns |
-| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells (2.3%), 142.93 um and 139.00 um | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 79 clusters, 1,112 cells, 146.0 um on clk and 140.4 um on hclk, all free |
-| stall share | at most 10% of decoder cycles | 1.081% (bench workload) | 1.081% | 1.081% |
-| cycles an iteration | 13,178 plus stall | 13,322 (bench workload) | 13,322 | 13,322 |
-| 20-iteration decode and BCH | before the next codeword arrives | 279,430 cycles against 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 |
-| static IR drop | at most 3% a rail, 1% of it for the block | 0.29% (3.47 mV) at the peak of operation | 0.32% (3.86 mV) at the peak of operation | 0.28% (3.42 mV) at the peak of operation |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.814 ns slow, 0.853 ns fast | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.770 ns slow, 0.829 ns fast |
+| clock skew | at most 0.6 ns | 0.574 ns slow and 0.263 ns fast, the 2048-word pins 0.37 to 0.48 ns ahead of their read registers | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.564 ns slow and 0.257 ns fast, the 2048-word macros' pins 0.35 to 0.42 ns ahead of their read registers |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met | met, port registers within 0.117 ns of the mean arrival | met |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.586 ns, 0.696 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.587 ns, 0.691 ns |
+| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.708 ns, 0.017 ns after the edge (open) | 0.699 ns | 0.686 ns |
+| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells, 142.65 um on clk and 135.89 um on hclk, all free | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 79 clusters, 1,112 cells, 146.0 um on clk and 140.4 um on hclk, all free |
+| stall share | at most 10% of decoder cycles | 1.081% | 1.081% | 1.081% |
+| cycles an iteration | 13,178 plus stall | 13,322 | 13,322 | 13,322 |
+| 20-iteration decode and BCH | before the next codeword arrives | 279,430 cycles against the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 |
+| static IR drop | at most 3% a rail, 1% of it for the block | passed (ir check) | 0.32% (3.86 mV) at the peak of operation | 0.28% (3.42 mV) at the peak of operation |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required | as required |
-| outline and pins | die at most 8,101,417 um2, aspect 1.0 to 1.3; 2.0: release 1.4's outline, pins and LEF | 2,870.40 x 2,822.40 um, 1.017 | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | 2,499.84 x 2,497.32 um (6,242,900 um2, at most 6,250,000), 1.001; `make VARIANT=compact lef-compare` against the pin plan and release 2.0's names, edges, layers and order |
+| outline and pins | die at most 8,101,417 um2, aspect 1.0 to 1.3; 2.0: release 1.4's outline, pins and LEF | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | 2,499.84 x 2,497.32 um (6,242,900 um2, at most 6,250,000), 1.001; `make VARIANT=compact lef-compare` against the pin plan and release 2.0's names, edges, layers and order |
 | utilisation | 54% at the start | 56.8% routed | 56.7% routed | 73.2% placed (cells and macros over the core) |
-| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean | 0, 0, no marker, clean | 0, 0, no marker, clean; kit's extra rules running at the stop (runs/extra_rules.rst) |
-| cells | at most 1.5 x 62,000 from synthesis | 42,935 from synthesis, 54,047 placed | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,143 from synthesis; 944,460 um2 of cells against 938,279 um2, 3.168 m of wire against 3.274 m |
-| standby power | at most 8.0 mW at the typical corner | 7.08 mW, 5.9 mA | 6.97 mW, 5.8 mA | 7.60 mW, 6.3 mA |
-| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 69.5 mW and 12.3 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.99 mW (57.5 mA) and 11.83 mW |
-| average power | none set | 12.8 mW at 20 iterations, 8.0 mW at 3 | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | 12.6 mW at 20 iterations, 8.4 mW at 3 (runs/power.rst) |
-| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| bench time | all runs under 40 s | 19.6 s for seven runs | 16.3 s for seven runs (signoff's figure) | as release 2.0 (same RTL and bench) |
-| metal-only readiness | a trial with 0 cells changed | run 32 on release 1.3 | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | `make VARIANT=compact eco-trial`: 0 cells changed, 18 checks passed, 9 masks (runs/eco_trial.rst) |
+| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean; the kit's extra rules not run | 0, 0, no marker, clean | 0, 0, no marker, clean; kit's extra rules running at the stop (runs/extra_rules.rst) |
+| cells | at most 1.5 x 62,000 from synthesis | 42,375 from synthesis; 944,080 um2 of cells, 3.300 m of wire | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,143 from synthesis; 944,460 um2 of cells against 938,279 um2, 3.168 m of wire against 3.274 m |
+| standby power | at most 8.0 mW at the typical corner | 7.19 mW | 6.97 mW, 5.8 mA | 7.60 mW, 6.3 mA |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.60 mW and 11.47 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.99 mW (57.5 mA) and 11.83 mW |
+| average power | none set | not measured | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | 12.6 mW at 20 iterations, 8.4 mW at 3 (runs/power.rst) |
+| coverage | 90% of lines and branches | passed (coverage check) | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | passed (mutants check) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
+| bench time | all runs under 40 s | passed (bench check, eleven runs) | 16.3 s for seven runs (signoff's figure) | as release 2.0 (same RTL and bench) |
+| metal-only readiness | a trial with 0 cells changed | not run on this layout (`make eco-trial` runs at 9996fbd and 0069d58) | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | `make VARIANT=compact eco-trial`: 0 cells changed, 18 checks passed, 9 masks (runs/eco_trial.rst) |
 
 ## Closed and open
+
+Release 2.1, closed in run 67: every check of the sign-off command (30 passed, the fourteen faults
+among them) and the project's own checks (hand-off read-back, LEF comparison, floorplan, scan shift,
+four-state reset check, port comparison over eleven runs, power goals, spare table), with the
+holding-set repair, its assertion a_hold_stable and the gating run fabric_reset_load. Open on
+release 2.1: the tree's mean at the fast corner, 0.708 ns against the edge of 0.691 ns within 0.010
+ns (signoff/pending); no run under the release bars; the metal-only trial, the kit's extra DRC rules,
+the timing tables by class and scan shift power were not run on its layout. Open on the compact
+product: no layout of the repaired RTL (skew 0.700 and 0.739 ns in runs 51 and 54, signoff/pending).
+The figures of release 2.0 below are those of commit 9996fbd.
 
 Closed in run 41: every check of the sign-off command (lock, design, bench, coverage, mutants,
 gate-level simulation of the synthesized and final netlists, size, equivalence to the synthesis and to
