@@ -2,8 +2,9 @@
 # the chip balances the front end's tree to the clk pin with release 1.1's mean insertion delay. The
 # tree builder's mean moves by 0.1 ns or more with small changes of the netlist, and the symbol port
 # registers' branch does not scale between corners as that edge does. So the routed tree is measured
-# at both corners, a root delay takes its mean to the edge at the fast corner, and the symbol port
-# registers get a branch of their own from a tap on the tree, whose cells are chosen from the measured
+# at both corners, the trunk's inverters and a root delay take its mean to the edge at the fast
+# corner, and the symbol port registers get a branch of their own from a tap on the tree, whose cells
+# are chosen from the measured
 # arrivals and chosen again once it is routed. Its pads then take other cells where they stand until
 # the measured symbol registers lie within 0.004 ns of the edge at both corners.
 set ::balance_dir $::env(RESULTS_DIR)/clock_balance
@@ -308,6 +309,98 @@ proc balance_trim_plan {tag} {
     uplevel #0 [list source $balance_dir/${tag}_plan.tcl]
     return [list $masters $leaf_masters]
 }
+
+# the trunk's inverters: the tree's mean is measured at both corners for each choice of their masters
+# on the routed wires (flow/clock_trunk.tcl, one corner a session), and the choice is built whose
+# means lie nearest the edge at both corners, the slow one's distance scaled by the edge's ratio of
+# the corners. The trunk's delay is shared by every sink, so the skew stays as it is. The fast corner
+# alone was not enough: the trunk's delay scales by about 2.5 between the corners where the edge
+# scales by 2.3, so a choice at the fast edge left the symbol port registers 0.011 ns early at the
+# slow corner and 0.010 ns late at the fast one, which no cells of their branch could mend. The root
+# delay below can only add delay, and its smallest cell adds about 0.03 ns at the fast corner.
+set ::balance_trunk_masters {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+proc balance_trunk_apply {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name $::balance_trunk_names master $::balance_trunk_choice {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] eq $master} continue
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            utl::error FLW 844 "$name cannot take $master"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets $net }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
+
+proc balance_trunk {} {
+    global balance_dir balance_script_dir
+    set odb $balance_dir/trunk.odb
+    write_db $odb
+    set edge [dict create slow $::env(FRONT_END_EDGE_SLOW) fast $::env(FRONT_END_EDGE_FAST)]
+    set means [dict create]
+    foreach corner {slow fast} libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+        set ::env(ARRIVALS_ODB) $odb
+        set ::env(ARRIVALS_LIBS) $libs
+        set ::env(ARRIVALS_SDC) [file join $balance_script_dir .. constraints func.sdc]
+        set ::env(ARRIVALS_SPEF) $::env(RESULTS_DIR)/6_1_fill.spef
+        set ::env(ARRIVALS_OUT) $balance_dir/trunk_$corner.txt
+        set ::env(TRUNK_MASTERS) $::balance_trunk_masters
+        exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+            $balance_script_dir/clock_trunk.tcl > $balance_dir/trunk_$corner.log 2>@1
+        set names {}
+        set present {}
+        set channel [open $balance_dir/trunk_$corner.txt]
+        while {[gets $channel line] >= 0} {
+            switch -- [lindex $line 0] {
+                trunk { set names [lrange $line 1 end] }
+                present { set present [lrange $line 1 end-1]; dict set means $corner present [lindex $line end] }
+                choice { dict set means $corner [lrange $line 1 end-1] [lindex $line end] }
+                default { utl::error FLW 845 "unread line in trunk_$corner.txt: $line" }
+            }
+        }
+        close $channel
+        if {[llength $names] == 0 || [llength $present] != [llength $names] || [dict size [dict get $means $corner]] < 2} {
+            utl::error FLW 846 "trunk_$corner.txt holds no trunk or no choice"
+        }
+    }
+    file delete $odb
+    # nearest the edge at both corners in steps of 2 ps, then fewest changes
+    set scale [expr {[dict get $edge fast] / [dict get $edge slow]}]
+    set best {}
+    dict for {choice fast} [dict get $means fast] {
+        if {$choice eq "present"} continue
+        if {![dict exists $means slow $choice]} { utl::error FLW 848 "no slow mean for the trunk [join $choice { }]" }
+        set slow [dict get $means slow $choice]
+        set changes 0
+        foreach old $present new $choice { if {$old ne $new} { incr changes } }
+        set error [expr {max(abs($fast - [dict get $edge fast]), abs($slow - [dict get $edge slow]) * $scale)}]
+        set key [list [expr {int($error / 0.002)}] $changes]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
+            || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+            set best [list $key $choice $slow $fast]
+        }
+    }
+    lassign $best key choice slow fast
+    utl::info FLW 847 "clock trunk [join $names { }]: [join $present { }] give the tree's mean [format %.3f [dict get $means slow present]] / [format %.3f [dict get $means fast present]] ns, [join $choice { }] [format %.3f $slow] / [format %.3f $fast] ns, against the edge of [dict get $edge slow] / [dict get $edge fast] ns"
+    if {$choice ne $present} {
+        set ::balance_trunk_names $names
+        set ::balance_trunk_choice $choice
+        balance_route balance_trunk_apply
+    }
+}
+
+# SRAM clock pins within the skew target first, where a product sets one (flow/clock_skew.tcl)
+if {[info exists ::env(CLOCK_SKEW_TARGET)] && $::env(CLOCK_SKEW_TARGET) ne ""} {
+    source [file join $::balance_script_dir clock_skew.tcl]
+}
+balance_trunk
 
 # first balance from the routed tree, then the cells chosen once more from the routed branch. More
 # rounds did not converge: the branch's fast-to-slow ratio follows the tree near its leaves (about

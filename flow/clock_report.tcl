@@ -60,7 +60,10 @@ foreach clock {clk hclk} {
     set sorted [lsort -real -index 0 $all]
     set insertion [lindex $sorted end 0]
     set skew [expr {$insertion - [lindex $sorted 0 0]}]
-    set passed [expr {$insertion <= $insertion_limit && $skew <= $skew_limit}]
+    # a stage before the last may leave the skew to a later one (CLOCK_SKEW_JUDGED 0): it is shown, and
+    # only the insertion is judged
+    set skew_judged [expr {![info exists ::env(CLOCK_SKEW_JUDGED)] || $::env(CLOCK_SKEW_JUDGED)}]
+    set passed [expr {$insertion <= $insertion_limit && (!$skew_judged || $skew <= $skew_limit)}]
     # wires estimated from placement read the tree 0.5 to 0.8 ns later than extraction does, and the
     # SRAM pins ahead of it by their buffers' share of that, so only extracted wires are judged
     set verdict [expr {$passed ? "PASS" : "FAIL"}]
@@ -68,8 +71,9 @@ foreach clock {clk hclk} {
         set verdict "INFO"
         set passed 1
     }
-    set line [format "%-4s %-5s insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), %s corner, wires %s" \
-        $verdict $clock $insertion $insertion_limit $skew $skew_limit $::env(CLOCK_CORNER) $wires]
+    set line [format "%-4s %-5s insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f%s), %s corner, wires %s" \
+        $verdict $clock $insertion $insertion_limit $skew $skew_limit [expr {$skew_judged ? "" : ", judged at the final stage"}] \
+        $::env(CLOCK_CORNER) $wires]
     puts $line
     puts $report $line
     if {!$passed} { incr failures }

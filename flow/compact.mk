@@ -17,14 +17,18 @@ export MACRO_ARRANGEMENT = posterior_north
 # within 500 um no node of the free tree arrived early enough, and within 700 um the best put P2's
 # pin only 0.01 ns ahead on estimated wires (+0.21 ns once extracted, +0.025 ns of setup)
 export SRAM_CLOCK_REACH = 1000
-# and no pin looks further for an earlier node, since the compact's tree has no skew to spare for it
-export SRAM_CLOCK_LATE_MAX =
 # the 2048-word macros' reads need more than release 2.0's 0.40 ns once the tree is this deep: at
 # 0.40 ns P1 and C0 came 0.31 to 0.32 ns ahead once extracted, +0.03 ns of setup at sign-off
 export SRAM_CLOCK_AHEAD = 0.44
 # the symbol buffer's macro gives its read data 6.79 ns after its clock at the slow corner, which
 # leaves 2.4 ns without a schedule, and scheduled it was the earliest clock pin of the tree
 export SRAM_CLOCK_KEEP = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# the final stage delays an SRAM clock pin that lies more than this (ns) before the latest register at
+# the slow corner, and that macro's read registers with it (flow/clock_skew.tcl): with the repaired
+# holding set the tree's registers spread over 0.45 ns, and check-state macro C1's pin came 0.70 ns
+# before the latest register at the route stage
+export CLOCK_SKEW_TARGET = 0.54
 
 # buffers of the tree that drive one buffer alone come out, up to three on every way from the pin
 # (flow/clock_levels.tcl)

@@ -121,7 +121,7 @@ define clock_report
 	CLOCK_DEF=$(abspath $(1)) CLOCK_LEFS="$(SYNTH_LEFS)" CLOCK_LIBS="$(if $(4),$(HANDOFF_FAST_LIBS),$(SYNTH_LIBS))" \
 	CLOCK_CORNER=$(if $(4),fast,slow) CLOCK_SDC=$(abspath constraints/func.sdc) \
 	CLOCK_RC=$(call orfs_value,PLATFORM_DIR)/setRC.tcl CLOCK_RCX=$(3) CLOCK_REPORT=$(abspath $(2)) \
-	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_JUDGED=$(if $(5),0,1) \
 		$(OPEN_SCRIPT) flow/clock_report.tcl > $(LOGS)/$(notdir $(2:.rpt=.log)) 2>&1 \
 		|| { rm -f $(2); grep -E '^(FAIL|\[ERROR)' $(LOGS)/$(notdir $(2:.rpt=.log)) || tail -8 $(LOGS)/$(notdir $(2:.rpt=.log)); exit 1; }
 	cat $(2)
@@ -154,8 +154,10 @@ $(RESULTS)/5_route.def: $(FLOW_DIR)/route.sha256 $(RESULTS)/4_cts.def
 	rm -f $(RESULTS)/[5-6]_*
 	$(ORFS) do-route
 
+# the route stage's skew is reported and not judged, since the final stage can still move SRAM clock
+# pins (flow/clock_skew.tcl); its insertion is judged
 $(REPORTS)/5_route_clock.rpt: $(RESULTS)/5_route.def flow/clock_report.tcl
-	$(call clock_report,$<,$@,$(call orfs_value,RCX_RULES))
+	$(call clock_report,$<,$@,$(call orfs_value,RCX_RULES),,no)
 
 .PHONY: final gds
 
@@ -166,7 +168,7 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/4_cts_clock.rpt 
 
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl \
-		flow/clock_balance.py flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES),$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
+		flow/clock_balance.py flow/clock_trunk.tcl flow/clock_skew.tcl flow/clock_skew.py flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES),$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/final.sha256 $(RESULTS)/5_route.def
 	rm -f $(RESULTS)/6_*

@@ -1,0 +1,113 @@
+# SRAM clock pins held within the skew target of the latest register, on the routed design
+# The tree stage puts each 2048-word macro's clock pin ahead of its read registers, and the read
+# registers of one macro can sit early in a tree whose registers spread over 0.5 ns, so that the pin
+# ends up more than the skew limit before the latest register. Measured on extracted wires, a pin that
+# lies over CLOCK_SKEW_TARGET (ns) before the latest register at the slow corner gets a delay chain in
+# front of the cell that drives it, and each group of its read registers on one clock net a chain of
+# about the same delay ending in a buffer, so that the pin keeps its lead over them. A read register
+# is never taken past the latest register. flow/clock_skew.py plans the chains from the Liberty
+# delays, and a second round mends what that model left; the tree's mean and the symbol branch are
+# balanced after this step.
+#
+# Sourced by flow/clock_balance.tcl, whose procedures it uses.
+
+proc skew_groups {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set out [open $path w]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin_iterm [$inst findITerm A_CLK]
+        if {$pin_iterm eq "NULL" || [$pin_iterm getNet] eq "NULL"} {
+            utl::error FLW 831 "[$inst getName] has no clock net"
+        }
+        set driver ""
+        foreach iterm [[$pin_iterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { utl::error FLW 832 "nothing drives the clock pin of [$inst getName]" }
+        set input ""
+        foreach name {CLK A} {
+            set iterm [$driver findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input $name; break }
+        }
+        if {$input eq ""} { utl::error FLW 833 "[$driver getName] has no clock input" }
+        # plain words, as flow/clock_arrivals.tcl writes the pin names
+        puts $out [join [list pin [$inst getName] [get_full_name [get_pins [$inst getName]/A_CLK]] [$driver getName] \
+            $input [[$driver getMaster] getName]] " "]
+        foreach register [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -only_cells] {
+            foreach pin [get_pins -of_objects $register -filter "is_clock"] {
+                set db_inst [sta::sta_to_db_inst $register]
+                set box [$db_inst getBBox]
+                puts $out [join [list read [$inst getName] [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] \
+                    [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+                    [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]] " "]
+            }
+        }
+    }
+    close $out
+}
+
+proc skew_move {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $kept
+}
+
+proc skew_build {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set number 0
+    foreach entry $::skew_pin_chains {
+        lassign $entry macro driver_name input cells
+        set driver [$block findInst $driver_name]
+        if {$driver eq "NULL"} { utl::error FLW 834 "no cell $driver_name" }
+        set iterm [$driver findITerm $input]
+        lassign [$driver getLocation] x y
+        set net [balance_chain clock_skew_pin_${::skew_round}_$number $cells [$iterm getNet] [lmap cell $cells { list $x $y }]]
+        skew_move $iterm $net
+        incr number
+    }
+    set number 0
+    foreach entry $::skew_lift_chains {
+        lassign $entry macro net_name cells x y pins
+        set iterms {}
+        foreach name $pins {
+            set pin [get_pins $name]
+            if {[llength $pin] != 1} { utl::error FLW 835 "no pin $name" }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lappend iterms [$inst findITerm [get_property $pin lib_pin_name]]
+        }
+        set net [[lindex $iterms 0] getNet]
+        foreach iterm $iterms {
+            if {[$iterm getNet] ne $net} { utl::error FLW 836 "the read registers of one group of $macro hang on two nets" }
+        }
+        set point [list [expr {$x * $dbu}] [expr {$y * $dbu}]]
+        set out [balance_chain clock_skew_lift_${::skew_round}_$number $cells $net [lmap cell $cells { set point }]]
+        foreach iterm $iterms { skew_move $iterm $out }
+        incr number
+    }
+    utl::info FLW 837 "clock skew round $::skew_round: [llength $::skew_pin_chains] SRAM clock pins delayed, [llength $::skew_lift_chains] groups of read registers lifted"
+}
+
+# a round measures, plans and builds; a second round mends what the Liberty model of the chains left
+set skew_libs {}
+foreach corner_libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    lappend skew_libs [lindex $corner_libs 0]
+}
+for {set ::skew_round 1} {$::skew_round <= 3} {incr ::skew_round} {
+    set tag skew$::skew_round
+    balance_measure $tag
+    skew_groups $::balance_dir/${tag}_groups.txt
+    puts [exec python3 $::balance_script_dir/clock_skew.py $::balance_dir/${tag}_slow.txt $::balance_dir/${tag}_fast.txt \
+        {*}$skew_libs $::env(CLOCK_SKEW_TARGET) $::balance_dir/${tag}_groups.txt $::balance_dir/${tag}_plan.tcl]
+    uplevel #0 [list source $::balance_dir/${tag}_plan.tcl]
+    if {[llength $::skew_pin_chains] == 0} break
+    if {$::skew_round == 3} {
+        utl::error FLW 838 "an SRAM clock pin still lies more than $::env(CLOCK_SKEW_TARGET) ns before the latest register after two rounds"
+    }
+    balance_route skew_build
+}
