@@ -50,6 +50,8 @@ def read_groups(path):
             elif fields[0] == "read" and len(fields) == 6:
                 reads.setdefault(fields[1], {}).setdefault(fields[3], []).append(
                     (fields[2], float(fields[4]), float(fields[5])))
+            elif fields[0] == "feed" and len(fields) == 6:
+                continue
             else:
                 fail(f"unread line in {path}: {line.strip()}")
     if not pins:

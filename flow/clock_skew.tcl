@@ -9,6 +9,9 @@
 # delays, and a second round mends what that model left; the tree's mean and the symbol branch are
 # balanced after this step.
 #
+# Where a product sets SRAM_CLOCK_FINAL_AHEAD, a macro whose pin lies too little ahead of its read
+# registers first gets its clock buffer on an earlier node (flow/clock_advance.py), below.
+#
 # Sourced by flow/clock_balance.tcl, whose procedures it uses.
 
 proc skew_groups {path} {
@@ -35,6 +38,26 @@ proc skew_groups {path} {
         # plain words, as flow/clock_arrivals.tcl writes the pin names
         puts $out [join [list pin [$inst getName] [get_full_name [get_pins [$inst getName]/A_CLK]] [$driver getName] \
             $input [[$driver getMaster] getName]] " "]
+        # the way from the tree: the macro's own clock buffer in front of the gate, and its node
+        set feeder ""
+        foreach iterm [[[$driver findITerm $input] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set feeder [$iterm getInst] }
+        }
+        if {$feeder ne "" && [string match {sram_clock_buffer_*} [$feeder getName]]} {
+            set node ""
+            foreach iterm [$feeder getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach other [[$iterm getNet] getITerms] {
+                        if {[$other isOutputSignal]} { set node [$other getInst] }
+                    }
+                }
+            }
+            if {$node eq ""} { utl::error FLW 839 "nothing drives [$feeder getName]" }
+            set box [$driver getBBox]
+            puts $out [join [list feed [$inst getName] [$feeder getName] [$node getName] \
+                [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
+                [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]] " "]
+        }
         foreach register [get_fanout -from [get_pins [$inst getName]/A_DOUT*] -endpoints_only -only_cells] {
             foreach pin [get_pins -of_objects $register -filter "is_clock"] {
                 set db_inst [sta::sta_to_db_inst $register]
@@ -91,6 +114,51 @@ proc skew_build {} {
         incr number
     }
     utl::info FLW 837 "clock skew round $::skew_round: [llength $::skew_pin_chains] SRAM clock pins delayed, [llength $::skew_lift_chains] groups of read registers lifted"
+}
+
+# a macro's buffer on another node of the tree, the wires of its nets destroyed for the router
+proc advance_build {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $::advance_moves {
+        lassign $entry macro buffer_name node_name x y
+        set buffer [$block findInst $buffer_name]
+        set node [$block findInst $node_name]
+        if {$buffer eq "NULL" || $node eq "NULL"} { utl::error FLW 827 "no cell $buffer_name or $node_name" }
+        set new_net "NULL"
+        foreach iterm [$node getITerms] {
+            if {[$iterm isOutputSignal]} { set new_net [$iterm getNet] }
+        }
+        set nets [list $new_net]
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getNet] eq "NULL" || ([[$iterm getNet] getSigType] ne "CLOCK" && [[$iterm getNet] getSigType] ne "SIGNAL")} continue
+            lappend nets [$iterm getNet]
+            if {[$iterm isInputSignal]} { skew_move $iterm $new_net }
+        }
+        $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    utl::info FLW 828 "clock advance round $::skew_round: [llength $::advance_moves] SRAM clock buffers on other nodes"
+}
+
+# where a product sets SRAM_CLOCK_FINAL_AHEAD (ns), a macro whose pin lies under it by more than
+# 0.03 ns first gets its buffer on a node nearer its aim, measured again after each round
+# (flow/clock_advance.py), since the tree stage chose the nodes on estimated wires
+if {[info exists ::env(SRAM_CLOCK_FINAL_AHEAD)] && $::env(SRAM_CLOCK_FINAL_AHEAD) ne ""} {
+    for {set ::skew_round 1} {$::skew_round <= 2} {incr ::skew_round} {
+        set tag advance$::skew_round
+        balance_measure $tag
+        skew_groups $::balance_dir/${tag}_groups.txt
+        puts [exec python3 $::balance_script_dir/clock_advance.py $::balance_dir/${tag}_slow.txt \
+            $::balance_dir/${tag}_groups.txt $::env(SRAM_CLOCK_FINAL_AHEAD) 0.03 $::env(SRAM_CLOCK_REACH) \
+            $::balance_dir/${tag}_plan.tcl]
+        uplevel #0 [list source $::balance_dir/${tag}_plan.tcl]
+        if {[llength $::advance_moves] == 0} break
+        balance_route advance_build
+    }
 }
 
 # a round measures, plans and builds; a second round mends what the Liberty model of the chains left

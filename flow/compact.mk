@@ -29,6 +29,10 @@ export SRAM_CLOCK_KEEP = RM_IHPSG13_1P_512x64_c2_bm_bist
 # holding set the tree's registers spread over 0.45 ns, and check-state macro C1's pin came 0.70 ns
 # before the latest register at the route stage
 export CLOCK_SKEW_TARGET = 0.54
+# and before that, a 2048-word macro whose pin lies more than 0.03 ns under its aim on extracted wires
+# gets its clock buffer on a node nearer the aim: the tree stage's estimated wires left posterior
+# macro P0's pin 0.27 ns ahead of its read registers, and setup at -0.04 ns
+export SRAM_CLOCK_FINAL_AHEAD = $(SRAM_CLOCK_AHEAD)
 
 # buffers of the tree that drive one buffer alone come out, up to three on every way from the pin
 # (flow/clock_levels.tcl)

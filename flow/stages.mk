@@ -168,7 +168,7 @@ final: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(REPORTS)/4_cts_clock.rpt 
 
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/route.sha256 FORCE
 	$(call write_checksum,$(FLOW_DIR)/route.sha256 flow/config.mk flow/eco.tcl flow/clock_balance.tcl flow/clock_arrivals.tcl \
-		flow/clock_balance.py flow/clock_trunk.tcl flow/clock_skew.tcl flow/clock_skew.py flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES),$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
+		flow/clock_balance.py flow/clock_trunk.tcl flow/clock_skew.tcl flow/clock_skew.py flow/clock_advance.py flow/stage_report.tcl tools/flow.mk $(VARIANT_FILES),$(FRONT_END_EDGE_SLOW) $(FRONT_END_EDGE_FAST))
 
 $(RESULTS)/6_final.def: $(FLOW_DIR)/final.sha256 $(RESULTS)/5_route.def
 	rm -f $(RESULTS)/6_*
