@@ -145,10 +145,10 @@ needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/3_place.def"]
 
 [[fault]]
 name = "clock_pin_off_tree"
-build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def 'u_output.tmcc_valid*' clk"
-command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/$variant/5_route_clock.rpt NUM_CORES=1"
+build = "tclsh tests/faults/move_clock_pin.tcl build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def 'u_output.tmcc_valid*' clk"
+command = "make VARIANT=$variant -o build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def -W flow/clock_report.tcl build/flow/reports/ihp-sg13g2/tmcc_top/$variant/6_final_clock.rpt NUM_CORES=1"
 says = "FAIL clk"
-needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/5_route.def"]
+needs = ["build/flow/results/ihp-sg13g2/tmcc_top/$variant/6_final.def"]
 
 [[fault]]
 name = "scan_input_tied"
