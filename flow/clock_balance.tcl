@@ -210,11 +210,30 @@ proc balance_build {tag} {
     utl::info FLW 816 "clock balance: root [llength $clock_root_cells] cells, symbol branch from $tap_name, [llength $symbol_pads] pads, $leaf leaves, $pruned tree buffers left without loads removed"
 }
 
+# every placed cell but the given ones locked until the legalisation is over, so that only new and
+# moved cells move; the final stage's skew step inserts chains among the read registers, whose
+# legalisation had taken a read register 154.5 um from its spare cluster, over the 150 um limit
+proc balance_lock {moving} {
+    set ::balance_locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[lsearch -exact $moving $inst] >= 0} continue
+        set status [$inst getPlacementStatus]
+        if {$status ne "PLACED"} continue
+        lappend ::balance_locked $inst $status
+        $inst setPlacementStatus LOCKED
+    }
+}
+
 proc balance_route {{edit {}}} {
     remove_fillers
     global_route -start_incremental
     if {$edit ne ""} { uplevel #0 $edit }
     detailed_placement
+    # an edit may lock the cells that it leaves in place for the legalisation (balance_lock)
+    if {[info exists ::balance_locked]} {
+        foreach {inst status} $::balance_locked { $inst setPlacementStatus $status }
+        unset ::balance_locked
+    }
     global_route -end_incremental
     detailed_route {*}$::env(ECO_ROUTE_ARGS)
     filler_placement $::env(ECO_FILL_CELLS)

@@ -82,6 +82,7 @@ proc skew_move {iterm net} {
 
 proc skew_build {} {
     set block [ord::get_db_block]
+    set ::skew_new_cells {}
     set dbu [$block getDbUnitsPerMicron]
     set number 0
     foreach entry $::skew_pin_chains {
@@ -90,7 +91,9 @@ proc skew_build {} {
         if {$driver eq "NULL"} { utl::error FLW 834 "no cell $driver_name" }
         set iterm [$driver findITerm $input]
         lassign [$driver getLocation] x y
-        set net [balance_chain clock_skew_pin_${::skew_round}_$number $cells [$iterm getNet] [lmap cell $cells { list $x $y }]]
+        set prefix clock_skew_pin_${::skew_round}_$number
+        set net [balance_chain $prefix $cells [$iterm getNet] [lmap cell $cells { list $x $y }]]
+        for {set index 0} {$index < [llength $cells]} {incr index} { lappend ::skew_new_cells [$block findInst ${prefix}_$index] }
         skew_move $iterm $net
         incr number
     }
@@ -109,10 +112,13 @@ proc skew_build {} {
             if {[$iterm getNet] ne $net} { utl::error FLW 836 "the read registers of one group of $macro hang on two nets" }
         }
         set point [list [expr {$x * $dbu}] [expr {$y * $dbu}]]
-        set out [balance_chain clock_skew_lift_${::skew_round}_$number $cells $net [lmap cell $cells { set point }]]
+        set prefix clock_skew_lift_${::skew_round}_$number
+        set out [balance_chain $prefix $cells $net [lmap cell $cells { set point }]]
+        for {set index 0} {$index < [llength $cells]} {incr index} { lappend ::skew_new_cells [$block findInst ${prefix}_$index] }
         foreach iterm $iterms { skew_move $iterm $out }
         incr number
     }
+    balance_lock $::skew_new_cells
     utl::info FLW 837 "clock skew round $::skew_round: [llength $::skew_pin_chains] SRAM clock pins delayed, [llength $::skew_lift_chains] groups of read registers lifted"
 }
 
@@ -141,6 +147,7 @@ proc advance_build {} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
+    balance_lock [lmap entry $::advance_moves { $block findInst [lindex $entry 1] }]
     utl::info FLW 828 "clock advance round $::skew_round: [llength $::advance_moves] SRAM clock buffers on other nodes"
 }
 

@@ -33,6 +33,10 @@ export CLOCK_SKEW_TARGET = 0.54
 # gets its clock buffer on a node nearer the aim: the tree stage's estimated wires left posterior
 # macro P0's pin 0.27 ns ahead of its read registers, and setup at -0.04 ns
 export SRAM_CLOCK_FINAL_AHEAD = $(SRAM_CLOCK_AHEAD)
+# and the tree stage takes each macro's best estimated node without measured tries: with the tries
+# the timing repair after them moved a read register of P0 27 um, 154.5 um from its spare cluster
+# against the 150 um limit, and the final stage measures and moves the buffers anyway
+export SRAM_CLOCK_LATE_MAX =
 
 # buffers of the tree that drive one buffer alone come out, up to three on every way from the pin
 # (flow/clock_levels.tcl)
