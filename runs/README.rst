@@ -604,3 +604,111 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 944,080
      - holding_set.rst
+   * - 68 base
+     - final: both trunk inverters sg13g2_inv_8 in the tree stage; route-stage skew 0.594 ns, tree mean 0.678 ns at the fast corner, no root delay small enough
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 69 base
+     - final from run 67's routed design: trunk chosen by the fast corner alone (tree mean 0.692 ns); symbol registers 0.011 ns early (slow) and 0.010 ns late (fast)
+     - +0.12
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 70 base
+     - final: trunk chosen by both corners (clkbuf_0_clk sg13g2_inv_8); tree mean 0.697 ns, symbol registers 1.582 and 0.700 ns, port latency PASS; same 6_final.def with 6 and 8 threads
+     - +0.12
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 71 release 2.1, whole sign-off
+     - clean checkout of 27e6b8e, --record: SIGNOFF FAIL on one planted fault (clock_pin_off_tree, whose report no longer judged the skew); faults passed again with e8b30ab; 6_final.def sha256 c0dd8dbbc0599a64
+     - +0.135
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 944,138
+     - holding_set.rst
+   * - 72 compact
+     - final: skew held on the routed design, target 0.55 ns, one round; skew 0.589 ns, C2 0.27 ns ahead
+     - -0.01
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 73 compact
+     - final: target 0.54 ns, two rounds, measured node tries; skew 0.571 ns, P0 0.27 ns ahead
+     - -0.04
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 74 compact
+     - final: clock buffers of macros under their aim moved to earlier nodes on the routed design; macros 0.35 to 0.44 ns ahead, skew 0.571 ns; symbol registers 1.602 and 0.676 ns, port latency FAIL
+     - +0.08
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 75 compact
+     - final: run 74 with the symbol branch's tap within 600 um; symbol registers 1.597 and 0.677 ns; not kept
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 76 release 3.1, whole sign-off
+     - clean checkout of e8b30ab, --record: stopped in the hand-off views, a read register of P0 154.50 um from its spare cluster (limit 150 um), moved 27 um in the tree stage
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 77 compact
+     - final: cells other than the final stage's own locked while legalised; the register still 154.50 um from its cluster
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 78 compact
+     - final: the tree stage's best estimated node again; skew 0.565 ns, macros 0.33 to 0.46 ns ahead, spare table PASS at 149.95 um
+     - +0.07
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - holding_set.rst
+   * - 79 release 3.1, whole sign-off
+     - clean checkout of 241881d, --record: SIGNOFF OPEN on the setup goal (+0.075 ns against +0.10 ns), power goals met, port latency failed on the symbol registers at the slow corner (1.599 ns, +0.011 ns); 6_final.def sha256 75e79d9a09ee2c06
+     - +0.075
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 953,567
+     - holding_set.rst

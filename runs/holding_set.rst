@@ -171,3 +171,162 @@ the release bars was made, since ``make port-latency`` fails.
    standby, BCH, peak (mW)              6.97, 11.26,     7.19, 11.47,
                                         68.25            68.60
    ===================================  ===============  ===============
+
+The tree's mean, runs 68 to 71
+------------------------------
+
+Run 67's tree met the front end's edge at the symbol registers, but its mean at the fast corner lay
+0.017 ns after it, and the final stage's root delay can only add delay. The trunk of the tree, two
+sg13g2_inv_4 between the clk pin and its first branch on 310 and 350 um of wire, carries every
+sink's clock. On run 67's routed database a stronger inverter in it took the mean at the fast corner
+from 0.713 to 0.698 ns (``clkbuf_1_0_0_clk``) and to 0.685 ns (both) in a timing session with the
+routed wires kept, and left the skew as it was.
+
+Run 68 (base) made both trunk inverters sg13g2_inv_8 in the tree stage. The SRAM clock schedule then
+chose other nodes and the route stage's skew rose to 0.594 ns, and the tree's mean came out at 0.678
+ns, 0.013 ns before the edge, where the smallest root delay cell would add about 0.03 ns, so the
+balance added none (``make port-latency`` would fail on the mean).
+
+Runs 69 and 70 (base) took run 67's routed database and chose the trunk's inverters in the final
+stage instead (flow/clock_trunk.tcl): each of sg13g2_inv_4, _8 and _16 in each trunk position is
+timed on the routed wires, one corner a session, and the choice nearest the edge is built. Chosen by
+the fast corner alone (run 69, ``clkbuf_1_0_0_clk`` to sg13g2_inv_8, mean 0.692 ns) the symbol
+registers ended 0.011 ns early at the slow corner and 0.010 ns late at the fast one: the trunk's
+delay scales by about 2.5 between the corners where the edge scales by 2.3, and no cells of the
+symbol branch could move the two corners apart again (``make port-latency`` failed on both symbol
+lines). Chosen by both corners, with the slow corner's distance scaled by the edge's ratio (run 70,
+``clkbuf_0_clk`` to sg13g2_inv_8, means 1.575 and 0.697 ns), ``make port-latency`` passed: symbol
+registers 1.582 and 0.700 ns, tree mean 0.697 ns. The skew stayed 0.574 ns and the final stage's
+setup +0.12 ns. Run 70's final stage with 6 and with 8 threads gave the same 6_final.def (sha256
+c0dd8dbbc0599a64...). Commit 27e6b8e holds it.
+
+The compact layout, runs 72 to 75
+---------------------------------
+
+Runs 51 and 54 had stopped at the route stage's skew of 0.700 and 0.739 ns. In run 51's routed
+design the flops spread from 1.301 to 1.776 ns at the slow corner, check-state macro C1's read
+registers sat early in that spread (1.527 ns) and its clock pin 0.42 ns ahead of them (1.106 ns),
+while the symbol buffer's read registers, built 0.09 ns late, were the latest registers. The tree
+stage schedules on estimated wires, which read the spread 1.4 times too wide, so the skew is now
+held on the routed design (flow/clock_skew.tcl): a pin more than CLOCK_SKEW_TARGET before the latest
+register at the slow corner gets a delay chain in front of its clock gate, and its read registers,
+group by group on their clock nets, a chain of about the same delay ending in a buffer, never past
+the latest register. The route stage's clock report shows the skew without judging it; the final
+stage's reports judge it. Each run is ``make final VARIANT=compact`` from a clone of the head with
+the scripts of the run.
+
+.. table:: Compact layout runs, final stage
+
+   ====  ==============================================  ==========  =========  =====================
+   run   change                                          setup (ns)  skew (ns)  macros ahead (ns)
+   ====  ==============================================  ==========  =========  =====================
+   72    skew target 0.55 ns, one round; the flow of     -0.01       0.589      0.27 (C2) to 0.43
+         27e6b8e otherwise (rebuilt run 51 up to the
+         route stage exactly)
+   73    target 0.54 ns, two rounds; the measured node   -0.04       0.571      0.27 (P0) to 0.44
+         tries of the base product
+   74    a macro more than 0.03 ns under 0.44 ns gets    +0.08       0.571      0.35 (P1) to 0.44
+         its clock buffer on an earlier node, measured
+         in two rounds (flow/clock_advance.py)
+   75    run 74 with the symbol branch's tap sought      \-          0.571      as run 74
+         within 600 um
+   ====  ==============================================  ==========  =========  =====================
+
+Setup is the final stage's report (slow corner, 5% OCV). In run 72 the skew step delayed C1's and
+P2's pins by a buf_2 (0.126 ns by the Liberty model) and lifted their 72 read registers by a buf_4,
+which took the skew on the step's own measure from 0.674 to 0.55 ns; the final report read 0.589
+ns. Its setup miss was C2's read: the tree stage had left C2 0.27 ns ahead. With the measured node
+tries (run 73) posterior macro P0 came 0.27 ns ahead instead, since the tree stage's estimate put
+the best node 0.1 ns off. Run 74 measures on the routed design and moves the clock buffer of each
+macro under its aim to the node of the free tree whose arrival, with the present way's delay, comes
+nearest it: five buffers in the first round and two in the second, after which every 2048-word
+macro lies 0.35 to 0.44 ns ahead. The skew step of run 74 then delayed five pins in one round (C1
+by a sg13g2_dlygate4sd1_1, C2, C3, P1 and P2 by a buf_2) and lifted 22 groups of read registers; the
+read registers of P1 and half of C3's stayed where they were, since the leaf buffer alone would have
+taken them past the latest register. At the final report P1 lies 0.35 ns ahead and C1 0.37 ns.
+
+In run 74 the symbol branch missed the front end's edge the other way round from run 69: its
+balance ended with the symbol registers at 1.602 ns (slow) and 0.676 ns (fast), 0.014 ns late and
+0.015 ns early, and the trim rounds found no cells of the branch that move the corners towards each
+other. The tree's mean is 0.700 ns at the fast corner. A tap sought within 600 um (run 75) gave
+1.597 and 0.677 ns. Commit 1b4da73 holds run 74's flow.
+
+Run 76 was ``make VARIANT=compact signoff SIGNOFF_FLAGS=--record`` from a clean checkout of e8b30ab.
+It stopped after 11 minutes in the hand-off views, whose spare table found a read register of P0
+154.50 um from its nearest spare cluster against the 150 um limit. The register had moved 27 um in
+the tree stage (from 360.48 to 333.60 um in x), in the timing repair that followed the measured node
+tries; in run 51's tree stage, without the tries, it had stayed. Run 77 locked every cell that the
+final stage's steps do not insert or move while the router legalises them (balance_lock) and kept
+the tries: the register stood as in run 76, 154.50 um from its cluster. Run 78 also takes the tree
+stage's best estimated node again (SRAM_CLOCK_LATE_MAX empty) and leaves the measuring to the final
+stage's advance step: skew 0.565 ns at the slow corner and 0.296 ns at the fast one, 2048-word macros
+0.33 to 0.46 ns ahead (C1 0.33 ns, its pin delayed by the skew step with its read registers left
+where they were), setup +0.07 ns in the final stage's report, and the spare table passed at 149.95
+um. Commit 241881d holds it.
+
+Whole sign-off run 71 and the faults again
+------------------------------------------
+
+Run 71 was ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=8`` from a clean checkout
+of 27e6b8e, 66 minutes. It rebuilt run 70's layout (6_final.def sha256 c0dd8dbbc0599a64..., GDS sha256
+2a401bfa912da5c4...). Every check but one passed::
+
+    PASS  slack        36 of 36 items passed, 356 s
+    PASS  clocks       16 of 16 items passed, 526 s
+    PASS  drc          3 of 3 items passed, 2303 s
+    PASS  lvs          11 of 11 items passed, 2330 s
+    PASS  goals        10 of 10 items passed, 0 s
+    FAIL  faults       13 of 14 items passed, 206 s
+            fail clock_pin_off_tree: the command exited with 0 and did not print 'FAIL clk'
+    figures: ... setup_slack_ns=0.13451 hold_slack_ns=0.11393 power_mw=68.604 ...
+    SIGNOFF FAIL tmcc_top (not signed off): 29 passed; failed: faults
+
+The planted fault moves a flop's clock pin onto the clk port and ran the route stage's clock report,
+which since 27e6b8e shows the skew without judging it. Commit e8b30ab moves the fault to the final
+database and the final stage's report, which judges it. ``signoff run signoff/tmcc_top.toml --only
+faults`` on run 71's build with that commit then passed (14 of 14). The power windows, ``make
+port-latency`` and the spare table were run after it on the same layout (below). The final stage's
+clock report of run 71:
+
+.. table:: Clock of release 2.1 as laid out in run 71 (flow/clock_report.tcl, final stage)
+
+   ====================  =====================  =====================
+   figure                slow_1p08V_125C        fast_1p32V_m40C
+   ====================  =====================  =====================
+   flop insertion        1.540 to 1.785 ns      0.734 to 0.844 ns
+   SRAM clock pins       1.212 to 1.412 ns      0.581 to 0.662 ns
+   skew                  0.574 ns               0.263 ns
+   macros ahead          0.37 to 0.48 ns        0.17 to 0.23 ns
+   tree mean             1.575 ns               0.697 ns
+   symbol registers      1.582 ns               0.700 ns
+   ====================  =====================  =====================
+
+
+Whole sign-off run 79 of the compact product
+--------------------------------------------
+
+Run 79 was ``make VARIANT=compact signoff SIGNOFF_FLAGS=--record NUM_CORES=8 SIGNOFF_CORES=8`` from a
+clean checkout of 241881d, 64 minutes. It rebuilt run 78's layout (6_final.def sha256
+75e79d9a09ee2c06..., GDS sha256 1444d010bc8a086a...). The project's checks before the sign-off
+passed (hand-off views and their read-back with the spare table, LEF comparison, floorplan, scan
+shift, four-state reset check, port comparison with release 2.0's RTL), and the command ended::
+
+    PASS  slack        36 of 36 items passed, 202 s
+    PASS  clocks       16 of 16 items passed, 296 s
+    PASS  lvs          11 of 11 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2080 s
+    PASS  faults       14 of 14 items passed, 167 s
+    OPEN  goals        10 of 11 items passed, 0 s
+            fail setup_slack_ns: 0.075092 (at least 0.1)
+    SIGNOFF OPEN tmcc_top_compact (not signed off): 29 passed; open: goals
+
+The worst setup path is C1's read into its read registers. Hold is +0.098 ns against the goal of
++0.088 ns. After it the power windows passed (standby 6.87 mW, BCH 11.19 mW) and ``make
+port-latency`` failed on the symbol registers at the slow corner alone::
+
+    FAIL slow_1p08V_125C symbols  mean 1.599 ns, +0.011 ns from 1.588 (at most 0.010)
+    PASS fast_1p32V_m40C symbols  mean 0.683 ns, -0.008 ns from 0.691 (at most 0.010)
+    PASS fast_1p32V_m40C tree     mean 0.697 ns, +0.006 ns from 0.691 (at most 0.010)
+
+Both stay open (signoff/pending). Not run on this layout: the metal-only trial, the kit's extra DRC
+rule set, the timing tables by class and scan shift power.

@@ -8,35 +8,25 @@ decoded TMCC carries the emergency start bit. It is one flat level, `tmcc_top`, 
 100 MHz (90 MHz up to release 1.4), with eight SRAM macros and an AHB-Lite slave for configuration.
 The tree holds two products of one RTL: the base product on 2,870.40 x 2,822.40 um (`VARIANT=base`,
 the default), which is release 2.1 at the head and release 2.0 at commit 9996fbd, and the compact
-product for a slot of 2,500 x 2,500 um (`VARIANT=compact`), which is release 3.0 at commit 0069d58.
+product for a slot of 2,500 x 2,500 um (`VARIANT=compact`), which is release 3.1 at the head and
+release 3.0 at commit 0069d58.
 Release 2.1 differs from release 2.0 in the configuration crossing alone: the holding set has no
 reset and takes the reset values after a fabric reset through its own clock, once the core end has
 seen the reset, so a load near a fabric reset takes one whole set (doc/specification.rst, Release
-2.1). The compact product is not laid out with that RTL.
+2.1); release 3.1 is the compact product with the same RTL.
 
-| release 2.1 (base, run 67) | release 3.0 (compact, run 47) |
+| release 2.1 (base, run 71) | release 3.1 (compact, run 79) |
 |---|---|
-| ![Routed layout of release 2.1](doc/layout.png) | ![Routed layout of release 3.0](doc/layout_compact.png) |
+| ![Routed layout of release 2.1](doc/layout.png) | ![Routed layout of release 3.1](doc/layout_compact.png) |
 
 Posterior macros lie along the north edge, the check-state macros in the turned west and east
 columns, the symbol buffer in the south-west corner, and the logic in the centre and the south band.
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status of release 2.1, the base product at the head: SIGNOFF PASS in the whole recorded sign-off run 67 (clean checkout of e678ef2), not signed off, since the tree's mean misses the front end's edge.** Every check of the sign-off command passed (30), with setup +0.135 ns, hold +0.113 ns, standby 7.19 mW and BCH 11.47 mW, and every project check passed but `make port-latency`: the symbol registers meet the edge (1.586 and 0.696 ns) and the tree's mean at the fast corner is 0.708 ns, 0.017 ns after it against 0.010 ns (signoff/pending, runs/holding_set.rst). The layout is new (6_final.def sha256 77883441036f9a7f...), since the repaired netlist gave another tree; no run under the release bars was made. The compact product is not laid out with this RTL (below).
+**Status of release 2.1, the base product at the head: not signed off as a whole. The whole recorded sign-off run 71 (clean checkout of 27e6b8e) passed every check of the sign-off command but one planted fault, whose report that commit had stopped judging the skew at; with the fault moved to the final stage's clock report (e8b30ab) the faults check passed on the same layout (`signoff run --only faults`), and no whole run of e8b30ab or later was made.** Setup is +0.135 ns and hold +0.114 ns. Every project check in and after the run passed, `make port-latency` among them: the tree's mean at the fast corner is 0.697 ns and the symbol registers 1.582 and 0.700 ns, within 0.010 ns of the front end's edge, since the final stage now chooses the trunk's inverters from the tree's measured means (runs/holding_set.rst). Standby is 7.19 mW and the BCH window 11.47 mW. The layout is new (6_final.def sha256 c0dd8dbbc0599a64...); release 2.1's earlier layout, run 67 at e678ef2, gave SIGNOFF PASS with the tree's mean 0.017 ns after the edge. No run under the release bars was made.
 
-**Status of release 3.0, the compact product: not signed off.** Its whole recorded sign-off run 47
-(from a clean checkout of commit baafe0e) gave SIGNOFF OPEN: every check of the sign-off command and
-every project check passed, and every goal but the setup margin, +0.068 ns at the slow corner
-against the +0.10 ns kept for metal-only changes (signoff/pending, runs/compact.rst). The release run
-under the release bars was not made, since the bars admit no open item. In the compact layout the
-posterior macros form the north row, one turned check-state macro stands at each side, two
-check-state macros lie mirrored over a south band and the symbol buffer under the west one
-(doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23%
-less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact
-lef-compare`). Release 3.0 has the RTL before the holding-set repair and stays buildable from
-0069d58. The compact layout of the repaired RTL is open: its layout runs 51 and 54 stopped at the
-route stage's clock report with a skew of 0.700 and 0.739 ns against 0.6 ns (runs/holding_set.rst).
+**Status of release 3.1, the compact product at the head: not signed off.** Its whole recorded sign-off run 79 (clean checkout of 241881d) gave SIGNOFF OPEN: every check of the sign-off command passed, the fourteen planted faults among them, and every goal but the setup margin, +0.075 ns at the slow corner against the +0.10 ns kept for metal-only changes, on C1's read (signoff/pending). Hold is +0.098 ns, standby 6.87 mW and the BCH window 11.19 mW. `make VARIANT=compact port-latency` fails on the symbol registers at the slow corner, 1.599 ns against 1.588 ns within 0.010 ns; at the fast corner they and the tree's mean meet the edge (signoff/pending). The final stage now measures the routed tree, moves the clock buffers of macros under their aim to earlier nodes and holds every SRAM clock pin within 0.54 ns of the latest register, which took the skew from 0.700 ns (run 51) to 0.565 ns (runs/holding_set.rst). In the compact layout the posterior macros form the north row, one turned check-state macro stands at each side, two check-state macros lie mirrored over a south band and the symbol buffer under the west one (doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23% less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact lef-compare`). Release 3.0, the compact layout of the RTL before the holding-set repair, stays buildable from 0069d58, its figures in runs/compact.rst and in the README of that commit.
 
 **Status: release 2.0, the 100 MHz grade, is commit 9996fbd, signed off: SIGNOFF PASS in the whole
 recorded sign-off run 41 (from a clean checkout of commit 802934c) and under the release bars in run
@@ -65,58 +55,66 @@ run 31 did the same from afd2bf0, and release 1.2's run 19 from 21d0164.
 
 ## Targets and results
 
-Figures of release 2.0 are from the whole sign-off run 41 (commit 802934c), as recorded in
-runs/signoff.csv, and from the project's own checks in the same run. Run 40 (commit c778103) built
-the same layout (6_final.def sha256 5cdb4cfedafc1a4c...) and failed only on a planted fault whose
-command's output the clock report had cut short (runs/grade_2_0.rst); the timing tables by path
-class are from its sign-off parasitics. Figures of release 2.1 are from
-the whole sign-off run 67 (commit e678ef2), its records in runs/holding_set.rst. Slack is signoff's, on extracted parasitics with 5% OCV. The integration
-notes are in doc/integration.rst, the run records of release 2.0 in runs/grade_2_0.rst, and the runs
-table in runs/README.rst. Figures of release 3.0 are from the whole sign-off run 47 (commit baafe0e,
-6_final.def sha256 96d6486516b01688...) and the project's own checks in it, its records in
+Figures of release 2.0 are from the whole sign-off run 41 (commit 802934c) and from the project's own
+checks in the same run. Run 40 (commit c778103) built the same layout (6_final.def sha256
+5cdb4cfedafc1a4c...) and failed only on a planted fault whose command's output the clock report had
+cut short (runs/grade_2_0.rst); the timing tables by path class are from its sign-off parasitics.
+Figures of release 2.1 are from the whole sign-off run 71 (commit 27e6b8e), the faults check and the
+power windows, port latency and spare table run after it on the same layout, and figures of release
+3.1 from the whole sign-off run 79 (commit 241881d); runs/signoff.csv holds the figures of runs 71 and
+79, and runs/holding_set.rst their records. Slack is signoff's, on extracted parasitics with 5% OCV.
+The integration notes are in doc/integration.rst, the run records of release 2.0 in
+runs/grade_2_0.rst, and the runs table in runs/README.rst. Release 3.0's figures are those of run 47
+(commit baafe0e, 6_final.def sha256 96d6486516b01688...), its records in
 runs/compact.rst. The testbench paces 17 symbols in 45 cycles, which is 37.8 Mbaud at
 10.000 ns and 34 Mbaud at 11.111 ns, and every figure from a bench run is taken at that pace.
 
-| target | requirement | run 67 (release 2.1, base, 10.000 ns) | run 41 (release 2.0, 10.000 ns) | run 47 (release 3.0, compact) |
+| target | requirement | run 71 (release 2.1, base, 10.000 ns) | run 41 (release 2.0, 10.000 ns) | run 79 (release 3.1, compact) |
 |---|---|---|---|---|
-| function | release 1.4's at every port in every cycle | the port comparison with release 1.4's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over every run of both benches (RTL unchanged) |
-| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.135 ns, an SRAM read the worst path | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.068 ns, under the +0.10 ns margin (open, signoff/pending); an SRAM read of P1 the worst path |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.113 ns fast | +0.117 ns fast, +0.365 ns slow | +0.105 ns fast |
+| function | release 1.4's at every port in every cycle | the port comparison with release 1.4's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over every run of both benches, the run fabric_reset_load included |
+| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.135 ns, an SRAM read the worst path | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.075 ns, under the +0.10 ns margin (open, signoff/pending); an SRAM read of C1 the worst path |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.114 ns fast | +0.117 ns fast, +0.365 ns slow | +0.098 ns fast |
 | fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner | met in both modes at every corner (scan shift setup +8.887 ns) | met in both modes at every corner |
-| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.814 ns slow, 0.853 ns fast | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.770 ns slow, 0.829 ns fast |
-| clock skew | at most 0.6 ns | 0.574 ns slow and 0.263 ns fast, the 2048-word pins 0.37 to 0.48 ns ahead of their read registers | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.564 ns slow and 0.257 ns fast, the 2048-word macros' pins 0.35 to 0.42 ns ahead of their read registers |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.785 ns slow, 0.844 ns fast | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.952 ns slow, 0.958 ns fast |
+| clock skew | at most 0.6 ns | 0.574 ns slow and 0.263 ns fast, the 2048-word pins 0.37 to 0.48 ns ahead of their read registers | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.565 ns slow and 0.296 ns fast, the 2048-word macros' pins 0.33 to 0.46 ns ahead of their read registers |
 | port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met | met, port registers within 0.117 ns of the mean arrival | met |
-| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.586 ns, 0.696 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.587 ns, 0.691 ns |
-| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.708 ns, 0.017 ns after the edge (open) | 0.699 ns | 0.686 ns |
-| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells, 142.65 um on clk and 135.89 um on hclk, all free | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 79 clusters, 1,112 cells, 146.0 um on clk and 140.4 um on hclk, all free |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.582 ns, 0.700 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.599 ns, 0.011 ns after the edge (open), 0.683 ns |
+| tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.697 ns | 0.699 ns | 0.697 ns |
+| spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells, 142.65 um on clk and 135.89 um on hclk, all free | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 81 clusters, 1,140 cells, 149.95 um on clk and 139.25 um on hclk, all free |
 | stall share | at most 10% of decoder cycles | 1.081% | 1.081% | 1.081% |
 | cycles an iteration | 13,178 plus stall | 13,322 | 13,322 | 13,322 |
 | 20-iteration decode and BCH | before the next codeword arrives | 279,430 cycles against the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 |
-| static IR drop | at most 3% a rail, 1% of it for the block | passed (ir check) | 0.32% (3.86 mV) at the peak of operation | 0.28% (3.42 mV) at the peak of operation |
+| static IR drop | at most 3% a rail, 1% of it for the block | passed (ir check) | 0.32% (3.86 mV) at the peak of operation | passed (ir check) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required | as required |
 | outline and pins | die at most 8,101,417 um2, aspect 1.0 to 1.3; 2.0: release 1.4's outline, pins and LEF | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | 2,499.84 x 2,497.32 um (6,242,900 um2, at most 6,250,000), 1.001; `make VARIANT=compact lef-compare` against the pin plan and release 2.0's names, edges, layers and order |
-| utilisation | 54% at the start | 56.8% routed | 56.7% routed | 73.2% placed (cells and macros over the core) |
-| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean; the kit's extra rules not run | 0, 0, no marker, clean | 0, 0, no marker, clean; kit's extra rules running at the stop (runs/extra_rules.rst) |
-| cells | at most 1.5 x 62,000 from synthesis | 42,375 from synthesis; 944,080 um2 of cells, 3.300 m of wire | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,143 from synthesis; 944,460 um2 of cells against 938,279 um2, 3.168 m of wire against 3.274 m |
-| standby power | at most 8.0 mW at the typical corner | 7.19 mW | 6.97 mW, 5.8 mA | 7.60 mW, 6.3 mA |
-| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.60 mW and 11.47 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.99 mW (57.5 mA) and 11.83 mW |
-| average power | none set | not measured | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | 12.6 mW at 20 iterations, 8.4 mW at 3 (runs/power.rst) |
-| coverage | 90% of lines and branches | passed (coverage check) | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
-| mutants | 26 of 30, 14 of 20 in control | passed (mutants check) | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
-| bench time | all runs under 40 s | passed (bench check, eleven runs) | 16.3 s for seven runs (signoff's figure) | as release 2.0 (same RTL and bench) |
-| metal-only readiness | a trial with 0 cells changed | not run on this layout (`make eco-trial` runs at 9996fbd and 0069d58) | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | `make VARIANT=compact eco-trial`: 0 cells changed, 18 checks passed, 9 masks (runs/eco_trial.rst) |
+| utilisation | 54% at the start | 56.8% routed | 56.7% routed | not measured on this layout |
+| router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean; the kit's extra rules not run | 0, 0, no marker, clean | 0, 0, no marker, clean; the kit's extra rules not run |
+| cells | at most 1.5 x 62,000 from synthesis | 42,375 from synthesis; 944,138 um2 of cells, 3.300 m of wire | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,375 from synthesis; 953,567 um2 of cells, 3.127 m of wire |
+| standby power | at most 8.0 mW at the typical corner | 7.19 mW | 6.97 mW, 5.8 mA | 6.87 mW |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.60 mW and 11.47 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.18 mW and 11.19 mW |
+| average power | none set | not measured | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | not measured |
+| coverage | 90% of lines and branches | passed (coverage check) | 99.4% lines, 99.3% branches | passed (coverage check) |
+| mutants | 26 of 30, 14 of 20 in control | passed (mutants check) | 29 of 30, 16 of 20 | passed (mutants check) |
+| bench time | all runs under 40 s | passed (bench check, eleven runs) | 16.3 s for seven runs (signoff's figure) | passed (bench check, eleven runs) |
+| metal-only readiness | a trial with 0 cells changed | not run on this layout (`make eco-trial` runs at 9996fbd and 0069d58) | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | not run on this layout (`make VARIANT=compact eco-trial` runs at 0069d58) |
 
 ## Closed and open
 
-Release 2.1, closed in run 67: every check of the sign-off command (30 passed, the fourteen faults
-among them) and the project's own checks (hand-off read-back, LEF comparison, floorplan, scan shift,
-four-state reset check, port comparison over eleven runs, power goals, spare table), with the
+Release 2.1, closed in run 71 (27e6b8e) and the faults check after it (e8b30ab): every check of the
+sign-off command, the fourteen planted faults in the later check, and the project's own checks
+(hand-off read-back, LEF comparison, floorplan, scan shift, four-state reset check, port comparison
+over eleven runs, power goals, spare table, port latency with the tree's mean), with the
 holding-set repair, its assertion a_hold_stable and the gating run fabric_reset_load. Open on
-release 2.1: the tree's mean at the fast corner, 0.708 ns against the edge of 0.691 ns within 0.010
-ns (signoff/pending); no run under the release bars; the metal-only trial, the kit's extra DRC rules,
-the timing tables by class and scan shift power were not run on its layout. Open on the compact
-product: no layout of the repaired RTL (skew 0.700 and 0.739 ns in runs 51 and 54, signoff/pending).
-The figures of release 2.0 below are those of commit 9996fbd.
+release 2.1: no whole sign-off run of e8b30ab or later, and none under the release bars; the
+metal-only trial, the kit's extra DRC rules, the timing tables by class and scan shift power were not
+run on its layout. Release 3.1, the compact product at the head, closed in run 79 (241881d): every check of the
+sign-off command (29 passed, the fourteen faults among them), every goal but the setup margin, the
+project's own checks (hand-off read-back with the spare table, LEF comparison, floorplan, scan shift,
+four-state reset check, port comparison with release 2.0's RTL, standby and BCH power, the clock
+report's insertion and skew at both corners). Open on release 3.1: the setup margin (+0.075 ns
+against +0.10 ns) and the symbol registers' latency at the slow corner (1.599 ns, 0.011 ns after the
+edge), both in signoff/pending; no run under the release bars; the metal-only trial, the kit's extra
+DRC rules, the timing tables by class and scan shift power were not run on its layout. The figures of release 2.0 below are those of commit 9996fbd.
 
 Closed in run 41: every check of the sign-off command (lock, design, bench, coverage, mutants,
 gate-level simulation of the synthesized and final netlists, size, equivalence to the synthesis and to
@@ -133,7 +131,7 @@ latch-up rules, was started on release 2.0's GDS as soon as it existed and found
 runs/extra_rules.rst), as on the GDS of releases 1.1 to 1.4. The release run 42 gave SIGNOFF PASS
 under the release bars with the same layout and figures (runs/release.rst).
 
-Release 3.0, the compact product, closed in run 47: every check of the sign-off command but the
+Release 3.0 (commit 0069d58), the compact product before the holding-set repair, closed in run 47: every check of the sign-off command but the
 setup goal (29 passed, the fourteen faults among them, now planted in the compact's own variant), the
 project's own checks (floorplan with the compact's plan, constraints, clock insertion and skew at both
 corners with each macro's schedule, scan shift through all nine chains, four-state reset check, the
