@@ -127,17 +127,17 @@ normal case, and other sizes and addresses are given below.
 
 .. table:: STATUS
 
-   ======  ====================  ===============================================================
+   ======  ====================  ==================================================================================================
    bits    name                  meaning
-   ======  ====================  ===============================================================
+   ======  ====================  ==================================================================================================
    0       ``CORE_IN_RESET``     the core is in reset, or no snapshot has arrived since its reset
    1       ``COMMIT_BUSY``       a commit, or the load after a reset, waits for the core
    2       ``LOCKED``            the receiver is locked
    3       ``EWS_FLAG``          copy of ``ews_flag``
-   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock, within one step of the offset
+   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock, a coarse estimate of the offset (specification, Correlator)
    17:8    ``BUFFER_LEVEL``      words in the symbol buffer
    18      ``DECODING``          the LDPC decoder is running
-   ======  ====================  ===============================================================
+   ======  ====================  ==================================================================================================
 
 .. table:: IRQ_STATUS
 
