@@ -3,10 +3,10 @@
 # tree builder's mean moves by 0.1 ns or more with small changes of the netlist, and the symbol port
 # registers' branch does not scale between corners as that edge does. So the routed tree is measured
 # at both corners, the trunk's inverters and a root delay take its mean to the edge at the fast
-# corner, and the symbol port registers get a branch of their own from a tap on the tree, whose cells
-# are chosen from the measured
-# arrivals and chosen again once it is routed. Its pads then take other cells where they stand until
-# the measured symbol registers lie within 0.004 ns of the edge at both corners.
+# corner, and the symbol port registers get one or two branches from taps on the tree, whose cells
+# and share of the registers are chosen from the measured arrivals and chosen again once they are
+# routed (flow/clock_balance.py). Their pads then take other cells where they stand until the
+# measured symbol registers lie within 0.004 ns of the edge at both corners.
 set ::balance_dir $::env(RESULTS_DIR)/clock_balance
 file mkdir $::balance_dir
 set ::balance_script_dir [file dirname [info script]]
@@ -29,12 +29,8 @@ proc balance_measure {tag} {
 
 proc balance_plan {tag mode args} {
     global balance_dir balance_script_dir
-    set libs {}
-    foreach corner_libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
-        lappend libs [lindex $corner_libs 0]
-    }
     set report [exec python3 $balance_script_dir/clock_balance.py $mode $balance_dir/${tag}_slow.txt \
-        $balance_dir/${tag}_fast.txt {*}$libs $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
+        $balance_dir/${tag}_fast.txt {*}[balance_libs] $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
         $balance_dir/${tag}_plan.tcl {*}$args]
     puts $report
     uplevel #0 [list source $balance_dir/${tag}_plan.tcl]
@@ -141,7 +137,7 @@ proc balance_prune {} {
 }
 
 proc balance_build {tag} {
-    global clock_root_cells symbol_tap symbol_pads symbol_leaf_cell symbol_leaf_pins balance_dir
+    global clock_root_cells symbol_taps symbol_pads symbol_leaf_branches symbol_leaf_cell symbol_leaf_pins balance_dir
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -159,7 +155,7 @@ proc balance_build {tag} {
         }
     }
 
-    # the symbol port registers' clock pins, from the measured list, in order of x
+    # the symbol port registers' clock pins, from the measured list, in order of x, and their leaves
     set flops {}
     set channel [open $balance_dir/${tag}_slow.txt]
     while {[gets $channel line] >= 0} {
@@ -171,30 +167,44 @@ proc balance_build {tag} {
     }
     close $channel
     set flops [lsort -real -index 0 $flops]
-    set center_x [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops] * $dbu}]
-    set center_y [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 1 }]] / [llength $flops] * $dbu}]
-
-    # pads along the line from the tap to the registers' centre
-    lassign $symbol_tap tap_name tap_pin
-    set tap [$block findInst $tap_name]
-    if {$tap eq "NULL"} { utl::error FLW 815 "no tap $tap_name" }
-    set tap_net [[$tap findITerm $tap_pin] getNet]
-    lassign [$tap getLocation] tap_x tap_y
-    set count [llength $symbol_pads]
-    set points {}
-    for {set number 0} {$number < $count} {incr number} {
-        set share [expr {($number + 1.0) / ($count + 1.0)}]
-        lappend points [list [expr {$tap_x + $share * ($center_x - $tap_x)}] [expr {$tap_y + $share * ($center_y - $tap_y)}]]
+    set groups {}
+    for {set first 0} {$first < [llength $flops]} {incr first $symbol_leaf_pins} {
+        lappend groups [lrange $flops $first [expr {$first + $symbol_leaf_pins - 1}]]
     }
-    set trunk [balance_chain symbol_clock_pad $symbol_pads $tap_net $points]
+    if {[llength $groups] != [llength $symbol_leaf_branches]} {
+        utl::error FLW 826 "[llength $groups] leaves of symbol registers, [llength $symbol_leaf_branches] planned"
+    }
+
+    # each branch's pads along the line from its tap to its registers' centre
+    set trunks {}
+    foreach tap $symbol_taps pads $symbol_pads number [lsearch -all $symbol_taps *] {
+        set own {}
+        foreach group $groups branch $symbol_leaf_branches {
+            if {$branch == $number} { lappend own {*}$group }
+        }
+        if {[llength $own] == 0} { utl::error FLW 827 "symbol branch $number has no leaf" }
+        set center_x [expr {[tcl::mathop::+ {*}[lmap flop $own { lindex $flop 0 }]] / [llength $own] * $dbu}]
+        set center_y [expr {[tcl::mathop::+ {*}[lmap flop $own { lindex $flop 1 }]] / [llength $own] * $dbu}]
+        lassign $tap tap_name tap_pin
+        set tap_inst [$block findInst $tap_name]
+        if {$tap_inst eq "NULL"} { utl::error FLW 815 "no tap $tap_name" }
+        set tap_net [[$tap_inst findITerm $tap_pin] getNet]
+        lassign [$tap_inst getLocation] tap_x tap_y
+        set count [llength $pads]
+        set points {}
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set share [expr {($pad + 1.0) / ($count + 1.0)}]
+            lappend points [list [expr {$tap_x + $share * ($center_x - $tap_x)}] [expr {$tap_y + $share * ($center_y - $tap_y)}]]
+        }
+        lappend trunks [balance_chain symbol_clock_pad_$number $pads $tap_net $points]
+    }
 
     # leaves of at most symbol_leaf_pins registers, each at its registers' centre
     set leaf 0
-    for {set first 0} {$first < [llength $flops]} {incr first $symbol_leaf_pins} {
-        set group [lrange $flops $first [expr {$first + $symbol_leaf_pins - 1}]]
+    foreach group $groups branch $symbol_leaf_branches {
         set x [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / [llength $group] * $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / [llength $group] * $dbu}]
-        set net [balance_chain symbol_clock_leaf_$leaf [list $symbol_leaf_cell] $trunk [list [list $x $y]]]
+        set net [balance_chain symbol_clock_leaf_$leaf [list $symbol_leaf_cell] [lindex $trunks $branch] [list [list $x $y]]]
         foreach flop $group {
             set iterm [lindex $flop 2]
             set inst [$iterm getInst]
@@ -207,7 +217,7 @@ proc balance_build {tag} {
         incr leaf
     }
     set pruned [balance_prune]
-    utl::info FLW 816 "clock balance: root [llength $clock_root_cells] cells, symbol branch from $tap_name, [llength $symbol_pads] pads, $leaf leaves, $pruned tree buffers left without loads removed"
+    utl::info FLW 816 "clock balance: root [llength $clock_root_cells] cells, symbol branches from [join [lmap tap $symbol_taps { lindex $tap 0 }] { and }] with [join [lmap pads $symbol_pads { llength $pads }] { and }] pads, $leaf leaves, $pruned tree buffers left without loads removed"
 }
 
 # every placed cell but the given ones locked until the legalisation is over, so that only new and
@@ -247,17 +257,21 @@ proc balance_route {{edit {}}} {
     read_spef $::env(RESULTS_DIR)/6_1_fill.spef
 }
 
-# the pads and leaves of the symbol branch given the masters in symbol_pads and symbol_leaf_cells where
-# they stand; the nets on their pins lose their wires, so that the router joins the new pins
+# the pads and leaves of the symbol branches given the masters in symbol_pads and symbol_leaf_cells
+# where they stand; the nets on their pins lose their wires, so that the router joins the new pins
 proc balance_trim_apply {} {
     set block [ord::get_db_block]
     set cells {}
-    set number 0
-    foreach master $::symbol_pads {
-        set inst [$block findInst symbol_clock_pad_$number]
-        if {$inst eq "NULL"} { utl::error FLW 818 "no pad symbol_clock_pad_$number" }
-        lappend cells $inst $master
-        incr number
+    set branch 0
+    foreach pads $::symbol_pads {
+        set number 0
+        foreach master $pads {
+            set inst [$block findInst symbol_clock_pad_${branch}_$number]
+            if {$inst eq "NULL"} { utl::error FLW 818 "no pad symbol_clock_pad_${branch}_$number" }
+            lappend cells $inst $master
+            incr number
+        }
+        incr branch
     }
     set number 0
     foreach master $::symbol_leaf_cells {
@@ -280,53 +294,84 @@ proc balance_trim_apply {} {
     foreach net [lsort -unique $nets] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    utl::info FLW 820 "clock balance trim: pads [join $::symbol_pads { }], leaves [join $::symbol_leaf_cells { }], [llength [lsort -unique $nets]] nets routed again"
+    utl::info FLW 820 "clock balance trim: pads [join [lmap pads $::symbol_pads { join $pads { } }] { / }], leaves [join $::symbol_leaf_cells { }], [llength [lsort -unique $nets]] nets routed again"
 }
 
-# the present pads' masters, the spacing between tap, pads and leaves, and each leaf as its master
-# and the count of symbol port registers that it clocks
-proc balance_present_pads {} {
+# the present branches for flow/clock_balance.py: each branch's tap, the spacing between tap and first
+# pad and the pads' masters; each leaf's master, branch and count of symbol port registers; and the
+# leaf of each register's clock pin. Returns the pads' and the leaves' masters.
+proc balance_branches {path} {
     set block [ord::get_db_block]
-    set masters {}
-    for {set number 0} {[set inst [$block findInst symbol_clock_pad_$number]] ne "NULL"} {incr number} {
-        lappend masters [[$inst getMaster] getName]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $path w]
+    set all_pads {}
+    set trunks {}
+    foreach tap $::symbol_taps number [lsearch -all $::symbol_taps *] {
+        set tap_inst [$block findInst [lindex $tap 0]]
+        if {$tap_inst eq "NULL"} { utl::error FLW 828 "no tap [lindex $tap 0]" }
+        set masters {}
+        set net [[$tap_inst findITerm [lindex $tap 1]] getNet]
+        set spacing 0.0
+        for {set pad 0} {[set inst [$block findInst symbol_clock_pad_${number}_$pad]] ne "NULL"} {incr pad} {
+            lappend masters [[$inst getMaster] getName]
+            if {$pad == 0} {
+                lassign [$tap_inst getLocation] tap_x tap_y
+                lassign [$inst getLocation] pad_x pad_y
+                set spacing [expr {hypot($pad_x - $tap_x, $pad_y - $tap_y) / $dbu}]
+            }
+            set net [[balance_pin $inst out] getNet]
+        }
+        puts $channel "branch $number [lindex $tap 0] [format %.1f $spacing] [join $masters { }]"
+        lappend all_pads $masters
+        dict set trunks [$net getName] $number
     }
-    if {[llength $masters] == 0} { utl::error FLW 821 "the symbol branch has no pads" }
     set leaves {}
-    for {set number 0} {[set inst [$block findInst symbol_clock_leaf_${number}_0]] ne "NULL"} {incr number} {
+    for {set leaf 0} {[set inst [$block findInst symbol_clock_leaf_${leaf}_0]] ne "NULL"} {incr leaf} {
+        set input [[balance_pin $inst in] getNet]
+        if {$input eq "NULL" || ![dict exists $trunks [$input getName]]} {
+            utl::error FLW 829 "leaf [$inst getName] hangs on no symbol branch"
+        }
         set registers 0
         foreach iterm [[[balance_pin $inst out] getNet] getITerms] {
-            if {[$iterm isInputSignal] && ![string match {spare_*} [[$iterm getInst] getName]]} { incr registers }
+            if {![$iterm isInputSignal] || [string match {spare_*} [[$iterm getInst] getName]]} continue
+            puts $channel "member [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $leaf"
+            incr registers
         }
-        lappend leaves [[$inst getMaster] getName]:$registers
+        puts $channel "leaf $leaf [[$inst getMaster] getName] [dict get $trunks [$input getName]] $registers"
+        lappend leaves [[$inst getMaster] getName]
     }
-    if {[llength $leaves] == 0} { utl::error FLW 824 "the symbol branch has no leaves" }
-    set tap [$block findInst [lindex $::symbol_tap 0]]
-    set first [$block findInst symbol_clock_pad_0]
-    lassign [$tap getLocation] tap_x tap_y
-    lassign [$first getLocation] pad_x pad_y
-    set spacing [expr {hypot($pad_x - $tap_x, $pad_y - $tap_y) / [$block getDbUnitsPerMicron]}]
-    return [list $masters $spacing $leaves]
+    close $channel
+    if {[llength $leaves] == 0} { utl::error FLW 824 "the symbol branches have no leaves" }
+    return [list $all_pads $leaves]
 }
 
-proc balance_trim_plan {tag} {
-    global balance_dir balance_script_dir
-    lassign [balance_present_pads] masters spacing leaves
-    set leaf_masters [lmap leaf $leaves { lindex [split $leaf :] 0 }]
-    # cells already measured are not tried again
-    set measured [open $balance_dir/measured.txt a]
-    puts $measured "[join $masters ,] [join $leaf_masters ,]"
-    close $measured
+# pads and leaves as one string, in the form of the list of measured cells
+proc balance_cells {pads leaves} {
+    return "[join [lmap branch $pads { join $branch , }] {;}] [join $leaves ,]"
+}
+
+proc balance_libs {} {
     set libs {}
     foreach corner_libs [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
         lappend libs [lindex $corner_libs 0]
     }
+    return $libs
+}
+
+proc balance_trim_plan {tag} {
+    global balance_dir balance_script_dir
+    set present [balance_branches $balance_dir/${tag}_branches.txt]
+    lassign $present pads leaves
+    # cells already measured are not tried again
+    set measured [open $balance_dir/measured.txt a]
+    puts $measured [balance_cells $pads $leaves]
+    close $measured
     set report [exec python3 $balance_script_dir/clock_balance.py trim $balance_dir/${tag}_slow.txt \
-        $balance_dir/${tag}_fast.txt {*}$libs $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
-        $balance_dir/${tag}_plan.tcl [join $masters ,] [format %.1f $spacing] [join $leaves ,] $balance_dir/measured.txt]
+        $balance_dir/${tag}_fast.txt {*}[balance_libs] $::env(FRONT_END_EDGE_SLOW) $::env(FRONT_END_EDGE_FAST) \
+        $balance_dir/${tag}_plan.tcl $balance_dir/${tag}_branches.txt $balance_dir/measured.txt]
     puts $report
     uplevel #0 [list source $balance_dir/${tag}_plan.tcl]
-    return [list $masters $leaf_masters]
+    return $present
 }
 
 # the trunk's inverters: the tree's mean is measured at both corners for each choice of their masters
@@ -421,30 +466,34 @@ if {[info exists ::env(CLOCK_SKEW_TARGET)] && $::env(CLOCK_SKEW_TARGET) ne ""} {
 }
 balance_trunk
 
-# first balance from the routed tree, then the cells chosen once more from the routed branch. More
-# rounds did not converge: the branch's fast-to-slow ratio follows the tree near its leaves (about
-# 0.44), where the edge's is 0.435, so a round moves the error between the corners.
+# first balance from the routed tree, then the cells chosen once more from the routed branches, whose
+# taps and shares stay. More rounds did not converge: a branch's fast-to-slow ratio follows the tree
+# near its leaves (about 0.44), where the edge's is 0.435, so a round moves the error between the
+# corners.
 balance_measure routed
 balance_plan routed plan
 balance_build routed
 balance_route
 balance_measure balanced
 set present_root [join $::clock_root_cells ,]
-set present_branch "[lindex $::symbol_tap 0]:[join $::symbol_pads ,]"
-balance_plan balanced adjust $present_root $present_branch
-if {$::balance_measured_error > 0.004
-    && ([join $::clock_root_cells ,] ne $present_root || "[lindex $::symbol_tap 0]:[join $::symbol_pads ,]" ne $present_branch)} {
+set present_pads [balance_cells $::symbol_pads {}]
+balance_branches $::balance_dir/balanced_branches.txt
+balance_plan balanced adjust $present_root $::balance_dir/balanced_branches.txt
+# a rebuilt branch lands up to 0.1 ns from the model, so pads that already meet the goal stay for
+# the trim
+if {[join $::clock_root_cells ,] ne $present_root
+    || ($::balance_symbols_error > 0.010 && [balance_cells $::symbol_pads {}] ne $present_pads)} {
     balance_remove
     balance_build balanced
     balance_route
 }
 
-# trim rounds: the routed branch stays where it is and its pads and leaves take other cells, chosen
-# from the measured arrival of the symbol port registers. A rebuilt branch moved them by up to 0.06 ns
-# from the model (runs 24 to 27); a cell changed in place moves them by about its Liberty delay, so
-# a round changes two cells at most, and never returns to cells already measured. The pads alone
-# move both corners in the tree's ratio, so each leaf's size is chosen with them. The best measured
-# cells are kept.
+# trim rounds: the routed branches stay where they are and their pads and leaves take other cells,
+# chosen from the measured arrival of the symbol port registers. A rebuilt branch moved them by up to
+# 0.06 ns from the model (runs 24 to 27); a cell changed in place moves them by about its Liberty
+# delay, so a round changes two cells at most, and never returns to cells already measured. The
+# pads alone move both corners in the tree's ratio, so each leaf's size is chosen with them. The best
+# measured cells are kept.
 set ::balance_trim_rounds 6
 file delete $::balance_dir/measured.txt
 set ::balance_trim_tolerance 0.004
@@ -453,18 +502,19 @@ set best_cells {}
 for {set round 1} {1} {incr round} {
     balance_measure trim$round
     set present [balance_trim_plan trim$round]
-    utl::info FLW 822 "clock balance trim round $round: measured error [format %.4f $::balance_measured_error] ns with pads [join [lindex $present 0] { }], leaves [join [lindex $present 1] { }]"
+    utl::info FLW 822 "clock balance trim round $round: measured error [format %.4f $::balance_measured_error] ns with pads [join [lmap pads [lindex $present 0] { join $pads { } }] { / }], leaves [join [lindex $present 1] { }]"
     if {$best_error eq "" || $::balance_measured_error < $best_error} {
         set best_error $::balance_measured_error
         set best_cells $present
     }
     if {$::balance_measured_error <= $::balance_trim_tolerance
-        || [list $::symbol_pads $::symbol_leaf_cells] eq $present || $round > $::balance_trim_rounds} {
+        || [balance_cells $::symbol_pads $::symbol_leaf_cells] eq [balance_cells {*}$present]
+        || $round > $::balance_trim_rounds} {
         break
     }
     balance_route balance_trim_apply
 }
-if {$present ne $best_cells} {
+if {[balance_cells {*}$present] ne [balance_cells {*}$best_cells]} {
     lassign $best_cells ::symbol_pads ::symbol_leaf_cells
     balance_route balance_trim_apply
     utl::info FLW 823 "clock balance trim: cells of the best round restored, measured error [format %.4f $best_error] ns"
