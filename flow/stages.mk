@@ -362,9 +362,10 @@ port-latency:
 		slow_1p08V_125C=$(TABLES)/port_clocks_slow_1p08V_125C.rpt:$(FRONT_END_EDGE_SLOW) \
 		fast_1p32V_m40C=$(TABLES)/port_clocks_fast_1p32V_m40C.rpt:$(FRONT_END_EDGE_FAST):tree
 
-# metal-only trial on the final database (flow/eco_trial.tcl): two spare inverters of the fabric
-# clock's cluster nearest a configuration hold register (spare_c86 in the base, spare_c73 in the
-# compact product) go in series into that register's net, so that the function stays as it was.
+# metal-only trial on the final database (flow/eco_trial.tcl): two spare inverters of a fabric clock
+# cluster near a configuration hold register (spare_c86 in the base and spare_c76 in the compact
+# product, 54 and 69 um from it in releases 2.1 and 3.1) go in series into that register's net, so
+# that the function stays as it was. The clusters are numbered afresh with each layout.
 # The result is the flow's variant eco_trial (compact_eco_trial), whose final reports and GDS the
 # flow writes as for the product, and which sign-off judges against the product's final DEF with
 # signoff/tmcc_top_eco_trial.toml.
@@ -372,7 +373,7 @@ ECO_VARIANT := $(VARIANT_SUFFIX:_%=%_)eco_trial
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_NET := u_regfile.u_config.hold_slot_length\[14\]
 ECO_SPARES_base := spare_c86_inv_0 spare_c86_inv_1
-ECO_SPARES_compact := spare_c73_inv_0 spare_c73_inv_1
+ECO_SPARES_compact := spare_c76_inv_0 spare_c76_inv_1
 ECO_SPARES := $(ECO_SPARES_$(VARIANT))
 ECO_CHECKS := frozen,equiv,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,drc,lvs
 
