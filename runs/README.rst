@@ -712,3 +712,75 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 953,567
      - holding_set.rst
+   * - 80 compact
+     - final from run 79's routed design: two symbol branches, adjust rebuilt them for the mean alone; symbol registers 1.590 and 0.691 ns, but spread 1.330 to 2.024 ns, final clock report FAIL on skew 0.694 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - symbol_branches.rst
+   * - 81 base
+     - final from run 71's routed design, same code: one branch, trim swung 0.014 to 0.172 ns on a buf_2 last pad (fixed slew in the model); best 0.014 ns restored
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - symbol_branches.rst
+   * - 82 compact
+     - final: slews carried through the chain, each branch within 0.05 ns of the slow edge; stopped in the trim on a branch without pads
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - symbol_branches.rst
+   * - 83 base
+     - final: two branches (clkbuf_5_0_0_clk, clkbuf_6_0_0_clk); best trim round 1.582 and 0.697 ns
+     - +0.12
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - symbol_branches.rst
+   * - 84 compact
+     - final, kept: branches from clkbuf_leaf_90_clk and clkbuf_10_2_0_clk; symbol registers 1.587 and 0.692 ns, port latency PASS; skew 0.565 ns
+     - +0.07
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - 953,665
+     - symbol_branches.rst
+   * - 85 base
+     - final, kept: branches from clkbuf_5_0_0_clk and clkbuf_6_0_0_clk; symbol registers 1.583 and 0.699 ns, port latency PASS; skew 0.574 ns
+     - +0.12
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - 944,192
+     - symbol_branches.rst
+   * - 86 release 2.1, whole sign-off
+     - clean checkout of e924e6f, --record: SIGNOFF PASS (30 checks, the fourteen faults among them), power goals and port latency passed (1.583 and 0.699 ns); 6_final.def sha256 1827d7143553c0f1, as run 85
+     - +0.135
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 944,192
+     - symbol_branches.rst
+   * - 87 release 3.1, whole sign-off
+     - clean checkout of e924e6f, --record: SIGNOFF OPEN on the setup goal alone (+0.075 ns against +0.10 ns), power goals and port latency passed (1.587 and 0.692 ns); 6_final.def sha256 4a4223b595011a59, as run 84
+     - +0.075
+     - 0
+     - +0.098 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 953,665
+     - symbol_branches.rst

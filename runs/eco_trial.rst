@@ -124,3 +124,34 @@ structure, placement, macros, grid, routing, antenna, parasitics, corners, slack
 sdc, constrained, exceptions, drc, lvs), with 0 cells added, removed, resized or moved against the
 compact's final DEF and no change above Metal5. ``make VARIANT=compact mask-list`` found 9 masks
 changed, Metal1 to Metal5 and Via1 to Via4, and no other.
+
+Releases 2.1 and 3.1
+--------------------
+
+The trial ran on the final databases of commit e924e6f, the layouts that the whole sign-off runs 86
+(base, 6_final.def sha256 1827d7143553c0f1...) and 87 (compact, 4a4223b595011a59...) rebuilt, each built
+beside them in a clone of its own with the same DEF.
+
+In the base, ``spare_c86`` lies 54 um from the hold register (``spare_c85``, 36 um away, is the
+nearest ``hclk`` cluster)::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c86_inv_0 and spare_c86_inv_1, 2 nets routed again, 295739 instances in place
+
+``make eco-trial-signoff`` passed all 18 checks (``SIGNOFF PARTIAL``, 18 passed, lvs last after
+2,101 s), and ``make mask-list`` found seven masks changed, Metal1 to Metal4 and Via1 to Via3
+(``MASKS PASS``).
+
+In the compact, the clusters are numbered anew with the layout, and ``spare_c73`` lies at the west
+die edge, about 2,000 um from the register at (1422, 74) um. The trial with it routed, but its
+sign-off failed the electrical check on the long wire, 17 checks passing::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst spare_c73_inv_1/Y 365 fF (at most 300), u_regfile.u_config.hold_slot_length[14]$_DFF_P_/Q 342.3 fF (at most 300)
+
+The compact's trial therefore takes ``spare_c76``, the nearest ``hclk`` cluster, 69 um from the
+register (flow/stages.mk)::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c76_inv_0 and spare_c76_inv_1, 2 nets routed again, 163675 instances in place
+
+``make VARIANT=compact eco-trial-signoff`` then passed all 18 checks, frozen counting 0 cells added,
+removed, resized or moved, and ``make VARIANT=compact mask-list`` found 9 masks changed, Metal1 to
+Metal5 and Via1 to Via4 (``MASKS PASS``).

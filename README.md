@@ -15,7 +15,7 @@ reset and takes the reset values after a fabric reset through its own clock, onc
 seen the reset, so a load near a fabric reset takes one whole set (doc/specification.rst, Release
 2.1); release 3.1 is the compact product with the same RTL.
 
-| release 2.1 (base, run 71) | release 3.1 (compact, run 79) |
+| release 2.1 (base, run 86) | release 3.1 (compact, run 87) |
 |---|---|
 | ![Routed layout of release 2.1](doc/layout.png) | ![Routed layout of release 3.1](doc/layout_compact.png) |
 
@@ -24,9 +24,9 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status of release 2.1, the base product at the head: not signed off as a whole. The whole recorded sign-off run 71 (clean checkout of 27e6b8e) passed every check of the sign-off command but one planted fault, whose report that commit had stopped judging the skew at; with the fault moved to the final stage's clock report (e8b30ab) the faults check passed on the same layout (`signoff run --only faults`), and no whole run of e8b30ab or later was made.** Setup is +0.135 ns and hold +0.114 ns. Every project check in and after the run passed, `make port-latency` among them: the tree's mean at the fast corner is 0.697 ns and the symbol registers 1.582 and 0.700 ns, within 0.010 ns of the front end's edge, since the final stage now chooses the trunk's inverters from the tree's measured means (runs/holding_set.rst). Standby is 7.19 mW and the BCH window 11.47 mW. The layout is new (6_final.def sha256 c0dd8dbbc0599a64...); release 2.1's earlier layout, run 67 at e678ef2, gave SIGNOFF PASS with the tree's mean 0.017 ns after the edge. No run under the release bars was made.
+**Status of release 2.1, the base product at the head: signed off. The whole recorded sign-off run 86 (clean checkout of e924e6f) gave SIGNOFF PASS, 30 checks passed with the fourteen planted faults among them, and every project check in the run passed, `make port-latency` among them.** Setup is +0.135 ns and hold +0.114 ns. The tree's mean at the fast corner is 0.697 ns and the symbol registers 1.583 and 0.699 ns, within 0.010 ns of the front end's edge. The final stage now gives the symbol registers one or two branches of the tree, and the share of registers on each branch sets the ratio of their mean between the corners (runs/symbol_branches.rst); the base takes two, from taps whose ratios differ less than the compact's. Standby is 7.22 mW, the BCH window 11.50 mW and the peak 68.63 mW. On the same layout (6_final.def sha256 1827d7143553c0f1...) the metal-only trial passed its 18 checks, scan shift takes 43.60 mW at 25 MHz, and the timing tables by class were taken from run 86's parasitics. No run under the release bars was made, and the kit's extra DRC rules were not run on this GDS.
 
-**Status of release 3.1, the compact product at the head: not signed off.** Its whole recorded sign-off run 79 (clean checkout of 241881d) gave SIGNOFF OPEN: every check of the sign-off command passed, the fourteen planted faults among them, and every goal but the setup margin, +0.075 ns at the slow corner against the +0.10 ns kept for metal-only changes, on C1's read (signoff/pending). Hold is +0.098 ns, standby 6.87 mW and the BCH window 11.19 mW. `make VARIANT=compact port-latency` fails on the symbol registers at the slow corner, 1.599 ns against 1.588 ns within 0.010 ns; at the fast corner they and the tree's mean meet the edge (signoff/pending). The final stage now measures the routed tree, moves the clock buffers of macros under their aim to earlier nodes and holds every SRAM clock pin within 0.54 ns of the latest register, which took the skew from 0.700 ns (run 51) to 0.565 ns (runs/holding_set.rst). In the compact layout the posterior macros form the north row, one turned check-state macro stands at each side, two check-state macros lie mirrored over a south band and the symbol buffer under the west one (doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23% less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact lef-compare`). Release 3.0, the compact layout of the RTL before the holding-set repair, stays buildable from 0069d58, its figures in runs/compact.rst and in the README of that commit.
+**Status of release 3.1, the compact product at the head: not signed off.** Its whole recorded sign-off run 87 (clean checkout of e924e6f) gave SIGNOFF OPEN: every check of the sign-off command passed, the fourteen planted faults among them, and every goal but the setup margin, +0.075 ns at the slow corner against the +0.10 ns kept for metal-only changes, on C1's read (signoff/pending), above release 3.0's +0.068 ns. Every project check in and after the run passed, `make VARIANT=compact port-latency` among them: the symbol registers arrive 1.587 and 0.692 ns after the pin and the tree's mean 0.697 ns at the fast corner, all within 0.010 ns of the front end's edge, which run 79 missed by 0.011 ns at the slow corner. The final stage gives them two branches, from an early and a late tap of the tree, whose share of the registers sets the ratio of their mean between the corners (runs/symbol_branches.rst). Hold is +0.098 ns, standby 6.90 mW and the BCH window 11.22 mW. On the same layout (6_final.def sha256 4a4223b595011a59...) the metal-only trial passed its 18 checks with spare_c76, scan shift takes 43.34 mW at 25 MHz, and the timing tables by class were taken from run 87's parasitics. No run under the release bars was made, and the kit's extra DRC rules were not run on this GDS. In the compact layout the posterior macros form the north row, one turned check-state macro stands at each side, two check-state macros lie mirrored over a south band and the symbol buffer under the west one (doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23% less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact lef-compare`). Release 3.0, the compact layout of the RTL before the holding-set repair, stays buildable from 0069d58, its figures in runs/compact.rst and in the README of that commit.
 
 **Status: release 2.0, the 100 MHz grade, is commit 9996fbd, signed off: SIGNOFF PASS in the whole
 recorded sign-off run 41 (from a clean checkout of commit 802934c) and under the release bars in run
@@ -59,62 +59,77 @@ Figures of release 2.0 are from the whole sign-off run 41 (commit 802934c) and f
 checks in the same run. Run 40 (commit c778103) built the same layout (6_final.def sha256
 5cdb4cfedafc1a4c...) and failed only on a planted fault whose command's output the clock report had
 cut short (runs/grade_2_0.rst); the timing tables by path class are from its sign-off parasitics.
-Figures of release 2.1 are from the whole sign-off run 71 (commit 27e6b8e), the faults check and the
-power windows, port latency and spare table run after it on the same layout, and figures of release
-3.1 from the whole sign-off run 79 (commit 241881d); runs/signoff.csv holds the figures of runs 71 and
-79, and runs/holding_set.rst their records. Slack is signoff's, on extracted parasitics with 5% OCV.
+Figures of release 2.1 are from the whole sign-off run 86 and those of release 3.1 from run 87, both
+from clean checkouts of commit e924e6f, with the project's own checks in and after each run;
+runs/signoff.csv holds their figures, and runs/symbol_branches.rst and runs/holding_set.rst their
+records. Slack is signoff's, on extracted parasitics with 5% OCV.
 The integration notes are in doc/integration.rst, the run records of release 2.0 in
 runs/grade_2_0.rst, and the runs table in runs/README.rst. Release 3.0's figures are those of run 47
 (commit baafe0e, 6_final.def sha256 96d6486516b01688...), its records in
 runs/compact.rst. The testbench paces 17 symbols in 45 cycles, which is 37.8 Mbaud at
 10.000 ns and 34 Mbaud at 11.111 ns, and every figure from a bench run is taken at that pace.
 
-| target | requirement | run 71 (release 2.1, base, 10.000 ns) | run 41 (release 2.0, 10.000 ns) | run 79 (release 3.1, compact) |
+| target | requirement | run 86 (release 2.1, base, 10.000 ns) | run 41 (release 2.0, 10.000 ns) | run 87 (release 3.1, compact) |
 |---|---|---|---|---|
-| function | release 1.4's at every port in every cycle | the port comparison with release 1.4's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over every run of both benches, the run fabric_reset_load included |
-| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.135 ns, an SRAM read the worst path | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.075 ns, under the +0.10 ns margin (open, signoff/pending); an SRAM read of C1 the worst path |
-| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.114 ns fast | +0.117 ns fast, +0.365 ns slow | +0.098 ns fast |
-| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner | met in both modes at every corner (scan shift setup +8.887 ns) | met in both modes at every corner |
-| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.785 ns slow, 0.844 ns fast | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.952 ns slow, 0.958 ns fast |
-| clock skew | at most 0.6 ns | 0.574 ns slow and 0.263 ns fast, the 2048-word pins 0.37 to 0.48 ns ahead of their read registers | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.565 ns slow and 0.296 ns fast, the 2048-word macros' pins 0.33 to 0.46 ns ahead of their read registers |
-| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met | met, port registers within 0.117 ns of the mean arrival | met |
-| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.582 ns, 0.700 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.599 ns, 0.011 ns after the edge (open), 0.683 ns |
+| function | release 1.4's at every port in every cycle | the port comparison with release 1.4's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included | the port comparison with release 1.4's RTL: every output equal over all ten runs of both benches | the port comparison with release 2.0's RTL: every output equal over all eleven runs of both benches, the run fabric_reset_load included |
+| core clock, setup | `clk` at 10.000 ns (11.111 ns up to 1.4) at slow_1p08V_125C, 5% OCV, 0.33 ns uncertainty; at least +0.10 ns (+0.6 ns at 1.4) | +0.135 ns (typical +1.135, fast +1.425), an SRAM read the worst path, the correlator +0.189 ns (`make timing-classes`) | +0.138 ns (typical +1.140, fast +1.427), an SRAM read the worst path (`make timing-classes`) | +0.075 ns (typical +0.958, fast +1.309), under the +0.10 ns margin (open, signoff/pending), above release 3.0's +0.068 ns; an SRAM read of C1 the worst path, 62 read registers under +0.10 ns (`make timing-classes`) |
+| hold | met at fast_1p32V_m40C, 0.05 ns uncertainty; at least +0.088 ns | +0.114 ns fast, +0.400 ns slow | +0.117 ns fast, +0.365 ns slow | +0.098 ns fast, +0.312 ns slow |
+| fabric clock and scan shift | 20 ns, 40 ns | met in both modes at every corner (scan shift setup +8.843 ns) | met in both modes at every corner (scan shift setup +8.887 ns) | met in both modes at every corner (scan shift setup +8.396 ns) |
+| clock insertion delay | at most 2.7 ns to every flop, SRAM clock pin and spare flop | 1.785 ns slow, 0.844 ns fast (flow/clock_report.tcl), reference arrival 1.708 ns (signoff) | 1.726 ns slow, 0.815 ns fast (flow/clock_report.tcl), reference arrival 1.690 ns (signoff) | 1.952 ns slow, 0.958 ns fast, reference arrival 1.715 ns (signoff) |
+| clock skew | at most 0.6 ns | 0.574 ns slow and 0.263 ns fast over flops, spare flops and SRAM pins, the 2048-word pins 0.37 to 0.48 ns ahead of their read registers; 0.339 ns over registers (signoff) | 0.483 ns slow and 0.221 ns fast over flops, spare flops and SRAM pins, the SRAM pins 0.33 to 0.43 ns ahead of their read registers by design; 0.240 ns over registers (signoff) | 0.565 ns slow and 0.301 ns fast, the 2048-word macros' pins 0.33 to 0.46 ns ahead of their read registers; 0.544 ns over registers (signoff) |
+| port budgets | 4.4 ns symbols, 5.5 ns stream and flag, 9 ns AHB | met, port registers within 0.097 ns of the mean arrival | met, port registers within 0.117 ns of the mean arrival | met, port registers within 0.195 ns of the mean arrival |
+| symbol port latency | within 0.010 ns of 1.588 ns slow and 0.691 ns fast | 1.583 ns, 0.699 ns | 1.594 ns, 0.692 ns (flow/port_latency_goal.py) | 1.587 ns, 0.692 ns, on two branches (registers 1.520 to 1.696 ns at the slow corner) |
 | tree mean at the fast corner | within 0.010 ns of the front end's edge, 0.691 ns | 0.697 ns | 0.699 ns | 0.697 ns |
 | spare cells | a cluster within about 150 um of every flop of its clock, about 1.5 to 2% of the placed cells | 89 clusters, 1,252 cells, 142.65 um on clk and 135.89 um on hclk, all free | 87 clusters, 1,224 cells (2.3%, above the aim), 141.6 um on clk and 138.6 um on hclk, all free | 81 clusters, 1,140 cells, 149.95 um on clk and 139.25 um on hclk, all free |
 | stall share | at most 10% of decoder cycles | 1.081% | 1.081% | 1.081% |
 | cycles an iteration | 13,178 plus stall | 13,322 | 13,322 | 13,322 |
 | 20-iteration decode and BCH | before the next codeword arrives | 279,430 cycles against the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 | 279,430 cycles against 3,273,882 at 100 MHz and the bench's 2,946,494 |
-| static IR drop | at most 3% a rail, 1% of it for the block | passed (ir check) | 0.32% (3.86 mV) at the peak of operation | passed (ir check) |
+| static IR drop | at most 3% a rail, 1% of it for the block | 0.34% (4.10 mV) at the peak of operation | 0.32% (3.86 mV) at the peak of operation | 0.28% (3.30 mV) at the peak of operation |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | as required | as required |
 | outline and pins | die at most 8,101,417 um2, aspect 1.0 to 1.3; 2.0: release 1.4's outline, pins and LEF | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | unchanged: `make lef-compare` equal in outline, 178 pins, 478 port shapes and 6 obstruction layers | 2,499.84 x 2,497.32 um (6,242,900 um2, at most 6,250,000), 1.001; `make VARIANT=compact lef-compare` against the pin plan and release 2.0's names, edges, layers and order |
-| utilisation | 54% at the start | 56.8% routed | 56.7% routed | not measured on this layout |
+| utilisation | 54% at the start | 56.8% routed | 56.7% routed | 74.0% routed |
 | router DRC, antennas, DRC, LVS | none | 0, 0, no marker, clean; the kit's extra rules not run | 0, 0, no marker, clean | 0, 0, no marker, clean; the kit's extra rules not run |
-| cells | at most 1.5 x 62,000 from synthesis | 42,375 from synthesis; 944,138 um2 of cells, 3.300 m of wire | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,375 from synthesis; 953,567 um2 of cells, 3.127 m of wire |
-| standby power | at most 8.0 mW at the typical corner | 7.19 mW | 6.97 mW, 5.8 mA | 6.87 mW |
-| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.60 mW and 11.47 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.18 mW and 11.19 mW |
-| average power | none set | not measured | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | not measured |
-| coverage | 90% of lines and branches | passed (coverage check) | 99.4% lines, 99.3% branches | passed (coverage check) |
-| mutants | 26 of 30, 14 of 20 in control | passed (mutants check) | 29 of 30, 16 of 20 | passed (mutants check) |
+| cells | at most 1.5 x 62,000 from synthesis | 42,375 from synthesis, 53,799 placed; 944,192 um2 of cells, 3.300 m of wire | 42,143 from synthesis, 53,145 placed with scan, tree, repair and spares | 42,375 from synthesis, 53,466 placed; 953,665 um2 of cells, 3.127 m of wire |
+| standby power | at most 8.0 mW at the typical corner | 7.22 mW, 6.0 mA | 6.97 mW, 5.8 mA | 6.90 mW, 5.8 mA |
+| peak and BCH power | no higher than release 1.1's 83.8 mW and 30.8 mW | 68.63 mW (57.2 mA) and 11.50 mW | 68.3 mW (56.9 mA) and 11.3 mW | 68.21 mW (56.8 mA) and 11.22 mW |
+| average power | none set | 12.2 mW at 20 iterations, 8.0 mW at 3, derived from the three windows as for release 2.0 | 12.0 mW (10.0 mA) at 20 iterations, 7.7 mW at 3, over a codeword period at 100 MHz (runs/power.rst) | 11.9 mW at 20 iterations, 7.7 mW at 3, derived from the three windows |
+| coverage | 90% of lines and branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches | 99.4% lines, 99.3% branches |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 | 29 of 30, 16 of 20 |
 | bench time | all runs under 40 s | passed (bench check, eleven runs) | 16.3 s for seven runs (signoff's figure) | passed (bench check, eleven runs) |
-| metal-only readiness | a trial with 0 cells changed | not run on this layout (`make eco-trial` runs at 9996fbd and 0069d58) | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | not run on this layout (`make VARIANT=compact eco-trial` runs at 0069d58) |
+| metal-only readiness | a trial with 0 cells changed | `make eco-trial` on this layout: 0 cells changed, 2 nets routed again, 18 checks passed, 7 masks (runs/eco_trial.rst) | `make eco-trial` on release 2.0: 0 cells changed, 4 nets routed again, 18 checks passed (runs/eco_trial.rst) | `make VARIANT=compact eco-trial` on this layout with spare_c76: 0 cells changed, 2 nets routed again, 18 checks passed, 9 masks (runs/eco_trial.rst) |
 
 ## Closed and open
 
-Release 2.1, closed in run 71 (27e6b8e) and the faults check after it (e8b30ab): every check of the
-sign-off command, the fourteen planted faults in the later check, and the project's own checks
-(hand-off read-back, LEF comparison, floorplan, scan shift, four-state reset check, port comparison
-over eleven runs, power goals, spare table, port latency with the tree's mean), with the
-holding-set repair, its assertion a_hold_stable and the gating run fabric_reset_load. Open on
-release 2.1: no whole sign-off run of e8b30ab or later, and none under the release bars; the
-metal-only trial, the kit's extra DRC rules, the timing tables by class and scan shift power were not
-run on its layout. Release 3.1, the compact product at the head, closed in run 79 (241881d): every check of the
-sign-off command (29 passed, the fourteen faults among them), every goal but the setup margin, the
-project's own checks (hand-off read-back with the spare table, LEF comparison, floorplan, scan shift,
-four-state reset check, port comparison with release 2.0's RTL, standby and BCH power, the clock
-report's insertion and skew at both corners). Open on release 3.1: the setup margin (+0.075 ns
-against +0.10 ns) and the symbol registers' latency at the slow corner (1.599 ns, 0.011 ns after the
-edge), both in signoff/pending; no run under the release bars; the metal-only trial, the kit's extra
-DRC rules, the timing tables by class and scan shift power were not run on its layout. The figures of release 2.0 below are those of commit 9996fbd.
+Release 2.1, closed in run 86 (e924e6f): every check of the sign-off command (30 passed, the
+fourteen planted faults among them) and the project's own checks in and after the run (hand-off
+read-back with the spare table, LEF comparison, floorplan, constraints, scan shift through all nine
+chains, four-state reset check, port comparison with release 1.4's RTL over eleven runs, the clock
+report's insertion and skew at both corners, standby and BCH power, port latency with the tree's
+mean), with the holding-set repair, its assertion a_hold_stable and the gating run
+fabric_reset_load. On the same layout: the metal-only trial with its 18 checks and mask list, the
+timing tables by class and scan shift power (43.60 mW at 25 MHz). Open on release 2.1: no run under
+the release bars, and the kit's extra DRC rules were not run on its GDS. Its symbol registers meet
+the edge with 0.002 ns to spare at the fast corner: every tap near them scales like the late part of
+the tree, so both branches come from such taps, and the measured result lies 0.006 ns off the cells'
+line through the edge (runs/symbol_branches.rst). A later change of the tree runs the balance again,
+and `make port-latency` judges it.
+
+Release 3.1, the compact product at the head, closed in run 87 (e924e6f): every check of the
+sign-off command (29 passed, the fourteen faults among them), every goal but the setup margin, and
+the project's own checks in and after the run (hand-off read-back with the spare table, LEF
+comparison with the pin plan, floorplan, constraints, scan shift through all nine chains,
+four-state reset check, port comparison with release 2.0's RTL over eleven runs, the clock report's
+insertion and skew at both corners, standby and BCH power, port latency with the tree's mean). On
+the same layout: the metal-only trial with its 18 checks and mask list, the timing tables by class
+and scan shift power (43.34 mW at 25 MHz). Open on release 3.1: the setup margin (+0.075 ns against
++0.10 ns, signoff/pending); no run under the release bars; the kit's extra DRC rules were not run on
+its GDS. The two symbol branches spread the symbol registers from 0.647 to 0.758 ns at the fast
+corner, against 0.664 to 0.708 ns with run 79's one branch, and sign-off's clocks check passed on
+them. The spare reach is 149.95 um against the 150 um limit.
+
+The metal-only trial of the compact product takes spare_c76, 69 um from the hold register in release
+3.1's layout; release 3.0's trial, with spare_c73, runs at 0069d58, and release 1.4's change at
+d45af7b. The figures of release 2.0 below are those of commit 9996fbd.
 
 Closed in run 41: every check of the sign-off command (lock, design, bench, coverage, mutants,
 gate-level simulation of the synthesized and final netlists, size, equivalence to the synthesis and to
@@ -232,9 +247,9 @@ its verdict SIGNOFF PASS signs the design off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation, four-state reset check and port comparison for release 2.0, and floorplan, placement, equivalence, early sign-off and floorplan check for release 3.0 |
+| `make ci` | the test command, which `.ci/run` calls: model self-test, sign-off of sources and bench (lock, design, bench, coverage, mutants), then synthesis, floorplan and placement with equivalence, early sign-off, floorplan check, scan shift simulation, four-state reset check and port comparison for release 2.1, and floorplan, placement, equivalence, early sign-off and floorplan check for release 3.1 |
 | `make port-compare` | every run of both benches with rtl/ and release 1.4's RTL (commit d45af7b's rtl/ with its patch, from git) in lock step on the same inputs at 10 ns, comparing every output in mid-cycle of both clocks |
-| `VARIANT=compact` | added to any command below, works on release 3.0, the compact product (flow/compact.mk, signoff/tmcc_top_compact.toml), in build folders of its own; the default `VARIANT=base` is release 2.0 |
+| `VARIANT=compact` | added to any command below, works on release 3.1, the compact product (flow/compact.mk, signoff/tmcc_top_compact.toml), in build folders of its own; the default `VARIANT=base` is release 2.1 |
 | `make signoff` | every stage to GDS, the hand-off views and their read-back, the LEF comparison, the project's own checks and tables, then the whole sign-off into build/signoff/tmcc_top/ (`SIGNOFF_FLAGS=--record` writes runs/signoff.csv, `--release` applies the release bars), then `make power-windows` and `make port-latency` |
 | `make power-windows` | the standby and BCH power windows of the bench run operation, each from its own configuration with `--only power`, their breakdown by unit and class in build/signoff/power_breakdown.rst, and their power goals (flow/power_goal.py) |
 | `make scan-power` | scan shift power at 25 MHz at the typical corner on the routed netlist (tests/scan/scan_power_tb.sv, flow/scan_power.tcl) |
