@@ -14,7 +14,8 @@ The head hands over release 2.1 of the base product and release 3.1 of the compa
 (Releases 2.1 and 3.1). Figures of the base product are taken from the final database of the whole
 sign-off run 86, built from a clean checkout of commit e924e6f (release 2.1, 10.000 ns), whose
 ``6_final.def`` has the sha256 1827d7143553c0f1, and figures of the compact product from run 87 of
-the same commit. The outline, pin, chain and insertion delay tables below are generated from the
+the same commit. Release 2.1 is commit ac3da9a, whose run 88 passed under the release bars with the
+same layout. The outline, pin, chain and insertion delay tables below are generated from the
 base's DEF and its SPEF by ``make tables`` (see Generated tables), and are not edited by hand.
 Figures named for release 2.0 are those of its runs 40 and 41 (commit 9996fbd).
 

@@ -784,3 +784,12 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 953,665
      - symbol_branches.rst
+   * - 88 release 2.1, release run
+     - clean checkout of ac3da9a, --release: SIGNOFF PASS (31 checks, record among them), power goals and port latency passed; 6_final.def sha256 1827d7143553c0f1, as run 86
+     - +0.135
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 944,192
+     - release.rst

@@ -1,6 +1,32 @@
 Release runs
 ============
 
+Whole sign-off run 88: release 2.1
+----------------------------------
+
+Run 88 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit ac3da9a, the
+release 2.1 commit, which holds runs/signoff.csv from runs 86 and 87 and a signoff/pending with the
+compact product's row alone. It rebuilt the layout from rtl/ to the 6_final.def of runs 85 and 86
+(1827d7143553c0f1...), built and read back the hand-off views with the spare table (``HANDOFF
+PASS``), compared the LEF with release 1.4's (``LEF COMPARE PASS``), and passed the floorplan check,
+the scan shift simulation, the four-state reset check and the port comparison with release 1.4's RTL
+(eleven runs equal over the whole run). The verdict, with the release bars, in 50.3 minutes in all::
+
+    PASS  slack        36 of 36 items passed, 262 s
+    PASS  rtl          7 of 7 items passed, 1306 s
+    PASS  lvs          11 of 11 items passed, 1385 s
+    PASS  drc          3 of 3 items passed, 1395 s
+    PASS  mutants      2 of 2 items passed, 1403 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 131 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS tmcc_top: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check held every figure within 2% of run 86's. ``make power-windows`` gave 7.22 mW in
+standby and 11.50 mW in the BCH window, and ``make port-latency`` passed (1.583 ns and 0.699 ns, the
+tree's mean 0.697 ns at the fast corner). The kit's extra DRC rule set was not run on this GDS.
+Release 2.1 is commit ac3da9a; release 2.0 stays in commit 9996fbd.
+
 Whole sign-off run 42: release 2.0
 ----------------------------------
 

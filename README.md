@@ -24,7 +24,7 @@ columns, the symbol buffer in the south-west corner, and the logic in the centre
 The supply pins are the ends of the TopMetal1 straps at the north and south edges, and TopMetal2 is
 left to the chip. [doc/layout_spares.png](doc/layout_spares.png) marks the spare clusters.
 
-**Status of release 2.1, the base product at the head: signed off. The whole recorded sign-off run 86 (clean checkout of e924e6f) gave SIGNOFF PASS, 30 checks passed with the fourteen planted faults among them, and every project check in the run passed, `make port-latency` among them.** Setup is +0.135 ns and hold +0.114 ns. The tree's mean at the fast corner is 0.697 ns and the symbol registers 1.583 and 0.699 ns, within 0.010 ns of the front end's edge. The final stage now gives the symbol registers one or two branches of the tree, and the share of registers on each branch sets the ratio of their mean between the corners (runs/symbol_branches.rst); the base takes two, from taps whose ratios differ less than the compact's. Standby is 7.22 mW, the BCH window 11.50 mW and the peak 68.63 mW. On the same layout (6_final.def sha256 1827d7143553c0f1...) the metal-only trial passed its 18 checks, scan shift takes 43.60 mW at 25 MHz, and the timing tables by class were taken from run 86's parasitics. No run under the release bars was made, and the kit's extra DRC rules were not run on this GDS.
+**Status of release 2.1, the base product at the head, is commit ac3da9a, signed off: SIGNOFF PASS in the whole recorded sign-off run 86 (clean checkout of e924e6f, 30 checks passed with the fourteen planted faults among them) and under the release bars in run 88 (clean checkout of ac3da9a), and every project check in both runs passed, `make port-latency` among them.** Setup is +0.135 ns and hold +0.114 ns. The tree's mean at the fast corner is 0.697 ns and the symbol registers 1.583 and 0.699 ns, within 0.010 ns of the front end's edge. The final stage now gives the symbol registers one or two branches of the tree, and the share of registers on each branch sets the ratio of their mean between the corners (runs/symbol_branches.rst); the base takes two, from taps whose ratios differ less than the compact's. Standby is 7.22 mW, the BCH window 11.50 mW and the peak 68.63 mW. On the same layout (6_final.def sha256 1827d7143553c0f1...) the metal-only trial passed its 18 checks, scan shift takes 43.60 mW at 25 MHz, and the timing tables by class were taken from run 86's parasitics. The kit's extra DRC rules were not run on this GDS.
 
 **Status of release 3.1, the compact product at the head: not signed off.** Its whole recorded sign-off run 87 (clean checkout of e924e6f) gave SIGNOFF OPEN: every check of the sign-off command passed, the fourteen planted faults among them, and every goal but the setup margin, +0.075 ns at the slow corner against the +0.10 ns kept for metal-only changes, on C1's read (signoff/pending), above release 3.0's +0.068 ns. Every project check in and after the run passed, `make VARIANT=compact port-latency` among them: the symbol registers arrive 1.587 and 0.692 ns after the pin and the tree's mean 0.697 ns at the fast corner, all within 0.010 ns of the front end's edge, which run 79 missed by 0.011 ns at the slow corner. The final stage gives them two branches, from taps of the two kinds of the tree, early nodes and nodes behind long wires, whose share of the registers sets the ratio of their mean between the corners (runs/symbol_branches.rst). Hold is +0.098 ns, standby 6.90 mW and the BCH window 11.22 mW. On the same layout (6_final.def sha256 4a4223b595011a59...) the metal-only trial passed its 18 checks with spare_c76, scan shift takes 43.34 mW at 25 MHz, and the timing tables by class were taken from run 87's parasitics. No run under the release bars was made, and the kit's extra DRC rules were not run on this GDS. In the compact layout the posterior macros form the north row, one turned check-state macro stands at each side, two check-state macros lie mirrored over a south band and the symbol buffer under the west one (doc/specification.rst, Release 3.0, the compact product); the die is 2,499.84 x 2,497.32 um, 23% less than release 2.0's, with the same pin names, edges, layers and order (`make VARIANT=compact lef-compare`). Release 3.0, the compact layout of the RTL before the holding-set repair, stays buildable from 0069d58, its figures in runs/compact.rst and in the README of that commit.
 
@@ -46,7 +46,7 @@ the 8.0 mW bound. The LEF abstract equals release 1.4's in outline, pins, supply
 (`make lef-compare`), and the port comparison with release 1.4's RTL found every output equal over
 every run of both testbenches.
 
-Release 2.0 is commit 9996fbd, release 1.4 is commit d45af7b, release 1.3 is commit afd2bf0, release 1.2 is commit 21d0164, release
+Release 2.1 is commit ac3da9a, release 2.0 is commit 9996fbd, release 1.4 is commit d45af7b, release 1.3 is commit afd2bf0, release 1.2 is commit 21d0164, release
 1.1 is commit bfd9ef4 and release 1.0 is commit 80af312 (runs/release.rst). Each stays buildable from
 its commit: check it out in a fresh clone, link build/ to a cache folder, and run `make signoff
 SIGNOFF_FLAGS=--release`. Release 1.4's commit holds its change as a patch and a script on the layout
@@ -107,8 +107,9 @@ chains, four-state reset check, port comparison with release 1.4's RTL over elev
 report's insertion and skew at both corners, standby and BCH power, port latency with the tree's
 mean), with the holding-set repair, its assertion a_hold_stable and the gating run
 fabric_reset_load. On the same layout: the metal-only trial with its 18 checks and mask list, the
-timing tables by class and scan shift power (43.60 mW at 25 MHz). Open on release 2.1: no run under
-the release bars, and the kit's extra DRC rules were not run on its GDS. Its symbol registers meet
+timing tables by class and scan shift power (43.60 mW at 25 MHz). Run 88 gave SIGNOFF PASS under the
+release bars with the same layout (runs/release.rst). Open on release 2.1: the kit's extra DRC rules
+were not run on its GDS. Its symbol registers meet
 the edge with 0.002 ns to spare at the fast corner: every tap near them scales like the nodes behind
 long wires, so both branches come from such taps, and the measured result lies 0.006 ns off the cells'
 line through the edge (runs/symbol_branches.rst). A later change of the tree runs the balance again,
