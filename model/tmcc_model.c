@@ -117,6 +117,14 @@ int tmcc_correlate(const int *window_i, const int *window_q, uint32_t sync_word,
 {
     int64_t segment_re[4] = {0, 0, 0, 0};
     int64_t segment_im[4] = {0, 0, 0, 0};
+    int64_t quarter_re[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    int64_t quarter_im[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+    int64_t u_re = 0;
+    int64_t u_im = 0;
+    int64_t v_re = 0;
+    int64_t v_im = 0;
+    int64_t minus8;
+    int64_t plus8;
     int best = 0;
 
     for (int k = 0; k < TMCC_SYNC_LENGTH; k++) {
@@ -130,6 +138,8 @@ int tmcc_correlate(const int *window_i, const int *window_q, uint32_t sync_word,
         }
         segment_re[k >> 3] += re;
         segment_im[k >> 3] += im;
+        quarter_re[k >> 2] += re;
+        quarter_im[k >> 2] += im;
     }
 
     for (int h = 0; h < TMCC_HYPOTHESES; h++) {
@@ -151,6 +161,22 @@ int tmcc_correlate(const int *window_i, const int *window_q, uint32_t sync_word,
     }
 
     *best_metric = metric[best];
+
+    /* at either end of the bank, the quarter test: U + jV gathers a turn of -8 steps between the
+     * quarters of each segment and U - jV one of +8 steps */
+    if (best == 0 || best == TMCC_HYPOTHESES - 1) {
+        for (int m = 0; m < 4; m++) {
+            int sign = m % 2 ? -1 : 1;
+
+            u_re += sign * quarter_re[2 * m];
+            u_im += sign * quarter_im[2 * m];
+            v_re += sign * quarter_re[2 * m + 1];
+            v_im += sign * quarter_im[2 * m + 1];
+        }
+        minus8 = llabs(u_re - v_im) + llabs(u_im + v_re);
+        plus8 = llabs(u_re + v_im) + llabs(u_im - v_re);
+        best = minus8 >= plus8 ? 0 : TMCC_HYPOTHESES - 1;
+    }
     return best;
 }
 

@@ -95,6 +95,10 @@ module frame_sync_correlator (
   logic second_half;
   logic signed [13:0] half_sum_re [2];
   logic signed [13:0] half_sum_im [2];
+  logic signed [14:0] end_u_re;
+  logic signed [14:0] end_u_im;
+  logic signed [14:0] end_v_re;
+  logic signed [14:0] end_v_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,47 +108,61 @@ module frame_sync_correlator (
     end
   end
 
+  // Each segment is also summed as two quarters of four symbols, for the test at the ends of the
+  // bank: the quarter sums of this half give U (first quarters) and V (second quarters), each the
+  // even segment's less the odd segment's, which the d = -8 weights W[0] and W[8] take.
   always_comb begin
+    logic signed [13:0] quarter_re [2][2];
+    logic signed [13:0] quarter_im [2][2];
+
     for (int s = 0; s < 2; s++) begin
-      logic [3:0] negations_re;
-      logic [3:0] negations_im;
+      for (int part = 0; part < 2; part++) begin
+        logic [2:0] negations_re;
+        logic [2:0] negations_im;
 
-      half_sum_re[s] = '0;
-      half_sum_im[s] = '0;
-      negations_re = '0;
-      negations_im = '0;
-      for (int j = 8 * s; j < 8 * s + 8; j++) begin
-        logic signed [9:0] symbol_i;
-        logic signed [9:0] symbol_q;
-        logic              bit_set;
-        logic              negate_re;
-        logic              negate_im;
-        logic signed [9:0] part_re;
-        logic signed [9:0] part_im;
-        logic signed [9:0] flipped_re;
-        logic signed [9:0] flipped_im;
+        quarter_re[s][part] = '0;
+        quarter_im[s][part] = '0;
+        negations_re = '0;
+        negations_im = '0;
+        for (int j = 8 * s + 4 * part; j < 8 * s + 4 * part + 4; j++) begin
+          logic signed [9:0] symbol_i;
+          logic signed [9:0] symbol_q;
+          logic              bit_set;
+          logic              negate_re;
+          logic              negate_im;
+          logic signed [9:0] part_re;
+          logic signed [9:0] part_im;
+          logic signed [9:0] flipped_re;
+          logic signed [9:0] flipped_im;
 
-        symbol_i = second_half ? window_i[j + 16] : window_i[j];
-        symbol_q = second_half ? window_q[j + 16] : window_q[j];
-        bit_set = second_half ? sync_word[15 - j] : sync_word[31 - j];
+          symbol_i = second_half ? window_i[j + 16] : window_i[j];
+          symbol_q = second_half ? window_q[j + 16] : window_q[j];
+          bit_set = second_half ? sync_word[15 - j] : sync_word[31 - j];
 
-        // a = r * (-j)^(k mod 4) takes (I, Q), (Q, -I), (-I, -Q), (-Q, I)
-        negate_re = (j % 4 >= 2) ^ bit_set;
-        negate_im = (j % 4 == 1 || j % 4 == 2) ^ bit_set;
-        part_re = (j % 2 == 0) ? symbol_i : symbol_q;
-        part_im = (j % 2 == 0) ? symbol_q : symbol_i;
+          // a = r * (-j)^(k mod 4) takes (I, Q), (Q, -I), (-I, -Q), (-Q, I)
+          negate_re = (j % 4 >= 2) ^ bit_set;
+          negate_im = (j % 4 == 1 || j % 4 == 2) ^ bit_set;
+          part_re = (j % 2 == 0) ? symbol_i : symbol_q;
+          part_im = (j % 2 == 0) ? symbol_q : symbol_i;
 
-        // a negation is the inverted word here, and its missing one is added once a segment
-        flipped_re = part_re ^ {10{negate_re}};
-        flipped_im = part_im ^ {10{negate_im}};
-        half_sum_re[s] = half_sum_re[s] + 14'(flipped_re);
-        half_sum_im[s] = half_sum_im[s] + 14'(flipped_im);
-        negations_re = negations_re + 4'(negate_re);
-        negations_im = negations_im + 4'(negate_im);
+          // a negation is the inverted word here, and its missing one is added once a quarter
+          flipped_re = part_re ^ {10{negate_re}};
+          flipped_im = part_im ^ {10{negate_im}};
+          quarter_re[s][part] = quarter_re[s][part] + 14'(flipped_re);
+          quarter_im[s][part] = quarter_im[s][part] + 14'(flipped_im);
+          negations_re = negations_re + 3'(negate_re);
+          negations_im = negations_im + 3'(negate_im);
+        end
+        quarter_re[s][part] = quarter_re[s][part] + 14'(negations_re);
+        quarter_im[s][part] = quarter_im[s][part] + 14'(negations_im);
       end
-      half_sum_re[s] = half_sum_re[s] + 14'(negations_re);
-      half_sum_im[s] = half_sum_im[s] + 14'(negations_im);
+      half_sum_re[s] = quarter_re[s][0] + quarter_re[s][1];
+      half_sum_im[s] = quarter_im[s][0] + quarter_im[s][1];
     end
+    end_u_re = 15'(quarter_re[0][0]) - 15'(quarter_re[1][0]);
+    end_u_im = 15'(quarter_im[0][0]) - 15'(quarter_im[1][0]);
+    end_v_re = 15'(quarter_re[0][1]) - 15'(quarter_re[1][1]);
+    end_v_im = 15'(quarter_im[0][1]) - 15'(quarter_im[1][1]);
   end
 
   // segments 0 and 1 wait one cycle for segments 2 and 3, then all four hold for both groups
@@ -176,6 +194,60 @@ module frame_sync_correlator (
     .test_enable (scan_en),
     .gated_clk   (segment_clk)
   );
+
+  // the test at the ends of the bank
+  // U = sum over m of (-1)^m Q[2m] and V = sum over m of (-1)^m Q[2m + 1], where Q[2m] and
+  // Q[2m + 1] are the first and second quarters of segment m. Between the quarters the carrier
+  // turns 4 d / 128 of a cycle, a quarter turn back at d = -8 and forward at d = +8, which the
+  // segment sums alone cannot tell apart. U + jV gathers the first and U - jV the second.
+  logic signed [14:0] first_u_re;
+  logic signed [14:0] first_u_im;
+  logic signed [14:0] first_v_re;
+  logic signed [14:0] first_v_im;
+  logic signed [15:0] bank_u_re;
+  logic signed [15:0] bank_u_im;
+  logic signed [15:0] bank_v_re;
+  logic signed [15:0] bank_v_im;
+  logic signed [16:0] minus8_re;
+  logic signed [16:0] minus8_im;
+  logic signed [16:0] plus8_re;
+  logic signed [16:0] plus8_im;
+  logic        [17:0] minus8_metric;
+  logic        [17:0] plus8_metric;
+  logic               negative_end;
+  logic               negative_end_late;
+
+  always_ff @(posedge metric_clk) begin
+    first_u_re <= end_u_re;
+    first_u_im <= end_u_im;
+    first_v_re <= end_v_re;
+    first_v_im <= end_v_im;
+  end
+
+  always_ff @(posedge segment_clk) begin
+    bank_u_re <= 16'(first_u_re) + 16'(end_u_re);
+    bank_u_im <= 16'(first_u_im) + 16'(end_u_im);
+    bank_v_re <= 16'(first_v_re) + 16'(end_v_re);
+    bank_v_im <= 16'(first_v_im) + 16'(end_v_im);
+  end
+
+  assign minus8_re = 17'(bank_u_re) - 17'(bank_v_im);
+  assign minus8_im = 17'(bank_u_im) + 17'(bank_v_re);
+  assign plus8_re = 17'(bank_u_re) + 17'(bank_v_im);
+  assign plus8_im = 17'(bank_u_im) - 17'(bank_v_re);
+  assign minus8_metric = 18'(minus8_re < 0 ? -minus8_re : minus8_re) + 18'(minus8_im < 0 ? -minus8_im : minus8_im);
+  assign plus8_metric = 18'(plus8_re < 0 ? -plus8_re : plus8_re) + 18'(plus8_im < 0 ? -plus8_im : plus8_im);
+
+  // taken with the segments' group 0 and moved on with its best, so that it meets its own window's
+  // choice while the next window's segments are already in
+  always_ff @(posedge metric_clk) begin
+    if (stage[4]) begin
+      negative_end <= minus8_metric >= plus8_metric;
+    end
+    if (stage[6]) begin
+      negative_end_late <= negative_end;
+    end
+  end
 
   always_ff @(posedge segment_clk) begin
     segment_re[0] <= first_re[0];
@@ -396,9 +468,15 @@ module frame_sync_correlator (
     result_q <= window_q[symbol_position];
   end
 
+  // a choice at either end of the bank, h = 0 or 15, goes to the end that the quarter test gives
+  logic [3:0] chosen_hypothesis;
+
+  assign chosen_hypothesis = odd_wins ? {odd_index, 1'b1} : {even_index, 1'b0};
+
   always_ff @(posedge metric_clk) begin
     result_metric <= odd_wins ? odd_metric : even_metric;
-    result_hypothesis <= odd_wins ? {odd_index, 1'b1} : {even_index, 1'b0};
+    result_hypothesis <= (chosen_hypothesis == 4'd0 || chosen_hypothesis == 4'd15)
+                         ? {4{!negative_end_late}} : chosen_hypothesis;
   end
 
 endmodule
