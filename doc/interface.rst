@@ -134,7 +134,7 @@ normal case, and other sizes and addresses are given below.
    1       ``COMMIT_BUSY``       a commit, or the load after a reset, waits for the core
    2       ``LOCKED``            the receiver is locked
    3       ``EWS_FLAG``          copy of ``ews_flag``
-   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock, a coarse estimate of the offset (specification, Correlator)
+   7:4     ``HYPOTHESIS``        frequency hypothesis of the last lock, within 1.25 steps of the offset (specification, Correlator)
    17:8    ``BUFFER_LEVEL``      words in the symbol buffer
    18      ``DECODING``          the LDPC decoder is running
    ======  ====================  ==================================================================================================

@@ -886,6 +886,172 @@ static int hypotheses_case(const char *directory)
 }
 
 /*
+ * At the port's peak rate a dense codeword holds the posterior memory for about 32,500 cycles of
+ * decoding, BCH decoding and readout, while the next dense frame would fill the symbol buffer in
+ * about 12,000. Each frame is therefore followed by gap slots, and the next frame finds the buffer
+ * well below its high-water mark.
+ */
+#define BANK_ENDS_SIGMA 3
+#define BANK_ENDS_FRAMES 2
+#define BANK_ENDS_SEGMENTS 2
+#define BANK_ENDS_GAP_SLOTS 40
+
+struct bank_end {
+    int steps;
+    int phase;
+    int hypothesis;
+};
+
+/* at these carrier phases, in 32nds of a turn, the segment sums alone prefer the far end of the bank */
+static const struct bank_end bank_ends[BANK_ENDS_SEGMENTS] = {{-8, 0, 0}, {7, 3, TMCC_HYPOTHESES - 1}};
+
+/* h_best of the segment sums alone, which the correlator took before the quarter test */
+static int metric_choice(const struct stream *stream, long last, uint32_t sync_word)
+{
+    int window_i[TMCC_SYNC_LENGTH];
+    int window_q[TMCC_SYNC_LENGTH];
+    int metric[TMCC_HYPOTHESES];
+    int best_metric;
+    int best = 0;
+
+    for (int k = 0; k < TMCC_SYNC_LENGTH; k++) {
+        window_i[k] = stream->sym_i[last - (TMCC_SYNC_LENGTH - 1) + k];
+        window_q[k] = stream->sym_q[last - (TMCC_SYNC_LENGTH - 1) + k];
+    }
+    tmcc_correlate(window_i, window_q, sync_word, metric, &best_metric);
+    for (int h = 1; h < TMCC_HYPOTHESES; h++)
+        if (metric[h] > metric[best])
+            best = h;
+    return best;
+}
+
+static const char *bank_ends_scenario(const struct tmcc_config *config, const struct stream *stream,
+                                      const struct tmcc_receiver *receiver, const struct sent_codeword *sent,
+                                      const size_t *segment_start, const size_t *frame_start, size_t noise_start)
+{
+    long slot = config->slot_length;
+    size_t frames = 0;
+
+    if (receiver->lock_total != BANK_ENDS_SEGMENTS || receiver->lock_losses != BANK_ENDS_SEGMENTS - 1)
+        return "not one lock a segment, lost between the segments";
+    if (receiver->locks[0].lost != (long)noise_start + (TMCC_MISS_LIMIT - 1) * slot + TMCC_SYNC_LENGTH - 1)
+        return "the first lock is not lost at the fourth noise slot";
+    for (int s = 0; s < BANK_ENDS_SEGMENTS; s++) {
+        if (receiver->locks[s].symbol != (long)segment_start[s] + slot + TMCC_SYNC_LENGTH - 1)
+            return "a segment does not lock on its second filler slot";
+        if (receiver->locks[s].hypothesis != bank_ends[s].hypothesis)
+            return "a segment does not lock with the hypothesis at its own end of the bank";
+        if (metric_choice(stream, receiver->locks[s].symbol, config->sync_word)
+            != TMCC_HYPOTHESES - 1 - bank_ends[s].hypothesis)
+            return "the segment sums alone do not prefer the other end of the bank at a segment's lock";
+    }
+
+    /* the noise slots pass the polarity test at random while the lock holds */
+    for (size_t n = 0; n < receiver->first_llr_total; n++) {
+        long symbol = receiver->first_llr_symbols[n];
+
+        if (symbol >= (long)noise_start && symbol < (long)noise_start + TMCC_MISS_LIMIT * slot)
+            continue;
+        if (frames == BANK_ENDS_SEGMENTS * BANK_ENDS_FRAMES
+            || symbol != (long)frame_start[frames] + config->tmcc_offset)
+            return "a frame starts away from the first slot of a frame sent";
+        frames++;
+    }
+    if (frames != BANK_ENDS_SEGMENTS * BANK_ENDS_FRAMES || receiver->codeword_total != frames)
+        return "frame starts or codewords differ from the frames sent";
+
+    for (size_t c = 0; c < frames; c++) {
+        const struct tmcc_codeword *codeword = &receiver->codewords[c];
+
+        if (!codeword->bch.success || codeword->packet_error)
+            return "a codeword does not decode";
+        if (!packet_matches(codeword, sent[c].message))
+            return "a decoded packet differs from the message";
+    }
+    return NULL;
+}
+
+static int bank_ends_case(const char *directory)
+{
+    const char *name = "bank_ends";
+    uint64_t seed = 0x62650000;
+    struct tmcc_config config;
+    struct sent_codeword *sent = calloc(BANK_ENDS_SEGMENTS * BANK_ENDS_FRAMES, sizeof(*sent));
+    const char *problem = "no attempt";
+
+    if (!sent) {
+        fprintf(stderr, "tmcc_cases: out of memory\n");
+        exit(2);
+    }
+
+    dense_config(&config);
+
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) {
+        struct channel channel;
+        struct stream stream;
+        struct tmcc_receiver receiver;
+        size_t segment_start[BANK_ENDS_SEGMENTS];
+        size_t frame_start[BANK_ENDS_SEGMENTS * BANK_ENDS_FRAMES];
+        size_t noise_start = 0;
+
+        memset(&channel, 0, sizeof(channel));
+        memset(&stream, 0, sizeof(stream));
+        channel.random = seed + (uint64_t)attempt;
+        channel.sigma = BANK_ENDS_SIGMA;
+
+        /* each segment: two filler slots, then each frame and its gap, and noise slots between */
+        for (int s = 0; s < BANK_ENDS_SEGMENTS; s++) {
+            if (s > 0) {
+                noise_start = stream.length;
+                for (int slot = 0; slot < TMCC_MISS_LIMIT; slot++)
+                    add_noise_slot(&stream, &channel, &config);
+            }
+            segment_start[s] = stream.length;
+            channel.frequency = bank_ends[s].steps * (1ll << 25);
+            channel.phase = (uint32_t)bank_ends[s].phase << 27;
+            add_filler_slots(&stream, &channel, &config, 2);
+            for (int f = 0; f < BANK_ENDS_FRAMES; f++) {
+                struct sent_codeword *frame = &sent[s * BANK_ENDS_FRAMES + f];
+
+                make_codeword(&channel.random, config.ews_position, f == 0, 0, 0, frame);
+                frame_start[s * BANK_ENDS_FRAMES + f] = stream.length;
+                add_frame(&stream, &channel, &config, frame->bits);
+                add_filler_slots(&stream, &channel, &config, BANK_ENDS_GAP_SLOTS);
+            }
+        }
+
+        run_receiver(&config, &stream, &receiver);
+        problem = bank_ends_scenario(&config, &stream, &receiver, sent, segment_start, frame_start, noise_start);
+        if (!problem) {
+            write_case(directory, name, &config, &stream, &receiver);
+            printf("%-12s seed %llx  symbols %zu  sigma %d\n", name, (unsigned long long)(seed + (uint64_t)attempt),
+                   stream.length, BANK_ENDS_SIGMA);
+            for (int s = 0; s < BANK_ENDS_SEGMENTS; s++) {
+                printf("%-12s segment %d from symbol %zu  offset %+.3f/128  phase %d/32  lock at symbol %ld, "
+                       "hypothesis %d", name, s + 1, segment_start[s], (double)bank_ends[s].steps, bank_ends[s].phase,
+                       receiver.locks[s].symbol, receiver.locks[s].hypothesis);
+                if (receiver.locks[s].lost >= 0)
+                    printf(", lost at symbol %ld", receiver.locks[s].lost);
+                printf("\n");
+            }
+            print_codewords(name, &receiver, sent);
+        }
+
+        tmcc_receiver_free(&receiver);
+        stream_free(&stream);
+        if (!problem)
+            break;
+    }
+
+    free(sent);
+    if (problem) {
+        fprintf(stderr, "%s: %s after %d attempts\n", name, problem, ATTEMPTS);
+        return 1;
+    }
+    return 0;
+}
+
+/*
  * The operation case reaches lock and a complete codeword in a dense frame, and the host commits
  * the register reset values during it, which load at the dense frame's boundary. The full-length
  * frame starts on the next symbol, at slot index 0 of the new slot length of 9,276. Its slots
@@ -1177,6 +1343,7 @@ static int generate(const char *directory)
     for (size_t c = 0; c < sizeof(dense_cases) / sizeof(dense_cases[0]); c++)
         failed += dense_case(directory, &dense_cases[c]);
     failed += hypotheses_case(directory);
+    failed += bank_ends_case(directory);
     failed += operation_case(directory);
     failed += slot_change_case(directory);
     return failed ? 1 : 0;
@@ -1185,24 +1352,56 @@ static int generate(const char *directory)
 static int failures;
 
 /* derotator and decoder over the hypothesis range */
-static int sweep(int argc, char **argv)
-{
-    static const int default_sigma[] = {60, 100};
-    int frame_model = argc > 0 && strcmp(argv[0], "frame") == 0;
-    int sigma_total;
+#define SWEEP_DISTANCE_LIMIT 1.25
+#define ENDS_DIVISIONS 16
+#define ENDS_OFFSETS 9
+#define ENDS_PHASES 32
 
-    /* "frame" first runs the sweep on the reset frame model instead of the dense frame */
-    if (frame_model) {
-        argc--;
-        argv++;
+struct sweep_result {
+    struct tmcc_receiver receiver;
+    struct sent_codeword sent;
+    double distance;
+    int miss;
+};
+
+/* two filler slots, one frame and two filler slots */
+static void sweep_run(const struct tmcc_config *config, struct channel *channel, struct sweep_result *result)
+{
+    struct stream stream;
+
+    memset(&stream, 0, sizeof(stream));
+    make_codeword(&channel->random, config->ews_position, 0, 0, 0, &result->sent);
+    add_filler_slots(&stream, channel, config, 2);
+    add_frame(&stream, channel, config, result->sent.bits);
+    add_filler_slots(&stream, channel, config, 2);
+    run_receiver(config, &stream, &result->receiver);
+    stream_free(&stream);
+
+    result->distance = 0.0;
+    if (result->receiver.lock_total > 0) {
+        int64_t bin = (int64_t)1 << 25;
+
+        result->distance = fabs((channel->frequency - (result->receiver.locks[0].hypothesis - 8) * bin) / (double)bin);
     }
-    sigma_total = argc > 0 ? argc : 2;
+    result->miss = 1;
+    if (result->receiver.lock_total == 1 && result->receiver.codeword_total == 1) {
+        const struct tmcc_codeword *codeword = &result->receiver.codewords[0];
+
+        result->miss = result->distance > SWEEP_DISTANCE_LIMIT || !codeword->bch.success || codeword->packet_error
+                       || !packet_matches(codeword, result->sent.message);
+    }
+}
+
+static int quarter_sweep(int frame_model, int sigma_total, const int *sigmas)
+{
+    int missed = 0;
 
     for (int s = 0; s < sigma_total; s++) {
-        int sigma = argc > 0 ? atoi(argv[s]) : default_sigma[s];
+        int sigma = sigmas[s];
         long total_errors = 0;
         long total_bits = 0;
         double worst_rate = 0.0;
+        double worst_distance = 0.0;
         int misses = 0;
 
         printf("sigma %d\n", sigma);
@@ -1210,60 +1409,160 @@ static int sweep(int argc, char **argv)
         for (int step = -32; step <= 28; step++) {
             struct tmcc_config config;
             struct channel channel;
-            struct stream stream;
-            struct tmcc_receiver receiver;
-            struct sent_codeword *sent = malloc(sizeof(*sent));
+            struct sweep_result *result = malloc(sizeof(*result));
             int64_t bin = (int64_t)1 << 25;
-            int errors = -1;
 
+            if (!result) {
+                fprintf(stderr, "tmcc_cases: out of memory\n");
+                exit(2);
+            }
             if (frame_model)
                 tmcc_config_reset(&config);
             else
                 dense_config(&config);
             memset(&channel, 0, sizeof(channel));
-            memset(&stream, 0, sizeof(stream));
             channel.random = 0x5357ull * 1000 + (uint64_t)(step + 100) + (uint64_t)sigma * 100000;
             channel.phase = (uint32_t)random_next(&channel.random);
             channel.frequency = step * bin / 4;
             channel.sigma = sigma;
+            sweep_run(&config, &channel, result);
 
-            make_codeword(&channel.random, config.ews_position, 0, 0, 0, sent);
-            add_filler_slots(&stream, &channel, &config, 2);
-            add_frame(&stream, &channel, &config, sent->bits);
-            add_filler_slots(&stream, &channel, &config, 2);
-            run_receiver(&config, &stream, &receiver);
+            if (result->receiver.lock_total == 1 && result->receiver.codeword_total == 1) {
+                const struct tmcc_codeword *codeword = &result->receiver.codewords[0];
+                int h = result->receiver.locks[0].hypothesis;
+                int errors = hard_errors(codeword, &result->sent);
+                double rate = errors / (double)TMCC_CODEWORD_BITS;
 
-            if (receiver.lock_total == 1 && receiver.codeword_total == 1) {
-                int h = receiver.locks[0].hypothesis;
-                double rate;
-
-                errors = hard_errors(&receiver.codewords[0], sent);
-                rate = errors / (double)TMCC_CODEWORD_BITS;
                 total_errors += errors;
                 total_bits += TMCC_CODEWORD_BITS;
                 if (rate > worst_rate)
                     worst_rate = rate;
-                printf("  %+9.2f  %4d  %7d  %8lld  %6d  %11d  %.2e  %10d  %s %d\n", step / 4.0, h,
+                printf("  %+9.2f  %4d  %7d  %8lld  %6d  %11d  %.2e  %10d  %s %d%s\n", step / 4.0, h,
                        nearest_hypothesis(channel.frequency),
-                       (long long)((channel.frequency - (h - 8) * bin) >> 12), receiver.integ, errors, rate,
-                       receiver.codewords[0].iterations, receiver.codewords[0].bch.success ? "ok" : "fail",
-                       receiver.codewords[0].bch.errors);
+                       (long long)((channel.frequency - (h - 8) * bin) >> 12), result->receiver.integ, errors, rate,
+                       codeword->iterations, codeword->bch.success ? "ok" : "fail", codeword->bch.errors,
+                       result->miss ? "  miss" : "");
             } else {
-                misses++;
-                printf("  %+9.2f  locks %zu  codewords %zu\n", step / 4.0, receiver.lock_total,
-                       receiver.codeword_total);
+                printf("  %+9.2f  locks %zu  codewords %zu  miss\n", step / 4.0, result->receiver.lock_total,
+                       result->receiver.codeword_total);
             }
+            if (result->distance > worst_distance)
+                worst_distance = result->distance;
+            misses += result->miss;
 
-            tmcc_receiver_free(&receiver);
-            stream_free(&stream);
-            free(sent);
+            tmcc_receiver_free(&result->receiver);
+            free(result);
         }
-        printf("  sigma %d: mean hard-decision error rate %.2e, worst %.2e, runs without one lock and one codeword %d\n",
-               sigma, total_bits ? total_errors / (double)total_bits : 0.0, worst_rate, misses);
-        if (misses)
-            failures++;
+        printf("  sigma %d: mean hard-decision error rate %.2e, worst %.2e, seed distance up to %.2f steps, "
+               "runs missed %d\n",
+               sigma, total_bits ? total_errors / (double)total_bits : 0.0, worst_rate, worst_distance, misses);
+        missed += misses;
     }
-    return failures ? 1 : 0;
+    return missed;
+}
+
+/* the segment sums cannot tell -8 steps from +8, and at low noise a loop seeded at the far end of
+ * the bank never pulls in, so both ends are swept finely and at low noise */
+static int ends_sweep(void)
+{
+    static const int sigmas[] = {0, 3, 6, 9};
+    static const int first_offsets[] = {-8 * ENDS_DIVISIONS, 13 * ENDS_DIVISIONS / 2};
+    int64_t bin = (int64_t)1 << 25;
+    int missed = 0;
+
+    printf("ends of the bank, offsets in steps of 1/%d, %d carrier phases\n", ENDS_DIVISIONS, ENDS_PHASES);
+    for (size_t s = 0; s < sizeof(sigmas) / sizeof(sigmas[0]); s++) {
+        for (int end = 0; end < 2; end++) {
+            int low = TMCC_HYPOTHESES;
+            int high = -1;
+            double worst_distance = 0.0;
+            int misses = 0;
+
+            for (int o = 0; o < ENDS_OFFSETS; o++) {
+                for (int phase = 0; phase < ENDS_PHASES; phase++) {
+                    struct tmcc_config config;
+                    struct channel channel;
+                    struct sweep_result *result = malloc(sizeof(*result));
+                    int offset = first_offsets[end] + o;
+
+                    if (!result) {
+                        fprintf(stderr, "tmcc_cases: out of memory\n");
+                        exit(2);
+                    }
+                    dense_config(&config);
+                    memset(&channel, 0, sizeof(channel));
+                    channel.random = 0x454e4400000000ull + ((uint64_t)sigmas[s] << 24) + ((uint64_t)(offset + 256) << 8)
+                                     + (uint64_t)phase;
+                    channel.phase = (uint32_t)(((uint64_t)phase << 32) / ENDS_PHASES);
+                    channel.frequency = offset * bin / ENDS_DIVISIONS;
+                    channel.sigma = sigmas[s];
+                    sweep_run(&config, &channel, result);
+
+                    if (result->receiver.lock_total > 0) {
+                        int h = result->receiver.locks[0].hypothesis;
+
+                        low = h < low ? h : low;
+                        high = h > high ? h : high;
+                    }
+                    if (result->distance > worst_distance)
+                        worst_distance = result->distance;
+                    if (result->miss) {
+                        int decoded = result->receiver.codeword_total == 1
+                                      && result->receiver.codewords[0].bch.success;
+
+                        printf("  miss at %+.4f steps, phase %d/%d, sigma %d: locks %zu, hypothesis %d, "
+                               "codewords %zu, %s\n",
+                               offset / (double)ENDS_DIVISIONS, phase, ENDS_PHASES, sigmas[s],
+                               result->receiver.lock_total,
+                               result->receiver.lock_total ? result->receiver.locks[0].hypothesis : -1,
+                               result->receiver.codeword_total, decoded ? "decoded" : "not decoded");
+                        misses++;
+                    }
+
+                    tmcc_receiver_free(&result->receiver);
+                    free(result);
+                }
+            }
+            printf("  sigma %d, %+.2f to %+.2f steps: %d runs, hypotheses %d to %d, seed distance up to %.2f steps, "
+                   "runs missed %d\n",
+                   sigmas[s], first_offsets[end] / (double)ENDS_DIVISIONS,
+                   (first_offsets[end] + ENDS_OFFSETS - 1) / (double)ENDS_DIVISIONS,
+                   ENDS_OFFSETS * ENDS_PHASES, low, high, worst_distance, misses);
+            missed += misses;
+        }
+    }
+    return missed;
+}
+
+/* "frame" runs the quarter steps on the reset frame model, and sigmas given run the quarter steps alone */
+static int sweep(int argc, char **argv)
+{
+    static const int default_sigmas[] = {60, 100};
+    int frame_model = argc > 0 && strcmp(argv[0], "frame") == 0;
+    int *sigmas;
+    int missed;
+
+    if (frame_model) {
+        argc--;
+        argv++;
+    }
+    if (argc == 0) {
+        missed = quarter_sweep(frame_model, 2, default_sigmas);
+        if (!frame_model)
+            missed += ends_sweep();
+        return missed ? 1 : 0;
+    }
+
+    sigmas = malloc((size_t)argc * sizeof(*sigmas));
+    if (!sigmas) {
+        fprintf(stderr, "tmcc_cases: out of memory\n");
+        exit(2);
+    }
+    for (int s = 0; s < argc; s++)
+        sigmas[s] = atoi(argv[s]);
+    missed = quarter_sweep(frame_model, argc, sigmas);
+    free(sigmas);
+    return missed ? 1 : 0;
 }
 
 /* self-test */

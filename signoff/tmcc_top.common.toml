@@ -48,13 +48,13 @@ figure = "ir_drop_pct"
 max = 1.0
 
 # gate opening and closing: lock loss, lost frame starts, commits, core resets and idle periods,
-# and a fabric reset in the cycle of a commit's load.
+# and a fabric reset in the cycle of a commit's load; and locks at both ends of the hypothesis bank.
 # The bench's run cut_reset is left out: its core reset lands on the edge of the readout cut, which
 # the two simulators order differently, and it fails on the design in the port comparison.
 [[extra_bench]]
 top = "tmcc_gating_tb"
 files = ["tb/tmcc_port_checks.sv", "tests/gating/tmcc_gating_tb.sv"]
-plusargs = ["+test=lost_frame_start +seed=1", "+test=core_reset +seed=2", "+test=early_crossing +seed=9", "+test=fabric_reset_load +seed=3"]
+plusargs = ["+test=lost_frame_start +seed=1", "+test=core_reset +seed=2", "+test=early_crossing +seed=9", "+test=fabric_reset_load +seed=3", "+test=bank_ends +seed=10"]
 
 # the AHB-Lite slave never stretches a transfer and never answers with an error
 [[allow]]

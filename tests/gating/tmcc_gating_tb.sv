@@ -41,7 +41,7 @@ module tmcc_gating_tb;
   localparam int DECODING      = 18;
 
   localparam int STREAM_DEPTH = 262144;
-  localparam int WORD_DEPTH = 1024;
+  localparam int WORD_DEPTH = 2048;
   localparam int PACKET_WORDS = 380;
   localparam int CODEWORD_BITS = 34782;
   localparam int TMCC_BITS = 12150;
@@ -233,8 +233,10 @@ module tmcc_gating_tb;
   int stream_length = 0;
   int config_pairs = 0;
   int case_codewords = 0;
-  logic [31:0] case_hypothesis;
+  int case_locks = 0;
+  logic [31:0] case_hypothesis [4];
   logic [31:0] case_result [4];
+  bit case_ews [4];
   int case_bch_cycles [4];
 
   int slot_length = 9276;
@@ -242,9 +244,9 @@ module tmcc_gating_tb;
   int tmcc_offset = 64;
   int tmcc_length = 290;
 
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input int locks_expected = 1);
     string base;
-    int locks;
+    string hypotheses;
     base = {"tests/cases/", name};
     for (int i = 0; i < STREAM_DEPTH; i++)
       stream[i] = 20'hFFFFF;
@@ -269,16 +271,22 @@ module tmcc_gating_tb;
     while (config_pairs < 32 && config_memory[2 * config_pairs] !== 32'h0000_0FFF)
       config_pairs++;
     case_codewords = int'(result_memory[0]);
-    locks = int'(result_memory[1]);
-    if (stream_length == 0 || config_pairs < 2 || case_codewords < 1 || case_codewords > 4 || locks != 1
+    case_locks = int'(result_memory[1]);
+    if (stream_length == 0 || config_pairs < 2 || case_codewords < 1 || case_codewords > 4
+        || case_locks != locks_expected || result_memory[2 + case_locks + 2 * case_codewords] !== 32'hFFFF_FFFF
         || packet_memory[case_codewords * PACKET_WORDS - 1] === 34'h3_FFFF_FFFF
         || config_memory[2 * config_pairs - 2] !== 32'(REG_COMMIT)) begin
       fail({base, ": case files missing or not as expected"});
       finish_run(0);
     end
-    case_hypothesis = result_memory[2];
+    hypotheses = "";
+    for (int i = 0; i < case_locks; i++) begin
+      case_hypothesis[i] = result_memory[2 + i];
+      hypotheses = {hypotheses, $sformatf(" %0d", case_hypothesis[i])};
+    end
     for (int i = 0; i < case_codewords; i++) begin
-      case_result[i] = result_memory[3 + i];
+      case_result[i] = result_memory[2 + case_locks + i];
+      case_ews[i] = result_memory[2 + case_locks + case_codewords + i][0];
       case_bch_cycles[i] = int'(cycles_memory[i]);
     end
     for (int i = 0; i < config_pairs; i++)
@@ -291,8 +299,8 @@ module tmcc_gating_tb;
         end
         default: ;
       endcase
-    $display("case %s: %0d symbols, %0d codewords, hypothesis %0d", name, stream_length, case_codewords,
-             case_hypothesis);
+    $display("case %s: %0d symbols, %0d codewords, %s%s", name, stream_length, case_codewords,
+             case_locks > 1 ? "hypotheses" : "hypothesis", hypotheses);
   endtask
 
   function automatic int frame_start_index(input int frame);
@@ -603,6 +611,7 @@ module tmcc_gating_tb;
   int codewords_seen = 0;
   bit locked_expected = 0;
   bit check_hypothesis = 0;
+  int hypotheses_checked = 0;
   logic [31:0] decode_cycles_seen [$];
   logic [31:0] bch_cycles_seen [$];
 
@@ -669,9 +678,13 @@ module tmcc_gating_tb;
         fail("LOCK_ACQUIRED twice without LOCK_LOST");
       if (!status[LOCKED])
         fail($sformatf("STATUS %h after LOCK_ACQUIRED", status));
-      if (check_hypothesis && 32'(status[7:4]) != case_hypothesis)
-        fail($sformatf("lock at hypothesis %0d, the model gives %0d", status[7:4], case_hypothesis));
-      check_hypothesis = 0;
+      if (check_hypothesis) begin
+        if (32'(status[7:4]) != case_hypothesis[hypotheses_checked])
+          fail($sformatf("lock %0d at hypothesis %0d, the model gives %0d", hypotheses_checked + 1, status[7:4],
+                         case_hypothesis[hypotheses_checked]));
+        hypotheses_checked++;
+        check_hypothesis = hypotheses_checked < case_locks;
+      end
       locked_expected = 1;
       $display("%t: lock at hypothesis %0d, symbol %0d sent", $realtime, status[7:4], feed_index);
     end
@@ -992,7 +1005,7 @@ module tmcc_gating_tb;
     host_pause();
     if (!locked_expected)
       fail("no lock before frame 1");
-    fabric_reset_alone(case_hypothesis);
+    fabric_reset_alone(case_hypothesis[0]);
     boundary_time = -1.0;
     busy_until_index = frame_start_index(2) - 1;
     host_on = 1;
@@ -1545,9 +1558,9 @@ module tmcc_gating_tb;
     $display("%t: hresetn fell %.3f ns before the load edge, %0d cycles after the boundary symbol's edge",
              $realtime, $realtime - fall_time, LOAD_CYCLES);
     fabric_reset_release(status);
-    if ((status & 32'h0004_00FF) !== (32'h0004_0006 | (case_hypothesis << 4)))
+    if ((status & 32'h0004_00FF) !== (32'h0004_0006 | (case_hypothesis[0] << 4)))
       fail($sformatf("STATUS %h after the fabric reset, expected locked, commit busy, decoding and hypothesis %0d",
-                     status, case_hypothesis));
+                     status, case_hypothesis[0]));
     write_register(REG_IRQ_ENABLE, 32'hFF);
     expect_events(8'h00, "after the fabric reset");
     boundary_time = -1.0;
@@ -1570,6 +1583,40 @@ module tmcc_gating_tb;
       expect_register(address, reset_value(address), "register after the fabric reset");
     expect_register(REG_CODEWORD_COUNT, 32'd1, "CODEWORD_COUNT");
     expect_event_totals('{1, 1, 0, 1, 0, 0, 0, 0});
+  endtask
+
+  // bank_ends: a segment at -8 steps, then noise slots that lose the lock, then a segment at +7 steps,
+  // each sent at a carrier phase at which the segment sums alone prefer the other end of the bank.
+  // Symbols come at the peak rate and the host takes every word; each lock must take the model's
+  // hypothesis and every codeword must decode as the model's.
+  task automatic run_bank_ends();
+    int flag_rises;
+    watchdog_cycles = 520000;
+    load_case("bank_ends", 2);
+    if (case_codewords != 4 || case_hypothesis[0] != 0 || case_hypothesis[1] != 15)
+      fail("bank_ends: expected four codewords and locks at hypotheses 0 and 15");
+    flag_rises = 0;
+    for (int c = 0; c < case_codewords; c++) begin
+      if (!case_result[c][6])
+        fail($sformatf("bank_ends: codeword %0d does not decode in the model", c + 1));
+      if (case_ews[c] && (c == 0 || !case_ews[c - 1]))
+        flag_rises++;
+      expect_codeword(case_result[c], case_bch_cycles[c], case_ews[c], c + 1);
+      expect_packet(c);
+    end
+    start_up();
+    check_hypothesis = 1;
+    host_on = 1;
+    start_feed(0, stream_length);
+
+    waiting_for = "every codeword and its packet";
+    while (codewords_seen < case_codewords || packets_taken < case_codewords)
+      @(posedge hclk);
+    close_run(case_codewords);
+    if (hypotheses_checked != case_locks)
+      fail($sformatf("%0d of %0d locks checked", hypotheses_checked, case_locks));
+    expect_register(REG_CODEWORD_COUNT, 32'(case_codewords), "CODEWORD_COUNT");
+    expect_event_totals('{case_codewords, flag_rises, 0, case_locks, case_locks - 1, 0, 0, 0});
   endtask
 
   // run selection
@@ -1598,6 +1645,7 @@ module tmcc_gating_tb;
       "early_crossing":    run_early_crossing();
       "cut_reset":         run_cut_reset();
       "fabric_reset_load": run_fabric_reset_load();
+      "bank_ends":         run_bank_ends();
       default:             fail({"unknown test ", test_name});
     endcase
     finish_run(1);

@@ -59,9 +59,18 @@ module port_compare_tb;
                             reference_tmcc_error, reference_ews_flag, reference_hreadyout,
                             reference_hresp, reference_hrdata, reference_irq, reference_scan_out};
 
+  // port groups as bit ranges of the port vectors, from the top
+  localparam int GROUPS = 6;
+  localparam string GROUP_NAME [GROUPS] = '{"tmcc_stream", "ews_flag", "hreadyout_hresp", "hrdata", "irq",
+                                            "scan_out"};
+  localparam int GROUP_HIGH [GROUPS] = '{79, 44, 43, 41, 9, 8};
+  localparam int GROUP_LOW [GROUPS] = '{45, 44, 42, 10, 9, 0};
+
   // sampled in mid-cycle of each clock, where every output has settled
   int samples;
   int differences;
+  int group_differences [GROUPS];
+  realtime group_first [GROUPS];
 
   task automatic compare(input string clock_name);
     samples++;
@@ -70,6 +79,15 @@ module port_compare_tb;
       if (differences <= 10) begin
         $display("PORT DIFFERENCE at %0t (%s): design %h reference %h", $realtime, clock_name,
                  design_ports, reference_ports);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [79:0] mask;
+        mask = ((80'b1 << (GROUP_HIGH[g] - GROUP_LOW[g] + 1)) - 80'b1) << GROUP_LOW[g];
+        if (((design_ports ^ reference_ports) & mask) !== 80'b0) begin
+          if (group_differences[g] == 0)
+            group_first[g] = $realtime;
+          group_differences[g]++;
+        end
       end
     end
   endtask
@@ -83,6 +101,10 @@ module port_compare_tb;
   end
 
   final begin
+    for (int g = 0; g < GROUPS; g++)
+      if (group_differences[g] != 0)
+        $display("PORT GROUP %s differs from %0t, in %0d samples", GROUP_NAME[g], group_first[g],
+                 group_differences[g]);
     if (samples == 0) begin
       $error("PORT COMPARE FAIL: no sample taken");
     end else if (differences != 0) begin
