@@ -96,6 +96,13 @@ PORT_PERIOD_NS ?= 10
 PORT_BENCHES := tmcc_tb:tb/runs.txt tmcc_gating_tb:$(PORT_DIR)/gating_runs.txt
 PORT_BENCH_FILES := $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tests/gating/*.sv))
 
+# runs whose ports may differ from the reference's, as bench:test:groups, the same for both products.
+# Neither reference has the quarter test that chooses the end of the bank for h_best of 0 or 15.
+# bank_ends: the reference locks the -8 step segment with h = 15 and the +7 step one with h = 0, and its codewords fail
+# no_converge_hypotheses: the reference locks the last hypothesis segment, at +7 steps, with h = 0 instead of 15
+PORT_DIFFERENCES ?= tmcc_gating_tb:bank_ends:tmcc_stream,ews_flag,hrdata,irq \
+	tmcc_tb:no_converge_hypotheses:hrdata
+
 .PHONY: port-compare
 
 port-compare:
@@ -108,20 +115,42 @@ port-compare:
 	python3 -c 'import tomllib; config = tomllib.load(open("signoff/tmcc_top.common.toml", "rb")); \
 		print("\n".join(run for bench in config["extra_bench"] if bench["top"] == "tmcc_gating_tb" for run in bench["plusargs"]))' \
 		> $(PORT_DIR)/gating_runs.txt
-	set -o pipefail; status=0; run=0; \
+	set -o pipefail; status=0; run=0; listed_seen=""; \
 	for bench in $(PORT_BENCHES); do \
 		top=$${bench%%:*}; list=$${bench#*:}; \
 		if [ ! -s $$list ]; then echo "port-compare: no runs in $$list"; status=1; fi; \
 		while read -r args; do \
 			run=$$((run + 1)); log=$(PORT_DIR)/run_$$run.log; \
+			test=$$(echo "$$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p'); \
 			$(CHECK_SIM) --seed 1 --top port_compare_tb -DBENCH_TOP=$$top tests/ports/port_compare_tb.sv \
 				$(PORT_BENCH_FILES) $(PORT_DESIGN_FILES) $(PORT_DIR)/reference.sv \
 				$(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $$args +period_ns=$(PORT_PERIOD_NS) > $$log 2>&1; sim=$$?; \
 			result=$$(grep -oE 'PORT COMPARE (PASS|FAIL).*' $$log | tail -1); \
 			verdict=$$(grep -oE '^BENCH (PASS|FAIL).*' $$log | tail -1); \
+			groups=$$(sed -n 's/^PORT GROUP \([a-z_]*\) differs.*/\1/p' $$log | paste -sd, -); \
+			allowed=""; \
+			for entry in $(PORT_DIFFERENCES); do \
+				if [ "$${entry%:*}" = "$$top:$$test" ]; then allowed=$${entry##*:}; listed_seen="$$listed_seen $$entry"; fi; \
+			done; \
 			echo "$$top $$args: $${verdict:-no bench result}, $${result:-no result} (exit $$sim)"; \
-			if [ $$sim -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^PORT COMPARE PASS' $$log; then status=1; fi; \
+			sed -n 's/^PORT GROUP /    /p' $$log; \
+			if [ -z "$$allowed" ]; then \
+				if [ $$sim -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^PORT COMPARE PASS' $$log; then \
+					echo "    not listed: FAIL"; status=1; \
+				fi; \
+			else \
+				outside=$$(echo "$$groups" | tr , '\n' | grep -vxF -e "$$(echo "$$allowed" | tr , '\n')" | paste -sd, -); \
+				if [ $$sim -gt 1 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q 'PORT COMPARE FAIL' $$log \
+					|| [ -z "$$groups" ] || [ -n "$$outside" ]; then \
+					echo "    differs in $${groups:-no group}, listed to differ in $$allowed only: FAIL"; status=1; \
+				else \
+					echo "    differs in $$groups, listed to differ in $$allowed"; \
+				fi; \
+			fi; \
 		done < $$list; \
+	done; \
+	for entry in $(PORT_DIFFERENCES); do \
+		case " $$listed_seen " in *" $$entry "*) ;; *) echo "port-compare: listed run $$entry never ran"; status=1;; esac; \
 	done; \
 	if [ $$run -eq 0 ]; then echo "port-compare: no run"; exit 1; fi; \
 	exit $$status
