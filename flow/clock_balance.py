@@ -14,7 +14,7 @@ seven registers each.
 
 Every cell scales between the corners by about the same ratio, so a branch's cells move the
 registers along one line, and the tap sets where that line passes the edge. Where no tap near the
-registers lies on a line through the edge, two branches from taps on either side of it share the
+registers lies on a line through the edge, two branches from taps whose lines differ share the
 leaves, and the share sets the mean's ratio. 'plan' chooses taps, shares and cells, 'adjust' the
 cells again with each branch's measured error taken as the model's, and 'trim' other cells of the
 same footprint class where they stand, from the measured arrivals plus the change of the cells'
@@ -48,6 +48,10 @@ SLEW_NS = {"slow": 0.06, "fast": 0.03}
 GOAL_NS = 0.010
 # and how far from the slow edge each of two branches may lie on its own
 SPREAD_NS = 0.05
+# A branch without pads loads its tap with the whole wire to its leaves, which the chain model
+# leaves out. A plan of leaves 242 um from such a tap measured their registers 0.25 ns late, so a
+# branch without pads is planned only where its leaves lie within one chain spacing of the tap.
+BARE_REACH_UM = 30.0
 
 
 def fail(message):
@@ -283,6 +287,7 @@ def trim(arrivals, libraries, edge, tree, out_path):
                     double[second] = two
                     candidates.add(tuple(double))
     best = None
+    best_changed = None
     for candidate in sorted(candidates):
         pads, leaf_masters = split(candidate)
         changes = sum(1 for old, new in zip(cells, candidate) if old != new)
@@ -298,6 +303,12 @@ def trim(arrivals, libraries, edge, tree, out_path):
         key = (math.floor(max(0.0, spread - SPREAD_NS) / 0.001), math.floor(error / 0.001), changes, error)
         if best is None or key < best[0]:
             best = (key, pads, leaf_masters, result)
+        if changes and (best_changed is None or key < best_changed[0]):
+            best_changed = (key, pads, leaf_masters, result)
+    # the present cells end the trim only once they meet the goal: the compact's trim stopped on them
+    # at 0.011 ns, where other cells were still untried
+    if best[0][2] == 0 and measured > GOAL_NS and best_changed is not None:
+        best = best_changed
     key, pads, leaf_masters, result = best
     print(f"trim: cells {cells_key(pads, leaf_masters)}: {result['slow']:.3f} / {result['fast']:.3f} ns, "
           f"error {key[3]:.3f} ns")
@@ -411,6 +422,8 @@ def main():
         distance = math.hypot(node["x"] - x, node["y"] - y)
         options = []
         for combo in combos:
+            if not combo and mode == "plan" and distance > BARE_REACH_UM:
+                continue
             delays = pad_delay(combo, distance, len(leaf_indices))
             options.append((combo, distance, {c: tap[c] + shift[c] - shift_now[c] + delays[c] + correction[c]
                                               for c in corners}))
@@ -427,8 +440,11 @@ def main():
 
     def consider(line_error, error, branch_count, distance, pad_count, plan):
         nonlocal best
-        # among the plans that the model puts within the goal, the one that the trim can take nearest
-        key = (error > GOAL_NS, math.floor(line_error / 0.002), branch_count, math.floor(error / 0.002), distance,
+        # among the plans that the model puts within the goal, the one that the trim can take nearest,
+        # two branches before one: a single branch moves its registers along one line, and the line
+        # that a plan put through the edge measured 0.016 ns early at the slow corner, which the trim
+        # cannot leave. Two branches give it a second direction.
+        key = (error > GOAL_NS, math.floor(line_error / 0.002), -branch_count, math.floor(error / 0.002), distance,
                pad_count, error)
         if best is None or key < best[0]:
             best = (key, plan)

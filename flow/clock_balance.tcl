@@ -435,7 +435,10 @@ proc balance_trunk {} {
         }
     }
     file delete $odb
-    # nearest the edge at both corners in steps of 2 ps, then fewest changes
+    # within 0.008 ns of the fast edge first, where the goal judges the tree's mean, then nearest the
+    # edge at both corners in steps of 2 ps, then fewest changes. The nearest at both corners left
+    # the mean 0.011 ns late at the fast corner where another choice gave 0.003 ns early, and the
+    # symbol registers' two branches now take up the slow corner.
     set scale [expr {[dict get $edge fast] / [dict get $edge slow]}]
     set best {}
     dict for {choice fast} [dict get $means fast] {
@@ -445,9 +448,17 @@ proc balance_trunk {} {
         set changes 0
         foreach old $present new $choice { if {$old ne $new} { incr changes } }
         set error [expr {max(abs($fast - [dict get $edge fast]), abs($slow - [dict get $edge slow]) * $scale)}]
-        set key [list [expr {int($error / 0.002)}] $changes]
-        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
-            || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+        set key [list [expr {abs($fast - [dict get $edge fast]) > 0.008}] [expr {int($error / 0.002)}] $changes]
+        set better [expr {$best eq ""}]
+        if {!$better} {
+            foreach this $key that [lindex $best 0] {
+                if {$this != $that} {
+                    set better [expr {$this < $that}]
+                    break
+                }
+            }
+        }
+        if {$better} {
             set best [list $key $choice $slow $fast]
         }
     }

@@ -6,9 +6,10 @@ Usage: clock_skew.py SLOW FAST SLOW_LIB FAST_LIB TARGET_NS GROUPS OUT.tcl
 SLOW and FAST are flow/clock_arrivals.tcl's files of the routed design. GROUPS lists, for each SRAM
 macro, its clock pin and the cell that drives it ('pin MACRO PIN DRIVER INPUT MASTER'), and its read
 registers by the clock net that they hang on ('read MACRO PIN NET X Y'). A macro whose clock pin
-arrives more than TARGET_NS before the latest register of clk at the slow corner gets a delay chain
-in front of that pin's driver, and each group of its read registers a chain of the same delay ending
-in a buffer, so that the pin keeps the lead over its read registers that the tree stage gave it.
+arrives more than TARGET_NS plus LEFT_NS before the latest register of clk at the slow corner gets a
+delay chain in front of that pin's driver, and each group of its read registers a chain of the same
+delay ending in a buffer, so that the pin keeps the lead over its read registers that the tree stage
+gave it.
 """
 import itertools
 import sys
@@ -17,6 +18,9 @@ from clock_balance import Library, chain_delay, fail
 
 # units of a chain in front of the pin's driver; a lift chain ends in LIFT_LEAF, which drives the
 # registers of its group
+# a pin less than LEFT_NS under the floor is left where it is: the shortest chain adds 0.126 ns,
+# which cost the compact's P0 0.05 ns of setup for a pin 0.005 ns under the floor
+LEFT_NS = 0.02
 UNITS = ["sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"]
 LIFT_LEAF = "sg13g2_buf_4"
 MAX_UNITS = 3
@@ -84,6 +88,9 @@ def main():
             fail(f"{entry['pin']} has no arrival")
         need = floor - slow[entry["pin"]]
         if need <= 0:
+            continue
+        if need < LEFT_NS:
+            print(f"skew: {macro} pin {slow[entry['pin']]:.3f} ns, {need:.3f} ns under the floor, left")
             continue
         # the shortest chain that brings the pin to the floor
         load = libraries["slow"].capacitance(entry["master"], entry["input"]) + WIRE_PF_PER_UM * 20

@@ -147,23 +147,79 @@ proc advance_build {} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
     }
-    balance_lock [lmap entry $::advance_moves { $block findInst [lindex $entry 1] }]
-    utl::info FLW 828 "clock advance round $::skew_round: [llength $::advance_moves] SRAM clock buffers on other nodes"
+    foreach entry $::advance_resizes {
+        set buffer [$block findInst [lindex $entry 1]]
+        if {![$buffer swapMaster [[ord::get_db] findMaster $::skew_advance_buffer]]} {
+            utl::error FLW 829 "[lindex $entry 1] cannot take $::skew_advance_buffer"
+        }
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    foreach entry $::advance_weaker {
+        lassign $entry name master
+        set leaf [$block findInst $name]
+        if {![$leaf swapMaster [[ord::get_db] findMaster $master]]} {
+            utl::error FLW 829 "$name cannot take $master"
+        }
+        foreach iterm [$leaf getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+    }
+    # resized cells are legalised with the moved ones
+    balance_lock [concat [lmap entry [concat $::advance_moves $::advance_resizes] { $block findInst [lindex $entry 1] }] \
+        [lmap entry $::advance_weaker { $block findInst [lindex $entry 0] }]]
+    utl::info FLW 828 "clock advance round $::skew_round: [llength $::advance_moves] SRAM clock buffers on other nodes, [llength $::advance_resizes] made $::skew_advance_buffer, [llength $::advance_weaker] read register leaves one size down"
 }
 
 # where a product sets SRAM_CLOCK_FINAL_AHEAD (ns), a macro whose pin lies under it by more than
 # 0.03 ns first gets its buffer on a node nearer its aim, measured again after each round
 # (flow/clock_advance.py), since the tree stage chose the nodes on estimated wires
 if {[info exists ::env(SRAM_CLOCK_FINAL_AHEAD)] && $::env(SRAM_CLOCK_FINAL_AHEAD) ne ""} {
+    set ::skew_advance_reach $::env(SRAM_CLOCK_REACH)
+    set ::skew_advance_buffer sg13g2_buf_16
+    set ::skew_weaker {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2
+        sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+    if {[info exists ::env(SRAM_CLOCK_FINAL_REACH)] && $::env(SRAM_CLOCK_FINAL_REACH) ne ""} {
+        set ::skew_advance_reach $::env(SRAM_CLOCK_FINAL_REACH)
+    }
     for {set ::skew_round 1} {$::skew_round <= 2} {incr ::skew_round} {
         set tag advance$::skew_round
         balance_measure $tag
         skew_groups $::balance_dir/${tag}_groups.txt
         puts [exec python3 $::balance_script_dir/clock_advance.py $::balance_dir/${tag}_slow.txt \
-            $::balance_dir/${tag}_groups.txt $::env(SRAM_CLOCK_FINAL_AHEAD) 0.03 $::env(SRAM_CLOCK_REACH) \
+            $::balance_dir/${tag}_groups.txt $::env(SRAM_CLOCK_FINAL_AHEAD) 0.03 $::skew_advance_reach $::env(CLOCK_SKEW_TARGET) \
             $::balance_dir/${tag}_plan.tcl]
         uplevel #0 [list source $::balance_dir/${tag}_plan.tcl]
-        if {[llength $::advance_moves] == 0} break
+        set block [ord::get_db_block]
+        set strongest {}
+        set ::advance_resizes [lmap entry $::advance_resizes {
+            set buffer [$block findInst [lindex $entry 1]]
+            if {$buffer eq "NULL"} { utl::error FLW 827 "no cell [lindex $entry 1]" }
+            if {[[$buffer getMaster] getName] eq $::skew_advance_buffer} {
+                lappend strongest [lindex $entry 0]
+                continue
+            }
+            set entry
+        }]
+        # leaves of the read registers of a macro whose buffer is already the strongest, one size down
+        set ::advance_weaker {}
+        foreach entry $::advance_leaves {
+            lassign $entry macro net_name
+            if {[lsearch -exact $strongest $macro] < 0} continue
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} { utl::error FLW 827 "no net $net_name" }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[dict exists $::skew_weaker $master]} {
+                    lappend ::advance_weaker [list [[$iterm getInst] getName] [dict get $::skew_weaker $master]]
+                }
+            }
+        }
+        if {[llength $::advance_moves] == 0 && [llength $::advance_resizes] == 0 && [llength $::advance_weaker] == 0} break
         balance_route advance_build
     }
 }

@@ -63,6 +63,15 @@ export SRAM_CLOCK_LATE_MAX = 0.02
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 # and the registers that capture their read data are built this much after the tree (flow/cts_pre.tcl)
 export READ_REGISTER_LATE = 0.09
+# the final stage puts a 2048-word macro whose pin lies more than 0.03 ns under its aim on extracted
+# wires on a node nearer the aim, within SRAM_CLOCK_FINAL_REACH (um) of its clock gate, and then
+# delays any SRAM pin more than 0.02 ns past CLOCK_SKEW_TARGET before the latest register
+# (flow/clock_skew.tcl). With the correlator's end test the tree stage left posterior macro P0's pin
+# 0.391 ns ahead of its read registers and setup at +0.050 ns, and no node within 500 um was nearer
+# the aim.
+export SRAM_CLOCK_FINAL_AHEAD = $(SRAM_CLOCK_AHEAD)
+export SRAM_CLOCK_FINAL_REACH = 1000
+export CLOCK_SKEW_TARGET = 0.57
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))cts_post.tcl
 # hold into the SRAMs needs a margin of its own. 0.1 ns, repaired on estimated wires, left 0.02 ns
