@@ -363,8 +363,8 @@ port-latency:
 		fast_1p32V_m40C=$(TABLES)/port_clocks_fast_1p32V_m40C.rpt:$(FRONT_END_EDGE_FAST):tree
 
 # metal-only trial on the final database (flow/eco_trial.tcl): two spare inverters of a fabric clock
-# cluster near a configuration hold register (spare_c86 in the base and spare_c76 in the compact
-# product, 54 and 69 um from it in releases 2.1 and 3.1) go in series into that register's net, so
+# cluster near a configuration hold register (spare_c90 in the base and spare_c80 in the compact
+# product, 41 and 46 um from it in releases 2.2 and 3.2) go in series into that register's net, so
 # that the function stays as it was. The clusters are numbered afresh with each layout.
 # The result is the flow's variant eco_trial (compact_eco_trial), whose final reports and GDS the
 # flow writes as for the product, and which sign-off judges against the product's final DEF with
@@ -372,8 +372,8 @@ port-latency:
 ECO_VARIANT := $(VARIANT_SUFFIX:_%=%_)eco_trial
 ECO_RESULTS := $(FLOW_DIR)/results/ihp-sg13g2/$(DESIGN_NAME)/$(ECO_VARIANT)
 ECO_NET := u_regfile.u_config.hold_slot_length\[14\]
-ECO_SPARES_base := spare_c86_inv_0 spare_c86_inv_1
-ECO_SPARES_compact := spare_c76_inv_0 spare_c76_inv_1
+ECO_SPARES_base := spare_c90_inv_0 spare_c90_inv_1
+ECO_SPARES_compact := spare_c80_inv_0 spare_c80_inv_1
 ECO_SPARES := $(ECO_SPARES_$(VARIANT))
 ECO_CHECKS := frozen,equiv,structure,placement,macros,grid,routing,antenna,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,drc,lvs
 
