@@ -7,64 +7,70 @@ supply grid on Metal1, Metal5 and TopMetal1 that the chip feeds at the north and
 TopMetal1 straps. Its signals use Metal1 to Metal5. TopMetal2 is free over the whole block for the
 chip's RF routing. The symbol input faces the front end on the west edge, the TMCC stream and
 ``ews_flag`` face the host interface on the east edge, and the AHB-Lite slave, clocks, resets and
-scan ports are on the south edge. The block is delivered without metal fill, with 89 clusters of
+scan ports are on the south edge. The block is delivered without metal fill, with 94 clusters of
 spare cells for metal-only changes (doc/specification.rst, Spare cells).
 
-The head hands over release 2.1 of the base product and release 3.1 of the compact product
-(Releases 2.1 and 3.1). Figures of the base product are taken from the final database of the whole
-sign-off run 86, built from a clean checkout of commit e924e6f (release 2.1, 10.000 ns), whose
-``6_final.def`` has the sha256 1827d7143553c0f1, and figures of the compact product from run 87 of
-the same commit. Release 2.1 is commit ac3da9a, whose run 88 passed under the release bars with the
-same layout. The outline, pin, chain and insertion delay tables below are generated from the
+The head hands over release 2.2 of the base product and release 3.2 of the compact product
+(Releases 2.2 and 3.2). Figures of the base product are taken from the final database of the whole
+sign-off run 111, built from a clean checkout of commit 272693c (release 2.2, 10.000 ns), whose
+``6_final.def`` has the sha256 46f6e44780e19a26, and figures of the compact product from run 112 of
+the same commit. The outline, pin, chain and insertion delay tables below are generated from the
 base's DEF and its SPEF by ``make tables`` (see Generated tables), and are not edited by hand.
-Figures named for release 2.0 are those of its runs 40 and 41 (commit 9996fbd).
+Figures named for release 2.0 are those of its runs 40 and 41 (commit 9996fbd), and releases 2.1 and
+3.1 are commit ac3da9a.
 
-Releases 2.1 and 3.1
+Releases 2.2 and 3.2
 --------------------
 
-Releases 2.1 and 3.1 are releases 2.0 and 3.0 with one change of the RTL, in the configuration
-crossing. The holding set has no reset: after a fabric reset it takes the reset values through its
-own clock once the core end of the crossing has seen the reset, so a load near a fabric reset takes
-one whole set (doc/specification.rst, Release 2.1). The ports behave as those of release 2.0 in
-every cycle of every bench run (``make port-compare``). The outline, the pins, the supply pins, the
-port budgets, the clocks, scan shift and the front end's edge are those of releases 2.0 and 3.0.
-Both layouts are built again, so the netlist, the parasitics, the timing models, the GDS and the
-spare table are new, and the chip reads them in place of releases 2.0's and 3.0's.
+Releases 2.2 and 3.2 are releases 2.1 and 3.1 with one change of the RTL, in the correlator. Where
+the best metric lies at either end of the hypothesis bank, an end test sets the hypothesis to the
+end that the offset lies at, so a lock near -8 or +7 steps is seeded near its offset and its
+codewords decode at low noise (doc/specification.rst, Correlator). The ports behave as those of
+release 2.0 in every cycle of every bench run but where a lock falls at an end of the bank: there
+``STATUS.HYPOTHESIS`` differs, and where the earlier releases failed the codewords, the stream,
+``ews_flag`` and ``irq`` as well (``make port-compare`` lists the two runs). The outline, the pins,
+the supply pins, the port budgets, the clocks, scan shift and the front end's edge are those of the
+earlier releases. Both layouts are built again, so the netlist, the parasitics, the timing models,
+the GDS and the spare table are new, and the chip reads them in place of releases 2.1's and 3.1's.
 
-.. table:: Releases at the head (whole sign-off runs of commit e924e6f)
+.. table:: Releases at the head (whole sign-off runs of commit 272693c)
 
    ==============================  =====================  =========================
-   figure                          2.1, base (run 86)     3.1, compact (run 87)
+   figure                          2.2, base (run 111)    3.2, compact (run 112)
    ==============================  =====================  =========================
    verdict                         SIGNOFF PASS           SIGNOFF OPEN (setup goal)
-   ``6_final.def`` sha256          1827d7143553c0f1       4a4223b595011a59
-   setup, slow corner              +0.135 ns              +0.075 ns
-   hold, fast corner               +0.114 ns              +0.098 ns
-   clock insertion, slow / fast    1.785 / 0.844 ns       1.952 / 0.958 ns
-   clock skew, slow / fast         0.574 / 0.263 ns       0.565 / 0.301 ns
-   symbol registers, slow / fast   1.583 / 0.699 ns       1.587 / 0.692 ns
-   tree's mean, fast               0.697 ns               0.697 ns
-   static drop, worst rail         0.34% (4.10 mV)        0.28% (3.30 mV)
-   peak, BCH, standby power        68.63, 11.50, 7.22 mW  68.21, 11.22, 6.90 mW
-   spare clusters, cells           89, 1,252              81, 1,140
+   ``6_final.def`` sha256          46f6e44780e19a26       f0cd56a01bffd0b3
+   setup, slow corner              +0.112 ns              +0.090 ns
+   hold, fast corner               +0.105 ns              +0.121 ns
+   clock insertion, slow / fast    1.787 / 0.844 ns       1.900 / 0.902 ns
+   clock skew, slow / fast         0.575 / 0.281 ns       0.543 / 0.253 ns
+   symbol registers, slow / fast   1.581 / 0.699 ns       1.581 / 0.680 ns
+   tree's mean, fast               0.711 ns               0.768 ns
+   static drop, worst rail         0.32% (3.82 mV)        0.28% (3.39 mV)
+   peak, BCH, standby power        69.26, 12.17, 7.90 mW  69.14, 12.17, 7.88 mW
+   spare clusters, cells           94, 1,322              84, 1,182
    ==============================  =====================  =========================
 
-The symbol registers take one or two branches of the ``clk`` tree of their own, whose share of the
-registers sets their mean's ratio between the corners (Clocks). Inside the block, each 2048-word
-SRAM's clock pin runs 0.37 to 0.48 ns (base) and 0.33 to 0.46 ns (compact) ahead of the registers that
-take its read data at the slow corner. None of this reaches a port.
+The tree's mean at the fast corner lies 0.020 ns (base) and 0.077 ns (compact) after the front end's
+edge, beyond the 0.010 ns that the project aims at, while the symbol registers meet it in the base and
+lie 0.011 ns before it at the fast corner in the compact. The chip's tree, balanced to release 1.1's edge, therefore reaches the block's other
+registers that much later at the fast corner than the earlier releases' did. The symbol registers
+take one or two branches of the ``clk`` tree of their own, whose share of the registers sets their
+mean's ratio between the corners (Clocks). Inside the block, each 2048-word SRAM's clock pin runs 0.45
+to 0.54 ns (base) and 0.37 to 0.46 ns (compact) ahead of the registers that take its read data at the
+slow corner. None of this reaches a port.
 
-.. table:: Timing model windows of releases 2.1 and 3.1 (ns, largest value of the view's tables)
+.. table:: Timing model windows of releases 2.2 and 3.2 (ns, largest value of the view's tables)
 
    ==============================================  ==============  ==============  ==============  ==============
-   arc                                             2.1 slow        3.1 slow        2.1 fast        3.1 fast
+   arc                                             2.2 slow        3.2 slow        2.2 fast        3.2 fast
    ==============================================  ==============  ==============  ==============  ==============
-   setup of ``sym_*`` at ``clk``                   -0.048          0.347           0.036           0.234
-   setup of ``tmcc_ready`` at ``clk``              1.667           1.200           0.745           0.520
-   clock to ``tmcc_*`` and ``ews_flag``            4.952           4.400           1.955           1.795
+   setup of ``sym_*`` at ``clk``                   -0.287          -0.374          -0.082          -0.115
+   setup of ``tmcc_ready`` at ``clk``              1.398           1.119           0.546           0.431
+   clock to ``tmcc_*`` and ``ews_flag``            4.748           4.323           1.926           1.790
    ==============================================  ==============  ==============  ==============  ==============
 
-The windows are read from the hand-off Liberty views of runs 86 and 87, over the setup constraint
+The windows are read from the hand-off Liberty views of runs 111 and 112, over the setup constraint
 tables of every ``sym_*`` bit and of ``tmcc_ready``, and over the delay tables of the clock-to-output
 arcs.
 
@@ -263,7 +269,7 @@ of 2870.4 by 2822.4 um. The pin sides are part of the floorplan, so the block is
 mirrored placement puts the symbol pins on the east side, away from the front end. The chip may route
 over the block only on TopMetal2, since the abstract obstructs Metal1 to TopMetal1.
 
-.. generated by flow/pin_table.tcl from 6_final.def, sha256 1827d7143553c0f122f9218e428ca9d7238c746fcf580c4ab380f47e9e1c6e6b
+.. generated by flow/pin_table.tcl from 6_final.def, sha256 46f6e44780e19a26380b808d07472421bb96976df40a6cb0250524ce591cfa53
 
 .. table:: Outline (um, origin at the lower left corner of the die)
 
@@ -273,10 +279,6 @@ over the block only on TopMetal2, since the abstract obstructs Metal1 to TopMeta
    die   0.00, 0.00    2870.40, 2822.40  2870.40 x 2822.40
    rows  10.08, 11.34  2860.32, 2812.32  2850.24 x 2800.98
    ====  ============  ================  =================
-
-Every signal pin is a rectangle on the die edge, 0.72 um deep. Metal3 is used on the west and east
-edges and Metal2 on the south edge. The position is the centre of the pin along its edge, x on the
-south edge and y on the west and east edges. A bus takes one row when its bits are evenly spaced.
 
 .. table:: Signal pins (um, centre of the pin along its edge)
 
@@ -331,19 +333,6 @@ south edge and y on the west and east edges. A bus takes one row when its bits a
    ``scan_out[7]``      output     south  Metal2  0.20 x 0.72  x 2694.24
    ===================  =========  =====  ======  ===========  =================================================
 
-The functions of the ports are given in doc/interface.rst. Every port that switches has its own buffer
-next to its pin. ``hreadyout`` is tied high and ``hresp`` low inside the block, and ``hburst`` and
-``hprot`` are not read.
-
-Supply
-------
-
-The grid's TopMetal1 straps are vertical, 2.2 um wide at a 37.8 um pitch, and run from the south to
-the north die edge (75 VDD, 76 VSS). The block's supply pins are the ends of these straps, one
-2.2 x 5 um shape at each end, which makes 150 pins on VDD and 152 on VSS. The chip's supply ring or
-its own TopMetal1 straps must meet every strap end on both edges. The block has no other supply pin,
-and nothing can reach its grid from above, because TopMetal2 stays free.
-
 .. table:: Supply pin shapes (um)
 
    ===  =========  =====  ======  ===========  ==================  =====
@@ -364,34 +353,34 @@ up to the block's pins (doc/specification.rst, Floorplan and power grid).
    ====  ===========  ===============  ===============
    rail  block share  measured         run
    ====  ===========  ===============  ===============
-   VDD   1% (12 mV)   0.33% (3.95 mV)  sign-off, run 86
-   VSS   1% (12 mV)   0.34% (4.10 mV)  sign-off, run 86
+   VDD   1% (12 mV)   0.32% (3.82 mV)  sign-off, run 111
+   VSS   1% (12 mV)   0.31% (3.76 mV)  sign-off, run 111
    ====  ===========  ===============  ===============
 
-The measurement is static, at the peak power of operation (68.6 mW at the typical corner) with an
+The measurement is static, at the peak power of operation (69.3 mW at the typical corner) with an
 ideal supply at every pin shape, so every strap is held at both ends. A strap fed from one end only
 has four times the drop of one fed from both, which puts the specification's one-strap estimate of
 0.26% at about 1.0%. That case was not analysed, and neither were dynamic drop and current density.
-The mean current of a VDD strap end is about 0.38 mA at the peak (57 mA over 150 ends).
+The mean current of a VDD strap end is about 0.38 mA at the peak (58 mA over 150 ends).
 
-.. table:: Power and supply current at the typical corner, 1.2 V, release 2.1 at 10.000 ns (run 86)
+.. table:: Power and supply current at the typical corner, 1.2 V, release 2.2 at 10.000 ns (run 111)
 
    =====================  ======================================================  ========  =======
    state                  workload                                                power     current
    =====================  ======================================================  ========  =======
-   standby                locked, full-length slots at the bench's 37.8 Mbaud,     7.22 mW   6.0 mA
+   standby                locked, full-length slots at the bench's 37.8 Mbaud,     7.90 mW   6.6 mA
                           the loader writing TMCC LLRs, decoder and BCH idle
-   peak                   LDPC decoding while full-length slots arrive at the      68.6 mW   57.2 mA
+   peak                   LDPC decoding while full-length slots arrive at the      69.3 mW   57.7 mA
                           bench's 37.8 Mbaud
-   BCH decoding           BCH decoding while the slots arrive                      11.5 mW   9.6 mA
-   average, 20            a codeword period of 3,273,882 cycles with 20            12.2 mW   10.2 mA
+   BCH decoding           BCH decoding while the slots arrive                      12.2 mW   10.1 mA
+   average, 20            a codeword period of 3,273,882 cycles with 20            12.9 mW   10.8 mA
    iterations             iterations, derived from the three windows
-   average, 3 iterations  the same with 3 iterations (the noisy case)              8.0 mW    6.7 mA
+   average, 3 iterations  the same with 3 iterations (the noisy case)              8.7 mW    7.2 mA
    =====================  ======================================================  ========  =======
 
 Power is sign-off's, on the final netlist with extracted parasitics and the activity of the bench run
 ``operation`` in the simulator without cell delays, so glitch power is left out. The peak is the
-power of sign-off run 86 (signoff/tmcc_top.toml), and standby and BCH decoding come from
+power of sign-off run 111 (signoff/tmcc_top.toml), and standby and BCH decoding come from
 signoff/tmcc_top_standby.toml and signoff/tmcc_top_bch.toml in the same run, which differ from it only
 in the window and its goal. The averages weight the windows by their time in a codeword period, and
 runs/power.rst breaks each window down by unit and class. The clock gating of release 1.2 took
@@ -401,8 +390,9 @@ from 31.7 mW (run 10, release 1.1) to 12.3 mW, and the spare cells and the clock
 frame right after the boundary and takes its standby window from slot 3 (doc/specification.rst,
 Operation run), and its three windows differ from release 1.3's by less than 0.2 mW. Release 2.0
 runs them at 10.000 ns and gates each SRAM's clock by the macro's enable, which more than makes up
-for the faster clock. Release 2.1's layout takes 0.25 mW more in standby than release 2.0's (6.97 mW,
-run 40). Release 1.0 gave 61.5 mW from the workload run's decoder window, in which the
+for the faster clock. Release 2.1's layout took 0.25 mW more in standby than release 2.0's (6.97 mW,
+run 40), and release 2.2's takes 0.68 mW more than release 2.1's (7.22 mW, run 86), 0.10 mW under
+the bound; its peak and BCH windows rose by about as much. Release 1.0 gave 61.5 mW from the workload run's decoder window, in which the
 next frame arrives in dense slots, one symbol every 68 cycles.
 
 Clocks
@@ -431,18 +421,18 @@ are those that take its data or give it, through any logic between.
    ==================================  =====  =====  =====================  =====================
    registers                           clock  count  slow_1p08V_125C        fast_1p32V_m40C
    ==================================  =====  =====  =====================  =====================
-   every flop and SRAM clock pin       clk    7,444  1.160 / 1.575 / 1.724  0.514 / 0.697 / 0.762
-   behind ``sym_*``                    clk    21     1.523 / 1.583 / 1.634  0.672 / 0.699 / 0.724
-   behind ``tmcc_ready``               clk    73     1.447 / 1.584 / 1.598  0.656 / 0.703 / 0.705
-   before ``tmcc_*`` and ``ews_flag``  clk    36     1.579 / 1.586 / 1.598  0.696 / 0.704 / 0.705
-   every flop                          hclk   485    0.728 / 0.755 / 0.785  0.320 / 0.331 / 0.344
-   behind the AHB inputs               hclk   196    0.728 / 0.763 / 0.785  0.320 / 0.333 / 0.344
-   before the AHB outputs              hclk   299    0.728 / 0.764 / 0.785  0.320 / 0.335 / 0.344
+   every flop and SRAM clock pin       clk    7,575  1.169 / 1.606 / 1.731  0.518 / 0.711 / 0.761
+   behind ``sym_*``                    clk    21     1.549 / 1.581 / 1.655  0.684 / 0.699 / 0.733
+   behind ``tmcc_ready``               clk    73     1.494 / 1.633 / 1.643  0.657 / 0.723 / 0.728
+   before ``tmcc_*`` and ``ews_flag``  clk    36     1.628 / 1.634 / 1.636  0.721 / 0.723 / 0.727
+   every flop                          hclk   485    0.679 / 0.702 / 0.723  0.295 / 0.305 / 0.312
+   behind the AHB inputs               hclk   196    0.692 / 0.704 / 0.723  0.299 / 0.305 / 0.312
+   before the AHB outputs              hclk   299    0.680 / 0.702 / 0.723  0.295 / 0.304 / 0.312
    ==================================  =====  =====  =====================  =====================
 
 Port budgets count from the mean clock arrival over the registers of the port's clock, the reference
-of the constraints' input and output delays. The counts include the spare flops (89 on ``clk``, 6 on
-``hclk``). The SRAM clock pins are the earliest sinks of ``clk`` (1.160 ns at the slow corner), ahead
+of the constraints' input and output delays. The counts include the spare flops (94 on ``clk``, 6 on
+``hclk``). The SRAM clock pins are the earliest sinks of ``clk`` (1.169 ns at the slow corner), ahead
 of the registers that take their read data by design (doc/specification.rst, Release 2.0 grade). The symbols cross from the front end without a FIFO, so the chip balances the front end's
 tree to the block's latency. The chip's tree takes the block's ``clk`` pin as a sink with an internal
 delay of 1.588 ns at the slow corner and 0.691 ns at the fast corner, the mean of release 1.1, so
@@ -455,14 +445,14 @@ beside them leaf buffers of their own on one or two branches from taps on the fr
 chains of buffers and delay cells. Since every cell scales between the corners by about the same
 ratio, the taps and the share of the registers on each branch set the ratio of the registers' mean,
 and trim rounds then change the chains' and the leaves' cells in place until the symbol registers
-meet the edge at both corners (doc/specification.rst, Clock gating and power). In release 2.1 the
-tree's mean is 0.697 ns at the fast corner, 0.006 ns after the edge, and the symbol registers sit at
-1.583 ns at the slow corner and 0.699 ns at the fast corner, 0.005 ns before and 0.008 ns after the
-edge, all within the tolerance of 0.010 ns (``make port-latency``). At the fast corner their late
-edge takes 0.008 ns from the front end's hold margin and adds as much to its setup; at the slow
-corner their early edge does the opposite by 0.005 ns. In release 3.1 they sit at 1.587 ns and 0.692 ns, 0.001 ns before and after the edge, on two branches whose registers spread from 1.520 to 1.696 ns at the slow corner. The
-stream and AHB ports are timed from the ``clk`` mean and the ``hclk`` mean (0.755 ns at the slow
-corner and 0.331 ns at the fast corner in release 2.1).
+meet the edge at both corners (doc/specification.rst, Clock gating and power). In release 2.2 the
+symbol registers sit at 1.581 ns at the slow corner and 0.699 ns at the fast corner, 0.007 ns before
+and 0.008 ns after the edge, within the tolerance of 0.010 ns, and the tree's mean is 0.711 ns at the
+fast corner, 0.020 ns after the edge and beyond that tolerance (``make port-latency``). At the fast
+corner the symbol registers' late edge takes 0.008 ns from the front end's hold margin and adds as
+much to its setup; at the slow corner their early edge does the opposite by 0.007 ns. In release 3.2 they sit at 1.581 ns and 0.680 ns, 0.007 ns and 0.011 ns before the edge, and the tree's mean at the fast corner is 0.768 ns. The
+stream and AHB ports are timed from the ``clk`` mean and the ``hclk`` mean (0.702 ns at the slow
+corner and 0.305 ns at the fast corner in release 2.2).
 
 The two functional clocks are asynchronous, with no relation of phase or frequency. ``hclk`` must run
 while the core is out of reset, because a commit waits for ``hclk`` edges to reach the core, and the
@@ -559,26 +549,26 @@ Scan is full scan with mux-D flops, shifted at 25 MHz on both clocks with ``scan
 gate, so gated flops shift. The nine chains never mix clocks. Each enters and leaves at the foot of
 its part of the core, and the ``hclk`` chain beside the AHB pins.
 
-.. generated by flow/scan_chain_table.tcl from 6_final.def, sha256 1827d7143553c0f122f9218e428ca9d7238c746fcf580c4ab380f47e9e1c6e6b
+.. generated by flow/scan_chain_table.tcl from 6_final.def, sha256 46f6e44780e19a26380b808d07472421bb96976df40a6cb0250524ce591cfa53
 
-.. table:: Scan chains (7826 scan flops)
+.. table:: Scan chains (7952 scan flops)
 
    =====  ========  =====  ==============  =======  ===============  =======
    chain  clock     flops  scan input      x (um)   scan output      x (um)
    =====  ========  =====  ==============  =======  ===============  =======
-   0      ``clk``   918    ``scan_in[0]``  188.16   ``scan_out[0]``  200.16
-   1      ``clk``   919    ``scan_in[1]``  544.32   ``scan_out[1]``  556.32
-   2      ``clk``   918    ``scan_in[2]``  900.96   ``scan_out[2]``  912.96
-   3      ``clk``   919    ``scan_in[3]``  1055.04  ``scan_out[3]``  1067.04
-   4      ``clk``   918    ``scan_in[4]``  1815.36  ``scan_out[4]``  1827.36
-   5      ``clk``   918    ``scan_in[5]``  1969.44  ``scan_out[5]``  1981.44
-   6      ``clk``   919    ``scan_in[6]``  2326.08  ``scan_out[6]``  2338.08
-   7      ``clk``   918    ``scan_in[7]``  2682.24  ``scan_out[7]``  2694.24
+   0      ``clk``   934    ``scan_in[0]``  188.16   ``scan_out[0]``  200.16
+   1      ``clk``   934    ``scan_in[1]``  544.32   ``scan_out[1]``  556.32
+   2      ``clk``   934    ``scan_in[2]``  900.96   ``scan_out[2]``  912.96
+   3      ``clk``   935    ``scan_in[3]``  1055.04  ``scan_out[3]``  1067.04
+   4      ``clk``   934    ``scan_in[4]``  1815.36  ``scan_out[4]``  1827.36
+   5      ``clk``   934    ``scan_in[5]``  1969.44  ``scan_out[5]``  1981.44
+   6      ``clk``   934    ``scan_in[6]``  2326.08  ``scan_out[6]``  2338.08
+   7      ``clk``   934    ``scan_in[7]``  2682.24  ``scan_out[7]``  2694.24
    8      ``hclk``  479    ``scan_in[8]``  1715.04  ``scan_out[8]``  1739.04
    =====  ========  =====  ==============  =======  ===============  =======
 
-Every register of the block is a scan flop on one of these chains, apart from the 95 free spare
-flops (doc/specification.rst, Spare cells), and the longest chain takes 919 shift cycles (36.8 us at 25 MHz). The SRAMs are not on the chains. Their BIST ports are tied off
+Every register of the block is a scan flop on one of these chains, apart from the 100 free spare
+flops (doc/specification.rst, Spare cells), and the longest chain takes 935 shift cycles (37.4 us at 25 MHz). The SRAMs are not on the chains. Their BIST ports are tied off
 inside the SRAM wrappers (``A_BIST_EN``, ``A_BIST_CLK`` and the other BIST inputs to 0) and ``A_DLY``
 is tied to 1, so no block pin reaches them and the arrays can be tested only through the decoder's
 own accesses.
@@ -589,7 +579,7 @@ delays. Both clocks run at 40 ns with ``hclk`` a quarter period behind ``clk``, 
 fed an ``hclk`` chain would show. Each chain is flushed with zeros, then a single one marks its length
 and a pseudo-random payload follows. A chain passes when the marker leaves after exactly the length
 that tests/scan/chain_lengths.tcl counts in the netlist and every payload bit comes out unchanged. On
-the database of run 86 all nine chains passed (2,838 shift cycles).
+the database of run 111 all nine chains passed (2,886 shift cycles).
 
 .. table:: What the scan shift simulation leaves out
 
@@ -622,7 +612,7 @@ Estimates and checks not run
                                        ``--disable_extra_rules``, and the result is recorded in
                                        runs/extra_rules.rst. The main deck (590 rules) found no marker on
                                        the database of run 6. The extra rules were not run on the GDS of
-                                       releases 2.1 and 3.1.
+                                       releases 2.1, 3.1, 2.2 and 3.2.
    LDPC parity-check table             The schedule ROM holds a stand-in code of the standard's family
                                        shape from model/gen_schedule.py, and the frame model stands in for
                                        the standard's frame tables.
@@ -688,8 +678,8 @@ The spare table has the columns ``cluster``, ``clock``, ``x_um`` and ``y_um`` (t
 centres of the cluster's spare and tie cells), ``cells`` (spare cells), ``free``, ``used`` and
 ``without_function``. The last two are space-separated lists: the spare cells that a change has
 wired up (an input taken off the cluster's ties, or an output with a net), and the cells that a
-change has left without a load, such as a tie cell whose inputs were all taken. In releases 2.1 and
-3.1 every cell is free. ``make handoff-check`` reads the table back against the database and fails on a
+change has left without a load, such as a tie cell whose inputs were all taken. In releases 2.2 and
+3.2 every cell is free. ``make handoff-check`` reads the table back against the database and fails on a
 missing or extra cluster, a centre moved by more than 0.01 um, or a different clock, count or list.
 ``make lef-compare`` compares the LEF view with release 1.4's outline, pins and layers
 (tests/lef/lef_compare.py against tests/lef/release_1_4.tsv).

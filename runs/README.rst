@@ -793,3 +793,219 @@ that changed the design or the flow.
      - 0 (router), 0 (deck), LVS clean
      - 944,192
      - release.rst
+   * - 89 base
+     - final on the netlist with the end test (de8e690): tree's mean 0.710 ns fast, port latency FAIL; skew 0.575 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 90 compact
+     - final: clock balance FAIL, a branch without pads from a tap 242 um away measured 0.25 ns late
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - bank_ends.rst
+   * - 91 compact
+     - final, bare branches within 30 um: tree 0.768 ns, symbols 0.680 ns fast, port latency FAIL; skew 0.522 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 92 base
+     - tree stage takes two buffers off each way: tree 0.702 ns, skew 0.704 ns (FAIL)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 93 compact
+     - five buffers off each way: tree 0.731 ns, skew 0.563 ns after two SRAM pins were delayed
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 94 compact
+     - four buffers off each way: tree 0.744 ns, skew 0.544 ns after six SRAM pins were delayed
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 95 base
+     - as 92 with the skew step at 0.54 ns and the trunk rule: tree 0.690 ns, skew 0.546 ns, symbols 1.571 ns slow (FAIL)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 96 compact
+     - as 93 with the tree builder's skew bound at 0.30 ns: tree 0.733 ns, skew 0.629 ns (FAIL)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 97 compact
+     - eight buffers off each way: tree 0.718 ns, skew 0.609 ns (FAIL)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 98 base
+     - as 95, two branches before one: port latency PASS, skew 0.546 ns
+     - +0.049
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 99 compact
+     - as 93 with the plan rules: tree 0.731 ns (FAIL); setup on P0's read
+     - -0.012
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 100 base
+     - as 89 with the plan and trunk rules: tree 0.710 ns (FAIL); setup on P0's read, pin 0.391 ns ahead
+     - +0.050
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 101 compact
+     - as 91 with the plan rules: tree 0.768 ns, symbols -0.011 ns (FAIL); skew 0.522 ns
+     - +0.092
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 102 both
+     - tree stage alone without the symbol latency aim (base 1.81 to 2.10 ns, compact 2.22 to 2.54 ns estimated), and the compact from e924e6f (1.70 to 1.98 ns, 11 to 16 levels)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - bank_ends.rst
+   * - 103 compact
+     - trim goes on while the present cells miss: symbols' best 0.0108 ns in seven rounds
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 104 base
+     - final-stage SRAM advance: P0 moved to a node 0.209 ns off its aim from one 0.090 ns off
+     - -0.001
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 105 base
+     - present node kept, reach 1000 um: P0 0.037 ns under the skew floor, delayed 0.126 ns
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 106 base
+     - advance above the skew floor: no better node for P0
+     - +0.050
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 107 compact
+     - advance above the floor with the tolerance: P0 landed 0.036 ns before its prediction, 0.005 ns under the floor, delayed
+     - +0.045
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 108 base
+     - P0's clock buffer sg13g2_buf_16: 0.412 ns ahead
+     - +0.081
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 109 base
+     - final, kept: P0's read leaves one size down; skew step leaves pins within 0.02 ns of its floor; symbols 1.581 and 0.699 ns, tree 0.711 ns (port latency FAIL); skew 0.575 ns
+     - +0.112
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 110 compact
+     - final, kept: as 109; P0 left 0.005 ns under the floor; tree 0.768 ns, symbols 0.680 ns fast (port latency FAIL); skew 0.543 ns
+     - +0.090
+     - 0
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - bank_ends.rst
+   * - 111 release 2.2, whole sign-off
+     - clean checkout of 272693c, --record: SIGNOFF PASS (30 checks, the fourteen faults among them), power goals passed, port latency FAIL on the tree's mean (0.711 ns fast, +0.020 ns), symbols 1.581 and 0.699 ns; 6_final.def sha256 46f6e44780e19a26, as run 109
+     - +0.112
+     - 0
+     - +0.105 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 964,990
+     - bank_ends.rst
+   * - 112 release 3.2, whole sign-off
+     - clean checkout of 272693c, --record: SIGNOFF OPEN on the setup goal alone (+0.090 ns against +0.10 ns), power goals passed, port latency FAIL (symbols 1.581 and 0.680 ns, tree's mean 0.768 ns fast); 6_final.def sha256 f0cd56a01bffd0b3, as run 110
+     - +0.090
+     - 0
+     - +0.121 (fast)
+     - 0
+     - 0 (router), 0 (deck), LVS clean
+     - 967,331
+     - bank_ends.rst

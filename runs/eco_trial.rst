@@ -155,3 +155,29 @@ register (flow/stages.mk)::
 ``make VARIANT=compact eco-trial-signoff`` then passed all 18 checks, frozen counting 0 cells added,
 removed, resized or moved, and ``make VARIANT=compact mask-list`` found 9 masks changed, Metal1 to
 Metal5 and Via1 to Via4 (``MASKS PASS``).
+
+Releases 2.2 and 3.2
+--------------------
+
+The trial ran on the final databases of commit 272693c, the layouts that the whole sign-off runs 111
+(base, 6_final.def sha256 46f6e44780e19a26...) and 112 (compact, f0cd56a01bffd0b3...) rebuilt, each built
+beside them in a clone of its own with the same DEF. The clusters are numbered anew with the
+layout: ``spare_c86`` now lies 778 um from the hold register at (1352.64, 189.00) um in the base,
+and ``spare_c76`` 1,324 um from it at (1516.80, 102.06) um in the compact. A first base trial with
+``spare_c86`` passed its 18 checks on that long wire. The trials therefore take the nearest ``hclk``
+clusters, ``spare_c90`` (41 um) in the base and ``spare_c80`` (46 um) in the compact
+(flow/stages.mk)::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c90_inv_0 and spare_c90_inv_1, 2 nets routed again, 296154 instances in place
+
+``make eco-trial-signoff`` passed all 18 checks (``SIGNOFF PARTIAL``, 18 passed), and ``make
+mask-list`` found five masks changed, Metal1 to Metal3 and Via1 and Via2 (``MASKS PASS``). The first
+trial with ``spare_c86`` had also passed its 18 checks, with nine masks changed.
+
+In the compact::
+
+    ECO TRIAL PASS: u_regfile.u_config.hold_slot_length\[14\] driven through spare_c80_inv_0 and spare_c80_inv_1, 2 nets routed again, 164617 instances in place
+
+``make VARIANT=compact eco-trial-signoff`` passed all 18 checks, and ``make VARIANT=compact
+mask-list`` found nine masks changed, Metal1 to Metal5 and Via1 to Via4 (``MASKS PASS``). The
+trials of releases 2.1 and 3.1, with ``spare_c86`` and ``spare_c76``, run at commit c9200c4.
